@@ -212,7 +212,9 @@ A line is malformed in these cases, and is then ended as follows.
    * - ``cam_valid`` low between ``cam_sol`` and ``cam_eol`` (gap)
      - the line ends at the last beat received, and beats up to the next ``cam_sol`` are ignored
    * - ``cam_sol`` while a line is in progress
-     - the open line ends at the previous beat, and a new line starts
+     - the open line ends at the previous beat, and the new line is rejected
+   * - ``cam_sol`` after fewer than 86 idle cycles since the previous line's last beat
+     - the new line is rejected
    * - a beat without ``cam_sol`` while no line is open
      - ignored
 
@@ -224,9 +226,16 @@ the core is in reset are ignored, and so is every line up to the next
 ``cam_sop`` after a core reset, or while ``CTRL.ENABLE`` is 0 at that
 ``cam_sop``.
 
+A rejected line came without the minimum line gap, so its reference
+reads could not be in time. It is not delivered at all, counts once in
+``LINE_COUNTS.ERRORS``, and does not advance the line number. Its beats
+are ignored up to the next ``cam_sol``.
+
 A ``cam_sop`` that does not follow a ``cam_eop`` (or the start) begins a
-new page all the same. Its first line is then neither tracked nor compared,
-because its reference reads could not start in time.
+new page all the same. Its first line is then neither tracked nor compared
+and is not counted as an underrun, because its reference reads could not
+start in time. The unfinished tile row of the page that it ended is
+examined after that first line, as at an end of page.
 
 Reference in memory
 -------------------
@@ -291,16 +300,18 @@ table entry when the line to render enters a new band, one line index
 entry for each line, and the run records in bursts of up to eight beats
 that never cross a 64-byte boundary. Up to five bursts are outstanding.
 All reads use one ID, so the data come back in order. The nominal read
-latency is 32 cycles, and the stated reference rate holds up to 64.
+latency is 32 cycles. The reference rate given in *Variable-data print
+verifier specification*, section Reference rate, holds for latencies up to
+64 cycles.
 
-A read whose response is SLVERR or DECERR on any beat sets
-``STATUS.AXI_ERROR`` and counts once in ``PAGE_COUNTS.AXI_ERRORS``
-per beat. An error on the page header makes the page hold no reference
-lines. An error on a band table or line index entry, or on any run beat
-of a line, marks that reference line bad. A bad reference line still fills
-its ring slot, and is used as follows: a scan line whose centre reference
-is bad is neither tracked nor compared and counts as an underrun, and one
-whose outer reference is bad is compared but not tracked.
+Every beat with an SLVERR or DECERR response counts once in
+``PAGE_COUNTS.AXI_ERRORS`` and sets ``STATUS.AXI_ERROR``. An error on the
+page header makes the page hold no reference lines. An error on a band
+table or line index entry, or on any run beat of a line, marks that
+reference line bad. A bad reference line still fills its ring slot. A scan
+line whose centre reference is bad is neither tracked nor compared and
+counts as an underrun, and one whose outer reference is bad is compared but
+not tracked.
 
 Reference rendering and the line ring
 -------------------------------------
@@ -309,8 +320,8 @@ Each reference line is rendered into one of eight ring slots, 512 words
 of eight 4-bit pixels, pixel 8w+i in bits 4i+3:4i of word w. The fetcher
 renders the lines of a page in order, each as soon as a slot is free. A
 slot is freed when the scan has passed its line (its line is below
-``n + v - 2`` for scan line ``n`` of the same page), or when the scan has
-started a later page. At most eight lines are held, so the renderer runs
+``n + v - 2`` for scan line ``n`` of the same page), when the scan has
+ended its page with ``cam_eop``, or when the scan has started a later page. At most eight lines are held, so the renderer runs
 up to three lines ahead of the five that the current scan line needs.
 
 Pages and the next base
@@ -321,8 +332,9 @@ The fetcher takes an armed base when it has no page, or when it has
 rendered the last line of its page and the scan has started that page.
 Taking a base clears the armed state and sets ``STATUS.NEXT_TAKEN``. The
 base of page k+1 must therefore be written after page k's ``NEXT_TAKEN``
-and before the fetcher has rendered page k's last reference line, which
-is about five scan lines before page k ends. A base written later is
+and before the fetcher has rendered page k's last reference line. With
+three lines of lead that is scan line ``LINES - 6 - v`` of page k, about
+five lines before its end at ``v = 0``. A base written later is
 still taken, and the lines of page k+1 whose reference is not ready in
 time count as underruns.
 
@@ -397,8 +409,8 @@ order that they were made.
    * - 31
      - bit 0 of the scan page count
 
-``rec_data`` holds steady while ``rec_valid`` is high and ``rec_ready`` is
-low.
+Once ``rec_valid`` is high it stays high, and ``rec_data`` holds steady,
+until ``rec_ready`` accepts the record.
 
 Registers
 ---------
@@ -435,8 +447,8 @@ Writes to read-only fields are ignored.
      - 0
      - W, R
      - 0
-     - write 1: ``APPLY``, copy the configuration to the core; read:
-       an apply is pending
+     - ``APPLY``. Writing 1 copies the configuration to the core. Reads 1
+       while an apply is pending
    * -
      -
      - 1
@@ -478,7 +490,8 @@ Writes to read-only fields are ignored.
      - 31:3
      - RW
      - 0
-     - band-list base of the next page; a write arms it and requests an apply
+     - band-list base of the next page. A write arms it and requests an
+       apply
    * - 0x010
      - ``CUR_BASE``
      - 31:3
@@ -600,8 +613,11 @@ Configuration apply
 ``CTRL``, ``THRESHOLDS``, ``REG_INIT`` and the tone table reach the core
 only through an apply. Writing 1 to ``COMMAND.APPLY`` takes a copy of
 these registers, together with the armed next base, and sends it to the
-core, where it takes effect at once. ``REG_INIT`` is used from the next
-page on. A write to ``NEXT_BASE`` requests an apply by itself. A request
+core. The copy reaches the core a few cycles of each clock later, and the
+beat at which a new threshold or tone table takes effect within a line is
+not defined, so software should apply changes between pages. ``REG_INIT``
+is used from the next page on, and ``V0`` and ``H0`` are clamped to the
+limits there. A write to ``NEXT_BASE`` requests an apply by itself. A request
 made while an apply is pending is held and carried out when the pending
 one ends, with the register values of that moment. ``COMMAND.APPLY``
 reads as 1 from the request until the core has acknowledged the copy.
@@ -648,8 +664,8 @@ Requests that meet
    * - apply while an apply is pending
      - held, and carried out after the pending one with the values of that time
    * - ``NEXT_BASE`` write while the fetcher takes the previous base
-     - the new base is armed for the page after; ``NEXT_TAKEN`` marks the
-       previous take
+     - the new base is armed for the page after, and ``NEXT_TAKEN`` marks
+       the previous take
    * - ``NEXT_BASE`` written twice before a take
      - the later value is armed
    * - status read during a snapshot
@@ -663,4 +679,9 @@ Requests that meet
    * - AHB transfer during the fabric reset
      - ignored, ``ahb_hreadyout`` high
    * - AHB transfer during the core reset
-     - carried out; the snapshot registers read 0
+     - carried out, with the snapshot registers reading 0
+   * - ``NEXT_BASE`` write during the core reset
+     - the value is stored but not armed, because a core reset disarms the
+       next base
+   * - ``NEXT_BASE`` written twice, the first copy already sent to the core
+     - the core holds the later value, and only one base is taken

@@ -1,0 +1,310 @@
+Design review
+=============
+
+The specification was reviewed before design work for faults that can be
+shown with a concrete case, by working examples through the data flow, the
+limits and mode changes, and the budgets. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or flow run that covers it. Testbench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An AHB write whose address phase falls in the first ``hclk`` cycle
+       after ``hresetn`` rises meets a fabric domain still held by a two-stage
+       reset synchronizer. The write completes with OKAY and is lost.
+     - high
+     - The fabric domain uses ``hresetn`` directly, timed as a
+       ``fabric_clk`` input with a 45% budget.
+     - ``resets``, with ``hresetn`` alone in mid-traffic, a write in the first
+       cycle after release, then a read-back
+   * - R2
+     - A fabric reset alone clears the apply toggle and the registers
+       together. The toggle change reaches the core one cycle before a
+       separately synchronized peer flag, so the core commits reset values
+       into a running page. A core reset alone tears a status snapshot in
+       the same way.
+     - high
+     - The raw peer reset asserts the peer flag asynchronously. A toggle is
+       acted on after two stable cycles with the flag clear, and a copy is
+       staged and committed one cycle later only if the flag stayed clear.
+     - ``resets``, in which each reset comes alone in mid-page while an apply
+       and a snapshot are in flight, checking the other domain's
+       configuration and the records
+   * - R3
+     - The next base had no armed state. A base written after the fetcher
+       has finished page k's reference, or a core reset in mid-page, makes
+       the fetcher reuse the old base, and every later page is checked
+       against the previous page's reference.
+     - high
+     - Armed bit on the next base, ``NEXT_TAKEN`` status bit and a stated
+       deadline. With no armed base the fetcher waits and the lines count as
+       underruns, and after a core reset only a base armed after it is taken.
+     - ``late_base`` and ``resets``, checking that later pages use the right
+       reference or count as underruns
+   * - R4
+     - Reference positions off the line or page were read as level 0. A gray
+       tint across the segment edge at h = +3 raises 96 false extra-ink flags
+       per tile row in tile 127, and the sums are biased toward h = 0.
+     - high
+     - Positions outside the line or page are invalid. Compare neither flags
+       nor counts them, and the tracker sums only scan pixels whose whole
+       window lies inside the line.
+     - ``limit_edge``, with the registration at the horizontal limits and a
+       tint across the edge (no records), and page-edge lines at v = +1
+   * - R5
+     - A throughput goal of 2,134 cycles per line leaves no surplus. After
+       two steps in the same direction the ring's lead is gone and every
+       later line of the page underruns. The interval as first defined also
+       counted waits for slots.
+     - high
+     - Goal of at most 2,090 cycles, measured at the AXI4 port between the
+       first run reads of consecutive lines while slots are free. A line is
+       compared when its centre stream is ready even if outer streams are
+       late.
+     - ``workload`` prints ``FIGURE line_cycles``. ``drift`` repeats steps
+       in one direction at the minimum gap with zero underruns.
+   * - R6
+     - A 32-beat run FIFO with 16-beat bursts allows one burst in flight
+       while the renderer draws half a beat per cycle, so any read latency
+       over 32 cycles starves it. At 48 cycles a 1,536-run line takes 2,288
+       cycles.
+     - medium
+     - 48-beat FIFO, bursts of 8, up to five outstanding, and the next
+       line's index entry read ahead. Latency is 32 cycles nominal and the
+       goal holds up to 64.
+     - ``workload`` at 32 cycles and ``latency64``, both within the goal
+   * - R7
+     - Ring slots tagged only by the line number within the page either free
+       the next page's first lines at a page change or keep the old page's
+       last lines ready, so a page is compared with the previous page's
+       reference.
+     - medium
+     - Each slot is tagged with a page bit and its line number and freed by
+       that tag.
+     - ``pages``, with back-to-back pages, no extra gap and a registration
+       step at the boundary
+   * - R8
+     - The SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to a
+       0.04 ns transition. At ss, 100 C, 1.60 V the best driver on a bare pin
+       gives about 42 ps (``buf_12``), so all 176 pins fail the slew check
+       whatever the layout.
+     - high
+     - A strong last driver within a few um of each limited pin. The pins are
+       listed under ``[[timing.macro_pin]]`` with this reason and an SDC
+       maximum transition that the drivers meet.
+     - The routed slew report on the 176 pins at ss, and the sign-off
+       electrical check
+   * - R9
+     - Placed WNS of -0.6 ns at 11.904 ns, as first allowed at the RTL
+       milestone, is -1.08 ns at the frozen ECO period. A miss on the
+       accumulate path repeats across 55 copies and alone exceeds the ECO's
+       3% touch limit.
+     - high
+     - At RTL freeze placed timing has no negative slack at 11.428 ns, and
+       the accumulator paths keep 0.5 ns of slack at 11.904 ns.
+     - A trial placement timed at both periods, recorded in runs/
+   * - R10
+     - A rectangular die as a fallback would put the camera pins on the
+       bottom edge, cover the notch in the hand-off abstract and drop the
+       utilization to 34%.
+     - medium
+     - No fallback. The first floorplan run carries the six-corner die
+       through pins, grid, placement and a LEF abstract.
+     - The first floorplan run, and the CI floorplan check (pin sides,
+       outline, utilization over the L)
+   * - R11
+     - ``scan_out`` tied low in the RTL differs from the stitched netlist,
+       where each output is driven by a flip-flop, so equivalence fails.
+     - medium
+     - The scan ports are listed as inserted at the layout stage, with
+       ``scan_en`` and ``test_mode`` held at 0, so equivalence compares the
+       functional mode.
+     - Sign-off equiv and rtl checks on the stitched netlist
+   * - R12
+     - The 70-cycle registration deadline was planned as a testbench figure,
+       but a testbench may not look inside the design, so it could not be
+       measured.
+     - medium
+     - The deadline is an immediate assertion in the tracker, checked in
+       every testbench run.
+     - The assertion in every run, and ``drift``, which steps the
+       registration on every line at the minimum gap
+   * - R13
+     - The straps that feed the block are the chip's own grid, so a drop
+       outside the block adds to the block's 3%.
+     - low
+     - The block is the project's only level and keeps its 3%. The
+       integration notes state the chip-side assumption of nominal supply at
+       the strap ends, and the ECO revision checks the drop again.
+     - Sign-off ir in both revisions, and the integration notes
+   * - R14
+     - The rule that read ports face one channel and write ports face the
+       write bus cannot hold for both rows with the macro's pin sides
+       (``dout1`` on top, ``din0``, ``wmask0`` and ``addr1[8:7]`` on the
+       bottom).
+     - low
+     - The upper row of each group is flipped (FS) and the lower row is not
+       (N). Read ports face the middle channel, and the write bus and
+       drivers use the outer channels.
+     - The first floorplan run, and the CI floorplan check (macro
+       orientation)
+   * - R15
+     - After one apply since reset, the apply request and acknowledge both
+       stand at 1. A fabric reset alone returns the request to 0 while the
+       core's record of it stays 1, so when the peer flag clears the core
+       sees a stable change and commits the fabric's held copy into the
+       running page. Conversely, a core reset during an apply that carries an
+       armed base leaves the request at 1 while the core's record returns to
+       0, so after the reset the core commits the base armed before it.
+     - high
+     - Both ends of each handshake return to phase zero while either domain
+       is in reset. The peer flag holds the receiving end's toggle registers
+       and held copy at reset, and an outstanding request is dropped.
+     - ``resets``, with a fabric reset alone after an odd number of applies, and
+       a core reset with an armed apply in flight
+   * - R16
+     - The fetcher takes base B at the end of page k's reference. Software
+       writes ``THRESHOLDS`` and ``APPLY`` before the snapshot shows the
+       take. If every copy carries the armed base until the fabric learns of
+       the take, that copy arms B again, and with the next base late, page
+       k + 2 is checked against page k + 1's reference instead of counting
+       underruns. A held apply taken in the cycle in which the arm clears
+       does the same.
+     - medium
+     - An armed base travels in exactly one copy. The arm clears when a copy
+       carrying it is taken, unless ``NEXT_BASE`` is written in or after that
+       cycle. ``COMMAND.NEXT_ARMED`` also reads 1 while that copy is in
+       flight or the core's valid flag shows set.
+     - ``late_base``, with an apply right after ``NEXT_BASE``, and an apply just
+       after a take with the next base late
+   * - R17
+     - The apply that carries base C commits in the cycle in which the
+       fetcher takes base B. If the take's clear wins, C is lost, the
+       fetcher has no base at the end of page k + 1 and every line of page
+       k + 2 underruns, although the interface keeps C armed.
+     - medium
+     - A commit of an armed base wins over the take's clear in the same
+       cycle.
+     - ``late_base``, with ``NEXT_BASE`` writes swept across the take cycle
+   * - R18
+     - The core has counted five error beats. A fabric reset alone returns
+       the fabric's stored counts to 0, and the first snapshot after it
+       shows 5, so ``STATUS.AXI_ERROR`` is set with no new error. A core
+       reset alone sets ``NEXT_TAKEN`` and ``AXI_ERROR`` the same way when
+       its counts return to 0.
+     - medium
+     - The first snapshot after a reset of either domain only loads the
+       reference counts and sets no status bit.
+     - ``resets``, with a status read after each reset and no new take or
+       error
+   * - R19
+     - Page k ends after line 40 with its ``cam_eop`` missing, and page
+       k + 1 starts. Lines 32 to 40 fill tile row 1 but no walk follows, so
+       their counts add to page k + 1's tile row 0, whose records then carry
+       flags of the previous page.
+     - medium
+     - The open tile row is walked, with the old page's row and page bit,
+       during the new page's first line, which is never compared.
+     - ``malformed``, with a page that lacks ``cam_eop`` and has defects in
+       its last partial tile row, followed by another page
+   * - R20
+     - A page ends at the minimum gap. The walk of its last tile row takes
+       128 cycles from the line end, and the next page's start changes the
+       scan page count about 88 cycles after the last beat. A walk that reads the
+       page bit and row as they stand gives the right-hand tiles (about
+       column 80 onward, by the pipeline depth) the new page's bit and row 0.
+     - medium
+     - The walk latches the tile row and page bit at its start.
+     - ``pages``, with back-to-back pages at the minimum gap and defects in
+       the right-hand tiles of the last tile row
+   * - R21
+     - The camera input rejects a line whose ``cam_sol`` comes fewer than 86
+       cycles after the previous line's last beat and does not advance the
+       line number. The interface takes a ``cam_sol`` inside an open line as
+       the start of a new line and is silent on a short gap. With a
+       ``cam_sol`` at beat 1,000 of line 7, the testbench expects a line 8
+       that the RTL drops, and every later line of the page is numbered one
+       lower in the RTL.
+     - medium
+     - One rule. A line that begins fewer than 86 cycles after the previous
+       line's last beat, including at a ``cam_sol`` inside an open line, is
+       rejected whole, counts once as malformed and does not advance the
+       line number. Such a start is far more often a glitch within the line
+       in progress than a new line, and after a tracked line the new
+       registration is not known in time.
+     - ``malformed``, with a ``cam_sol`` inside a line and a line after a
+       50-cycle gap
+   * - R22
+     - An apply that lowers ``MISSING`` commits in the middle of a line.
+       Pixels before and after the commit use different thresholds, and the
+       commit cycle moves by a few cycles with the synchronizers, so no
+       testbench can predict that line's flags. A tone table change in
+       mid-line mixes two tables in the tracker's sums.
+     - medium
+     - The tracker and compare use one configuration for a whole line, and a
+       copy committed during a line takes effect from the next line.
+     - ``workload``, with an apply of new thresholds and tone table in mid-page
+   * - R23
+     - ``REG_INIT`` holds V0 = 12 with ``V_LIMIT`` = 8. The registration
+       is held within the limits after each step but set to V0 at the page
+       start, so line 0 uses v = 12, outside the limits.
+     - low
+     - V0 and H0 are clamped to the limits at the page start.
+     - ``limit_edge``, with V0 and H0 beyond the limits
+   * - R24
+     - Pages run back to back with lines of 1,536 runs, and the registration
+       at the end of page k is v = -5. The ring holds lines n - 7 to n of
+       page k, so the fetcher renders page k's last line during the last
+       scan line, takes the next base only at ``cam_eop`` and starts page
+       k + 1 about one line late. It wins back 44 cycles per line, so about
+       50 lines at the top of page k + 1 underrun although its base was armed
+       in time. At v = -4 two lines underrun.
+     - medium
+     - None in the design. The fetcher cannot skip the page's last lines,
+       because the scan page's length is known only at ``cam_eop``, and no
+       ninth slot exists. The specification states that back-to-back pages
+       need v = -3 or above at the page end, and the interface must state
+       the same limit.
+     - ``pages``, with back-to-back pages ending at v = -3 (no underruns) and at
+       v = -5
+
+Budgets recomputed
+------------------
+
+These budgets were recomputed and found to close:
+
+* The eight SRAMs (2.276 mm\ :sup:`2`) and about 36,000 cells (0.45
+  mm\ :sup:`2`) fill a 5.93 mm\ :sup:`2` core at 46%. Each SRAM group with its
+  channels needs at most 1,526 x 993 um in its 1,778 x 1,111 um quadrant.
+* Pins per edge are 22 on the notch edge of 1,111 um, 111 on the top edge and
+  141 on the left edge of 2,222 um, a pitch of about 16 um.
+* The SRAM read path leaves 4.91 ns of wire and setup at 84 MHz and 4.68 ns at
+  87.5 MHz, on the typical SRAM view with a 10% derate.
+* The farthest read port lies about 2 mm (Manhattan) from the tracker at the
+  inner corner, and that wire has a full cycle after the stream select.
+* Registering the scan pair once per stream row cuts the fan-out of each
+  scan bit from 55 accumulators to 11.
+* Static IR drop is about 12 mV against the 54 mV limit, with the feeds at the
+  strap ends.
+* ``H_OFFSETS`` from 7 to 15 spans the size range around 36,000 cells.
+* A 1,536-run line renders in at most 2,048 cycles. The 2,090-cycle goal
+  leaves 44 cycles per line at 84 MHz, which wins back a line within 48 lines
+  (45 lines at 87.5 MHz).
+* 40 beats ahead of each new burst hide about 80 cycles of read latency at one
+  run per cycle, 16 cycles more than the 64-cycle goal, and five outstanding
+  bursts of 8 beats sustain half a beat per cycle at that latency.
+* 4,096 x 255 = 1,044,480 fits the 20-bit accumulators, and 1,024 flags of a
+  kind fit the 11-bit tile counts.
+* The tile walk passes column c at cycle c, and the next line's counts reach
+  it no earlier than cycle 87 + 16c, so the walk stays ahead.
+* The argmin finishes within 19 cycles of the last beat, inside the 70-cycle
+  deadline, which itself leaves 16 cycles before the earliest next line.

@@ -1,0 +1,787 @@
+Variable-data print verifier specification
+==========================================
+
+The variable-data print verifier (``vdv``) checks every printed page of a
+variable-data inkjet press at full web speed. One instance serves one camera
+segment of 4,096 pixels at 300 dpi and 8-bit gray, and the inspection ASIC
+holds two. The block renders its own reference, line by line, from the run-coded
+band list of the raster image processor (RIP). It tracks the registration
+between paper and reference, flags missing and extra ink at that registration,
+counts the flags in tiles of 32 x 32 pixels and sends a 32-bit record for every
+failing tile.
+
+The block is built in sky130hd at 84 MHz with eight 512 x 32 SRAMs and about
+36,000 cells. A second revision runs at 87.5 MHz and is made by timing ECOs on
+the frozen base layout. Behaviour at the ports and registers is defined in
+*Interface of the variable-data print verifier* and is not repeated here.
+
+Rates
+-----
+
+A scan line is 4,096 pixels delivered two per core cycle, so it takes 2,048
+cycles of data and a gap of at least 86 cycles. At 300 dpi a line is 84.67 um
+of paper, so the press speed sets the line period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ECO revision
+   * - core clock
+     - 84.0 MHz, 11.904 ns
+     - 87.5 MHz, 11.428 ns
+   * - press speed
+     - 200 m/min, 39,370 lines/s
+     - 208 m/min, 40,945 lines/s
+   * - line period
+     - 2,134 cycles, 25.4 us
+     - 2,137 cycles, 24.4 us
+   * - fabric clock
+     - 50 MHz, 20 ns
+     - 50 MHz, 20 ns
+   * - scan shift clock
+     - 25 MHz, 40 ns
+     - 25 MHz, 40 ns
+
+Every unit that handles a line finishes it within the line period. The
+reference side must be faster than that, because a registration step up
+consumes one extra reference line that has to be won back. Its budget is
+derived in `Reference rate`_.
+
+Units and data flow
+-------------------
+
+Reference data flow from the AXI4 port through the fetcher and the renderer
+into the line ring. Scan data flow from the camera port through the camera
+input into the tracker, which also reads five reference streams from the ring.
+The tracker passes the delayed scan pixels and the centre reference stream to
+the compare unit, which sends tile records to the record port. The register
+file sits on the fabric clock and reaches the core only through the
+configuration apply and status snapshot handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - camera input
+     - ``vdv_cam_in``
+     - registers the camera pins once, checks line length, markers and gaps,
+       and delivers the beats of accepted lines with their line and page
+       markers
+   * - fetcher
+     - ``vdv_fetch``
+     - AXI4 read master. Reads the page header, band table and line index
+       entries, streams run records into a 48-beat run FIFO and allocates a
+       ring slot for each reference line
+   * - renderer
+     - ``vdv_render``
+     - merges runs into words of eight 4-bit pixels and writes 512 words per
+       line into the slot being filled
+   * - line ring
+     - ``vdv_line_ring``
+     - eight SRAM slots with their state and tags, the write bus, the broadcast
+       read address, the capture registers and the stream select
+   * - tracker
+     - ``vdv_track``
+     - line and page sequencing, priming of the reference reads, the 5 x
+       ``H_OFFSETS`` sums, the argmin and the registration step
+   * - compare
+     - ``vdv_compare``
+     - missing and extra ink flags, 128 tile counters, the tile walk and the
+       16-entry record FIFO
+   * - registers
+     - ``vdv_regs``
+     - AHB-Lite slave on the fabric clock
+   * - crossings
+     - ``vdv_cdc``
+     - configuration apply (fabric to core) and status snapshot (core to
+       fabric)
+   * - wrappers
+     - ``vdv_line_ram``, ``vdv_clock_gate``, ``vdv_sync``,
+       ``vdv_reset_sync``
+     - the only modules that instantiate kit cells or macros
+
+The wrappers hold the kit-specific parts. ``vdv_line_ram`` holds one
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 0 written only and port 1
+read only, and the capture register on ``dout1``. ``vdv_clock_gate`` holds one
+``sky130_fd_sc_hd__sdlclkp_4`` with its test enable on ``scan_en``.
+``vdv_sync`` is two flip-flops per bit. ``vdv_reset_sync`` is two flip-flops
+that assert asynchronously and release on the receiving clock, and
+``test_mode`` bypasses them so that the pin drives the reset directly.
+
+Every control register in the core is reset by the synchronized core reset.
+Wide data registers (windows, FIFO storage, accumulators cleared by control)
+carry no reset where a valid bit guards them.
+
+Camera input
+~~~~~~~~~~~~
+
+The camera pins are registered once at the block edge. A line is accepted
+when it starts with ``cam_sol`` inside an accepted page, and a page is
+accepted when its ``cam_sop`` line arrives while the core holds a configuration
+applied since its reset and ``CTRL.ENABLE`` is 1. The camera input delivers
+each beat of an accepted line with its index (0 to 2,047), marks the first beat
+and, one cycle after the last delivered beat, signals the line end with a good
+flag and a page-end flag. A line is good when it has exactly 2,048 beats on
+consecutive cycles with ``cam_eol`` on beat 2,047. A line that begins fewer than
+86 cycles after the previous line's last beat is rejected whole. It is not
+delivered, it counts as a malformed line and the line number does not advance.
+Other malformed lines are ended as the interface states.
+
+Reference path
+~~~~~~~~~~~~~~
+
+The fetcher issues INCR bursts of at most eight 64-bit beats with one ID, never
+crossing a 64-byte boundary, and keeps up to five bursts outstanding. A run
+burst is issued only when the run FIFO has room for every outstanding beat and
+the new burst, so ``axi_rready`` can stay high whenever the block is out of
+reset. Header, band table and line index responses go to registers. The index
+entry of the next line, and the band table entry when that line opens a new
+band, are read while the current line's runs stream.
+
+The renderer takes one command per line (slot, run count, bad flag). It
+consumes one run or writes one word per cycle, so a line of R runs takes at
+most 512 + R cycles. The run-to-word merge is a single one-cycle loop with every
+compare precomputed. Pixels that no run covers are level 0. When the last word
+is written the renderer reports the slot done, marked bad if the command was
+bad or any popped beat carried an error response.
+
+Line ring
+---------
+
+Each slot holds one reference line in one SRAM, 512 words of eight 4-bit
+pixels. The renderer writes port 0 of the slot being filled, and the tracker
+reads port 1 of ready slots only, so no SRAM is ever written and read at the
+same time.
+
+Slot states and tags
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered on
+     - meaning
+   * - ``SLOT_FREE``
+     - reset, or the free request while ready
+     - may be allocated
+   * - ``SLOT_FILLING``
+     - the fetcher's fill start
+     - tagged with page bit and line number, being written
+   * - ``SLOT_READY``
+     - the renderer's fill done
+     - complete, may be read, with its bad flag
+
+The fetcher takes the lowest free slot. The page tag is bit 0 of the fetcher's
+page sequence number, and the line tag is the line number within the page.
+
+Freeing
+~~~~~~~
+
+A ready slot is freed, at the clock edge at which the condition holds, in
+either of these cases:
+
+* its page bit differs from the scan page's and the fetcher is not one page
+  ahead of the scan
+* its page bit equals the scan page's, and its line lies below n + v - 2 for
+  the next scan line n and registration v, or the scan page has ended with
+  ``cam_eop``
+
+Freeing by the full tag prevents a page change from freeing the next page's
+first lines, and prevents the old page's last lines from being found as ready
+lines of the new page.
+
+Five slots hold the window of the current line, and the fetcher fills up to
+three lines ahead of the window's top line. A step up of the registration needs
+two new lines for the next scan line and a step down needs none, so two lines
+ahead cover any single step, and the third slot absorbs a slow line. At a page
+change the first lines of the new page fill the free slots while the last lines
+of the old page are still in the window, so back-to-back pages need no extra
+gap.
+
+This holds while the registration at the end of a page is v = -3 or above.
+The fetcher renders every line of its page before it takes the next base, and
+with v below -3 the last lines of the page, which the scan never reads, hold
+the slots that the next page needs. With lines of 1,536 runs the first two
+lines of the next page then underrun at v = -4, and at v = -5 the fetcher
+starts the next page only at ``cam_eop`` and wins back its lag of about one
+line at 44 cycles per line, so some 50 lines underrun. The fetcher cannot skip
+those lines, because the scan page's length is not known until ``cam_eop``.
+
+Page sequencing
+~~~~~~~~~~~~~~~
+
+The tracker counts scan pages in ``scan_seq`` (8 bits, incremented at each
+accepted page start) and the fetcher counts the pages it takes in
+``fetch_seq``. Both are 0 after a core reset. The band-list base is
+double-buffered. An apply that carries an armed base loads the core's next base
+and sets its valid flag. The fetcher takes that base while ``CTRL.ENABLE`` is 1
+in any of these cases:
+
+* it has no page yet
+* it has rendered every line of its page and ``fetch_seq`` equals ``scan_seq``
+* it is behind, that is ``fetch_seq`` differs from both ``scan_seq`` and
+  ``scan_seq + 1``
+
+On a take, ``fetch_seq`` becomes ``fetch_seq + 1`` if it equalled ``scan_seq``
+and becomes ``scan_seq`` otherwise, so a base taken ahead serves the next scan
+page and a base taken late serves the page already started. The valid flag
+clears and the take count increments, which the status snapshot shows as
+``STATUS.NEXT_TAKEN``. An apply that commits a new armed base in the same cycle
+as a take wins over the take's clear, so the new base stays armed for the page
+after. The fetcher then reads the page header and stores ``LINES`` in one of two
+entries, chosen by bit 0 of ``fetch_seq``. While behind, it finishes the line in
+progress and starts no other line of the old page.
+
+The tracker knows the scan page's length when the fetcher is on the same page
+and has read its header, or when the fetcher is one page ahead. Until then
+every line of the scan page counts as on the page and not ready, so it is an
+underrun.
+
+Underruns
+~~~~~~~~~
+
+Readiness is judged at the first beat of the scan line. A line whose centre
+reference (stream 2) is not ready and good is neither tracked nor compared,
+counts as an underrun, and the registration holds. A line whose centre stream
+is ready but an outer stream is not is compared but not tracked. Reference
+lines above the page top or below its last line are invalid and use no slot.
+
+Registration tracking
+---------------------
+
+Streams and reads
+~~~~~~~~~~~~~~~~~
+
+At scan line n with registration (v, h), stream s (0 to 4) carries reference
+line n + v + s - 2. All five streams need the same pixel positions, so the
+tracker issues one broadcast word address with a chip select per SRAM, and the
+stream select maps the captured words onto the five streams. Each stream needs
+one new word every four beats.
+
+The SRAM's read data change after the falling clock edge, so ``dout1`` goes
+straight into a capture register beside the macro that is clocked on the next
+rising edge. The eight captured words are selected onto the five streams one
+register stage later, so ``stream_word`` is valid three cycles after the read
+enable. The tracker registers the streams once more, which gives the wire from
+the SRAM groups to the inner corner a full cycle.
+
+Windows and sums
+~~~~~~~~~~~~~~~~
+
+Each stream is tone-mapped through the 16-entry table into a window of
+``H_OFFSETS`` + 1 pixels (12 for 11 offsets), which covers both pixels of a beat
+at every horizontal offset. A reference position outside 0 to 4,095 is invalid,
+never level 0. The tracker accumulates only scan pixels whose whole window lies
+inside the line, so every offset sums the same pixels.
+
+The array has 5 x ``H_OFFSETS`` accumulators (55 for 11 offsets). Each adds
+the absolute differences of both pixels of the beat in every cycle. The scan
+pixel pair is registered once per stream row, so no net fans out to more than
+one row of ``H_OFFSETS`` accumulators.
+
+A sum covers at most 4,096 pixels of at most 255 each, and 4,096 x 255 =
+1,044,480 is below 2\ :sup:`20` = 1,048,576, so every accumulator is 20 bits
+wide. The add is split into a low part of at most 12 bits and a high part that
+takes the low part's carry one cycle later, so no carry chain over 12 bits lies
+in one cycle and the full sum is exact one cycle after the last addition.
+
+Argmin and step
+~~~~~~~~~~~~~~~
+
+After the last pixel the argmin compares the five vertical sums of one
+horizontal offset per cycle, with the compares pipelined so that none runs a
+carry over 12 bits in a cycle. It finishes within ``H_OFFSETS`` + 8 cycles of
+the line's last beat (19 cycles for 11 offsets). Ties go to the smaller
+abs(dv) + abs(dh), then to the smaller dv, then to the smaller dh. The
+registration then moves at most one line and one pixel toward the minimum, as
+the interface states, and applies from the next scan line. At a page start
+the registration is loaded from V0 and H0, clamped to ``V_LIMIT`` and
+``H_LIMIT``.
+
+Priming and the 70-cycle deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registration found on line n steers the reads of line n + 1 (line 0 of
+the next page after a page end, with the initial registration). As soon as the
+new registration is known, the tracker issues the first reads of every stream
+whose slot is ready, and at the line's first beat it issues them again for any
+stream that has become ready since. The scan beats pass through a fixed delay
+inside the tracker, so a read issued at the first beat still fills the windows
+before the first pixel reaches the accumulators.
+
+When the centre stream of line n + 1 is ready at the registration update, its
+first read must be issued within 70 cycles of line n's last beat. An immediate
+assertion in ``vdv_track`` checks this in every testbench run. The earliest
+first beat of line n + 1 comes 87 cycles after line n's last beat (a gap of 86
+idle cycles), so the deadline leaves 16 cycles for the ring's 3-cycle read
+latency, the tracker's input stage and the window preload. The argmin ends
+within 19 cycles, and the step and the slot lookup add a few more, well inside
+70.
+
+Compare and tile counting
+-------------------------
+
+The compare unit receives the delayed scan pair, the tone-mapped centre
+reference at x + h and x + 1 + h with a valid bit for each, the beat index,
+and per line a compare flag, the line number, the page bit and a line end. It
+flags missing and extra ink by the thresholds and never flags or counts a
+pixel whose reference position is invalid.
+
+Each of the 128 tiles of the current tile row has a missing count and an extra
+count of 11 bits, since a tile holds at most 32 x 32 = 1,024 flags of each kind.
+Both pixels of a beat always lie in the same tile. The counters sit behind
+clock gates.
+
+After line 31 of each tile row, and after the last line of a page, a walk
+visits the 128 tiles in column order, one per cycle. It latches the tile row
+and page bit at its start, pushes a record for every tile whose missing or
+extra count exceeds ``TILE`` and clears both counts. The walk never stalls, and
+a record that finds the 16-entry FIFO full is dropped and counted. The next
+line's first pixel arrives at least 87 cycles after the walk starts and reaches
+column c about 16c cycles later, while the walk passes column c at cycle c, so
+the walk always stays ahead of new counts. A page that ends by a new
+``cam_sop`` without ``cam_eop`` is walked during the new page's first line,
+which is never compared.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - SDC clock
+     - port
+     - func
+     - capture
+     - shift
+   * - ``core_clk``
+     - ``clk``
+     - 11.904 ns (ECO 11.428 ns)
+     - 40 ns
+     - 40 ns
+   * - ``fabric_clk``
+     - ``hclk``
+     - 20 ns
+     - 40 ns
+     - 40 ns
+
+The two clocks are asynchronous in every mode. Crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``, never by clock groups. Setup uncertainty is 3% of the
+period, which is 0.357 ns on ``core_clk``, 0.600 ns on ``fabric_clk`` and 1.2 ns
+in the test modes. The ECO revision keeps 0.357 ns, or 3.1% of its period,
+because the uncertainty limit is a floor rather than a share of the period. Hold uncertainty is 50 ps.
+Derates are 5% early and late on cells and nets and 10% on the SRAMs, whose
+only timing view is typical.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``capture``
+     - 1
+     - 0
+     - scan capture, resets driven from the pins
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz on both clock ports
+
+``rst_n`` resets the core domain. It asserts asynchronously and is released
+through ``vdv_reset_sync`` on ``clk``. ``hresetn`` is the AHB-Lite bus reset,
+released in step with ``hclk``, so the fabric domain uses it directly and it is
+timed as a ``fabric_clk`` input with recovery and removal checks. A synchronizer
+there would lose a transfer whose address phase falls in the first cycle after
+the reset ends.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either domain leaves the other working. Each domain's raw reset
+drives a "peer in reset" flag in the other domain through a ``vdv_reset_sync``
+on the receiving clock, so the flag asserts at once and releases two receiving
+cycles after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - source
+     - receiving clock
+   * - ``fabric_in_reset``
+     - ``hresetn``
+     - ``clk``
+   * - ``core_in_reset``
+     - ``rst_n``
+     - ``hclk``
+
+While a peer flag is set, both handshakes are idle and their ends in the
+receiving domain are held at phase zero, the reset phase of the other end. A
+toggle changed by the other domain's reset is therefore never taken as a
+request or an acknowledge. A toggle is acted on only after it has been stable
+for two receiving cycles with the flag clear. A copy goes into a staging
+register and is committed one cycle later only if the flag stayed clear
+throughout.
+
+During a reset no port accepts a transfer. ``axi_arvalid``, ``axi_rready`` and
+``rec_valid`` are low, camera beats are ignored until the next accepted page
+start, and ``ahb_hreadyout`` is high as AHB-Lite requires. The AXI4
+interconnect shares ``rst_n``, so no response of a burst issued before a core
+reset can arrive after it. When a core reset ends, the registers request a
+fresh copy of the configuration, without an armed base, and the core accepts
+no page until that copy has been committed. The arm bit in the fabric is held
+clear while the core is in reset, so a base written then is not armed.
+
+Configuration apply
+~~~~~~~~~~~~~~~~~~~
+
+The configuration image (``config_t``, 216 bits) holds ``CTRL``, the
+thresholds, ``REG_INIT``, the tone table, the next base and its arm bit. On an
+apply the registers copy the image into a held register in the fabric domain
+and toggle the request. The held register does not change until the
+acknowledge returns, and its paths into the core are bounded by one core
+period, so the data have settled before the synchronized toggle is seen. The
+core loads the staging register, commits it to its shadow registers, pulses a
+commit to the units and toggles the acknowledge. The first commit after a core
+reset sets ``configured``.
+
+The tracker and the compare unit use one configuration for a whole line. A
+copy committed while a line is in progress takes effect from the next line,
+``REG_INIT`` from the next page and ``CTRL.ENABLE`` at the next ``cam_sop``.
+An armed base takes effect at once.
+
+An armed base travels to the core in exactly one copy. The arm bit in the
+fabric clears when a copy carrying it is taken, unless ``NEXT_BASE`` is written
+again in or after that cycle. ``COMMAND.NEXT_ARMED`` reads 1 while the arm is
+set in the fabric, while a copy carrying it is in flight, and while the core's
+valid flag shows set in a snapshot taken after that copy's commit.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+The core captures its status (``status_t``, 162 bits) into a held register
+and toggles a request. The fabric copies it through its own staging register,
+pulses ``status_fresh`` and acknowledges, and the core starts the next snapshot
+at once, so the snapshot is renewed every few fabric cycles. ``NEXT_TAKEN`` and
+``AXI_ERROR`` are set when the take count or the error count differs between
+consecutive snapshots. The first snapshot after a reset of either domain only
+loads these reference counts and sets no status bit.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle less its lower-right quarter, which holds the
+camera receiver. Its size follows from the macros, the cells and the starting
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - one SRAM
+     - 683.1 x 416.54 um
+     - 0.2845 mm\ :sup:`2`
+   * - eight SRAMs
+     - 8 x 0.2845
+     - 2.276 mm\ :sup:`2`
+   * - standard cells
+     - about 36,000 x 12.5 um\ :sup:`2`
+     - 0.45 mm\ :sup:`2`
+   * - placed area
+     - 2.276 + 0.45
+     - 2.726 mm\ :sup:`2`
+   * - core at 46% utilization
+     - 2.726 / 0.46
+     - 5.93 mm\ :sup:`2`
+   * - L area
+     - 0.75 x (1.6 H x H) = 1.2 H\ :sup:`2`
+     - H = 2,222 um
+   * - bounding box
+     - 1.6 H x H
+     - 3,556 x 2,222 um, about 3,560 x 2,225 um
+   * - notch
+     - 0.8 H x 0.5 H
+     - 1,778 x 1,111 um, about 1,780 x 1,112 um
+
+The exact outline is computed from the first synthesis and fixed at RTL
+freeze. The die is a polygon given by the six corners of the L to
+``initialize_floorplan -die_area``. No rectangular fallback exists, because a
+rectangle would put the camera pins on the bottom edge and the notch inside the
+hand-off abstract.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+   y=2225 +------------------------------+------------------------------+
+          | AXI4 pins: fetcher, renderer                                |
+   left   | registers                    |    R4            R5          |
+   edge:  | compare, tile counters       |                              |
+   AHB,   |                     tracker  |    R6            R7          |
+   rec,   +------------------------------+------------------------------+ y=1112
+   scan,  |    R0            R1          | <- camera pins, clk          :
+   hclk,  |                              |                              :
+   resets |    R2            R3          |    notch: camera receiver,   :
+          |                              |    not part of this block    :
+   y=0    +------------------------------+ . . . . . . . . . . . . . . .:
+          x=0                         x=1780                        x=3560
+
+The SRAMs wrap the notch in two groups of two by two. Slots 0 to 3 lie left of
+the notch and slots 4 to 7 above it, and the upper-left quadrant holds the
+logic. The tracker sits at the inner corner of the L, where the camera pins,
+both SRAM groups and the compare unit meet.
+
+Every macro has pins on all four sides, so none is flush with the core edge.
+Each keeps a channel of at least 60 um to its neighbours and 40 um to the
+core edge, and the channels carry soft placement blockages to keep general
+logic out. With a 60 um channel on the side that faces the logic and 40 um on
+the core edges, a group needs at most 40 + 683.1 + 60 + 683.1 + 60 = 1,526 um
+of width and 40 + 416.54 + 60 + 416.54 + 60 = 993 um of height, which fits its
+1,778 x 1,111 um quadrant with room for the pin drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros
+     - orientation
+     - ``dout1`` faces
+     - ``din0``, ``wmask0``, ``addr1[8:7]`` face
+   * - upper row, left group
+     - R0, R1
+     - FS
+     - middle channel
+     - logic quadrant
+   * - lower row, left group
+     - R2, R3
+     - N
+     - middle channel
+     - bottom edge channel
+   * - upper row, upper group
+     - R4, R5
+     - FS
+     - middle channel
+     - top edge channel
+   * - lower row, upper group
+     - R6, R7
+     - N
+     - middle channel
+     - notch edge channel
+
+The middle channel of each group holds the capture registers of both rows. The
+outer channels carry the write bus, which is registered once per group, and
+the SRAM pin drivers. The floorplan script places the capture registers beside
+each read port and the drivers beside their pins before global placement.
+
+The SRAM Liberty limits the transition on ``addr0``, ``addr1`` and ``wmask0``
+to 0.04 ns, which no sky130hd driver meets at the slow corner even on a bare
+pin (``buf_12`` gives about 42 ps). Each of these 176 pins (22 per SRAM)
+therefore gets its own strong last driver within a few um of the pin. Sign-off
+lists the pins under ``[[timing.macro_pin]]`` with that reason and an SDC
+maximum transition that the drivers meet.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - notch, inner vertical edge, near its top end
+     - ``cam_*``, ``clk``
+     - 22
+   * - top, above the fetcher
+     - ``axi_*``
+     - 111
+   * - left
+     - ``ahb_*``, ``rec_*``, ``scan_*``, ``test_mode``, ``hclk``,
+       ``hresetn``, ``rst_n``
+     - 141
+
+The most crowded edge is the left one, with 141 pins over 2,222 um at a pitch
+of about 16 um. Signal routing uses met1 to met4.
+
+Power grid
+----------
+
+The grid has met1 rails along the standard cell rows, met4 vertical straps
+over the logic and met5 horizontal straps over the whole block, SRAMs
+included. The met5 straps are the chip grid where it crosses the block, so the
+block's supply pins are on met5 and signal routing stops at met4. A macro grid
+joins each SRAM's met4 ring to the met5 straps.
+
+Static IR drop must stay within 3% of 1.8 V, which is 54 mV on each rail, with
+each SRAM taken as 6 mW (48 mW for eight) and the logic at the workload's
+activity. The block is the project's only level, so the whole 3% is its own.
+Sign-off feeds the grid only where the chip grid feeds it, at both ends of each
+met5 strap on the block boundary (the notch edge included for the lower
+straps), never at every strap crossing. The drop estimated at planning is about
+12 mV. The ECO revision checks the drop again at its own activity.
+
+Test
+----
+
+The block has full scan. Every flip-flop outside the SRAMs is a scan
+flip-flop, stitched during placement into 8 chains. No chain crosses a clock
+domain, and no chain ends on the first stage of a synchronizer. Clock gates are
+explicit ``vdv_clock_gate`` instances on the wide register banks
+(accumulators, reference windows, tile counters, FIFO entries, held, staging
+and shadow registers), with the test enable on ``scan_en`` so that every gated
+bank shifts. The scan ports stand in the RTL with ``scan_out`` tied low until
+the chains are stitched. Sign-off lists them as inserted, with ``scan_en`` and
+``test_mode`` held at 0, so equivalence compares the functional mode. A
+scan-shift simulation flushes a pattern through every chain of the final
+netlist.
+
+Timing budgets
+--------------
+
+Port budgets give the external share of the period, and the block keeps the
+rest. Every minimum external delay is 0, drivers are
+``sky130_fd_sc_hd__buf_2`` and loads are 15 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - share inside the block
+     - 84 MHz
+     - 87.5 MHz
+   * - camera pin to first register
+     - 65% (35% outside)
+     - 7.74 ns
+     - 7.43 ns
+   * - AXI4 pin to register and register to pin
+     - 50%
+     - 5.95 ns
+     - 5.71 ns
+   * - record pin to register and register to pin
+     - 55% (45% outside)
+     - 6.55 ns
+     - 6.29 ns
+   * - AHB-Lite and ``hresetn``, on the 20 ns fabric clock
+     - 55% (45% outside)
+     - 11 ns
+     - 11 ns
+   * - ``scan_in`` and ``scan_out``, on the 40 ns shift clock
+     - 60% (40% outside)
+     - 24 ns
+     - 24 ns
+
+The SRAM read path has half a period. The macro's data change 0.53 ns after
+the falling edge (typical view), or 0.58 ns with the 10% derate. Less 0.357 ns
+of uncertainty and about 0.1 ns of skew, 4.91 ns remain for wire and setup at
+84 MHz (5.952 - 0.582 - 0.357 - 0.1) and 4.68 ns at 87.5 MHz. These figures rest
+on the typical-only SRAM model and are estimates.
+
+Inside the core the renderer's merge loop, every accumulate, every argmin step
+and every FIFO pointer update take one cycle each, with no carry chain over 12
+bits in a cycle on the wide datapaths. The RTL is frozen before the ECO, so it
+is pipelined for 87.5 MHz. Placed timing at the slow corner, with scan
+flip-flops, clock gates, 5% OCV and uncertainty, must be within 0.6 ns (5%) of
+11.904 ns before routing starts, and at RTL freeze it must show no negative
+slack at 11.428 ns. The 55 accumulator paths keep at least 0.5 ns of slack at
+11.904 ns, because a miss there repeats across every copy and alone would
+exceed the ECO's touch limit of 3% of instances.
+
+Reference rate
+--------------
+
+The renderer takes at most 512 + R cycles for a line of R runs, so a line at
+the RIP's cap of 1,536 runs takes at most 2,048 cycles. The fetcher and
+renderer together must sustain one 1,536-run line every 2,090 cycles or less,
+with AXI4 read latency up to 64 cycles. At 84 MHz this leaves 2,134 - 2,090 =
+44 cycles per line, so the one extra line that a step up costs is won back
+within 2,090 / 44 = 47.5, that is 48 lines. At 87.5 MHz the surplus is 47
+cycles and the line is won back within 45 lines. The nominal read latency is 32
+cycles.
+
+The renderer consumes at most one run per cycle, which is half a beat of the
+run FIFO. A burst is issued only when the FIFO has room for all outstanding
+beats and the new burst, so when a burst is issued the other 48 - 8 = 40 beats
+are already stored or in flight. The renderer needs at least 40 x 2 = 80 cycles
+to consume them, so the new burst's data may arrive up to about 80 cycles after
+it is issued. Five outstanding bursts of 8 beats are the same 40 beats, so they
+sustain half a beat per cycle at a latency of 80 cycles. The goal of 64 cycles
+leaves 16 cycles for the fetcher's issue delay and the changes of line.
+
+The testbench's workload run reports the rate as ``FIGURE line_cycles N``,
+measured at the AXI4 port as the longest interval between the first run-record
+reads of consecutive 1,536-run lines while the ring has free slots, with the
+memory answering after 32 cycles. The specification's goal is
+``bench_line_cycles`` of at most 2,090.
+
+Sizing
+------
+
+The number of horizontal offsets moves the size most. It is ``H_OFFSETS`` in
+``vdv_pkg``, odd, 11 as planned and accepted from 7 to 15. Each step of two
+offsets adds or removes ten accumulators with their difference logic and two
+window pixels per stream. After the first synthesis ``H_OFFSETS`` is set to
+the value in that range whose cell count lies nearest 36,000. No logic is added
+or removed to reach a size.
+
+.. list-table:: Widths
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - reason
+   * - accumulator
+     - 20 bits
+     - 4,096 x 255 < 2\ :sup:`20`
+   * - tile count
+     - 11 bits
+     - up to 1,024 flags of a kind per tile
+   * - record count field
+     - 7 bits
+     - held at 127
+   * - line number
+     - 16 bits
+     - up to 65,535 reference lines per page
+   * - page sequence
+     - 8 bits
+     - compared only for equality and a lead of one
+   * - run FIFO
+     - 48 x 64 bits
+     - hides about 80 cycles of read latency
+   * - record FIFO
+     - 16 x 32 bits
+     - one entry per record
+
+Figures pending
+---------------
+
+These figures come from the first synthesis and the first runs:
+
+* final ``H_OFFSETS`` and the cell count at each value tried
+* the tracker's scan delay, the compare latency and the argmin latency in
+  cycles
+* the cycle of the first read after line n's last beat, against 70
+* the apply and snapshot latencies in core and fabric cycles
+* flip-flop count, scan chain lengths and the split of chains between the
+  domains
+* exact outline corners, core area and utilization
+* strap pitch and width on met4 and met5, and the supply pin names
+* logic power at the workload and the static IR drop
+* ``line_cycles`` at 32 and 64 cycles of read latency
