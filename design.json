@@ -58,8 +58,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=limits",
+      "+test=late_base",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=axi +latency=64",
+      "+test=records",
+      "+test=camera",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

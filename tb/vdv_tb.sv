@@ -1,0 +1,1579 @@
+`timescale 1ns / 1ps
+
+package vdv_stimulus;
+
+  import vdv_pkg::*;
+  import vdv_model::*;
+
+  localparam int MISSING_INK = 255;
+  localparam int EXTRA_INK = 8;
+
+  // printing press tone curve with dot gain, far from the reset table
+  localparam int PRESS_TONE[16] = '{255, 197, 171, 150, 132, 116, 101, 87, 74, 62, 51, 40, 29, 19, 9, 0};
+
+  typedef enum int {
+    LINE_NORMAL,
+    LINE_SHORT,
+    LINE_LONG,
+    LINE_GAP,
+    LINE_NO_EOL,
+    LINE_NO_SOL
+  } line_kind_t;
+
+  typedef struct {
+    line_kind_t kind;
+    int point;
+    int gap;
+  } line_plan_t;
+
+  typedef struct {
+    int line_first;
+    int line_last;
+    int x_first;
+    int x_last;
+    int value;
+  } blob_t;
+
+  function automatic int unsigned hash(int unsigned a, int unsigned b, int unsigned c);
+    int unsigned x;
+    x = a * 32'h9e3779b1;
+    x ^= (b + 32'h7f4a7c15) * 32'h85ebca6b;
+    x ^= (c + 32'h165667b1) * 32'hc2b2ae35;
+    x ^= x >> 15;
+    x *= 32'h2c1b3c6d;
+    x ^= x >> 12;
+    x *= 32'h297a2d39;
+    x ^= x >> 15;
+    return x;
+  endfunction
+
+  function automatic int triangle(int step, int amplitude);
+    int phase;
+    phase = step % (4 * amplitude);
+    if (phase <= amplitude)
+      return phase;
+    if (phase <= 3 * amplitude)
+      return 2 * amplitude - phase;
+    return phase - 4 * amplitude;
+  endfunction
+
+  // a printed page: reference band list in memory and the scan the camera sees
+  class page_image;
+    int seed;
+    int lines;
+    int scan_lines;
+    int band_shift = 3;
+    bit dense = 1'b0;
+    bit quirks = 1'b0;
+    bit ignored = 1'b0;
+    bit end_with_eop = 1'b1;
+    int level_low = 2;
+    int level_high = 8;
+    int tint_left = 0;
+    int tint_right = 0;
+    int tint_level = 5;
+    int blank_line = -1000000;
+    int noise = 5;
+    int v_true[$];
+    int h_true[$];
+    blob_t blobs[$];
+    line_plan_t plan[int];
+    bit [31:0] base = '0;
+    bit [31:0] run_address[$];
+    bit [31:0] index_address[$];
+    bit [31:0] run_words[$];
+    int row[LINE_PIXELS];
+
+    function new(int seed, int lines, int scan_lines);
+      this.seed = seed;
+      this.lines = lines;
+      this.scan_lines = scan_lines;
+    endfunction
+
+    function int grid(int column, int band);
+      return level_low + int'(hash(seed, column, band) % (level_high - level_low + 1));
+    endfunction
+
+    // bilinear field over cells of 24 pixels by 8 lines, so neighbours differ by one level at most
+    function int smooth(int line, int pixel);
+      int x;
+      int y;
+      int column;
+      int band;
+      int fx;
+      int fy;
+      int total;
+      x = pixel + 24 * 1024;
+      y = line + 8 * 1024;
+      column = x / 24;
+      band = y / 8;
+      fx = x % 24;
+      fy = y % 8;
+      total = grid(column, band) * (24 - fx) * (8 - fy) + grid(column + 1, band) * fx * (8 - fy)
+            + grid(column, band + 1) * (24 - fx) * fy + grid(column + 1, band + 1) * fx * fy;
+      return (total + 96) / 192;
+    endfunction
+
+    function int world(int line, int pixel);
+      int phase;
+      if (line == blank_line)
+        return 0;
+      if (tint_right > 0 && pixel >= LINE_PIXELS - tint_right)
+        return tint_level;
+      if (tint_left > 0 && pixel < tint_left)
+        return tint_level;
+      if (quirks && (pixel < 8 || (line >= 10 && line < 18 && pixel >= 2000 && pixel < 2040)))
+        return 0;
+      if (dense) begin
+        phase = (pixel + 8192) % 8;
+        pixel -= phase < 3 ? phase : (phase < 6 ? phase - 3 : phase - 6);
+      end
+      return smooth(line, pixel);
+    endfunction
+
+    function void fill_row(int line, int offset);
+      for (int x = 0; x < LINE_PIXELS; x++)
+        row[x] = world(line, x + offset);
+    endfunction
+
+    function int unsigned reserved(int unsigned a, int unsigned b);
+      return hash(seed ^ 32'h3c3c_0f0f, a, b);
+    endfunction
+
+    // run records of one reference line, with the ignored oddities of a real band list
+    function void make_runs(int line, ref bit [31:0] records[$]);
+      int first;
+      int last;
+      bit [3:0] top;
+      records.delete();
+      fill_row(line, 0);
+      if (dense) begin
+        for (int word = 0; word < LINE_WORDS; word++) begin
+          records.push_back({4'(reserved(line, word)), 4'(row[8 * word]), 12'(8 * word + 2), 12'(8 * word)});
+          records.push_back({4'(reserved(line, word + 700)), 4'(row[8 * word + 3]), 12'(8 * word + 5), 12'(8 * word + 3)});
+          records.push_back({4'(reserved(line, word + 1400)), 4'(row[8 * word + 6]), 12'(8 * word + 7), 12'(8 * word + 6)});
+        end
+        return;
+      end
+      first = 0;
+      while (first < LINE_PIXELS) begin
+        last = first;
+        while (last + 1 < LINE_PIXELS && row[last + 1] == row[first])
+          last++;
+        if (row[first] != 0) begin
+          top = quirks ? 4'(reserved(line, first)) : 4'd0;
+          if (quirks && first > 0 && reserved(line, first + 5000) % 97 == 0)
+            records.push_back({4'd0, 4'(row[first] + 3), 12'(first - 1), 12'(first)});
+          records.push_back({top, 4'(row[first]), 12'(last), 12'(first)});
+        end
+        first = last + 1;
+      end
+    endfunction
+
+    // header, band table, line indexes and runs, placed from address on
+    function bit [31:0] build(memory_image memory, bit [31:0] address);
+      int bands;
+      int per_band;
+      int count;
+      int field;
+      bit [31:0] table_address[$];
+      bit [31:0] records[$];
+      bit [31:0] upper;
+
+      base = address;
+      per_band = 1 << band_shift;
+      bands = (lines + per_band - 1) / per_band;
+      memory.write(base, {32'(reserved(1, 1)), 12'(reserved(1, 2)), 4'(band_shift), 16'(lines)});
+      address = base + 32'(8 + 8 * bands);
+
+      for (int band = 0; band < bands; band++) begin
+        address += 32'(8 * (reserved(2, band) % 4));
+        table_address.push_back(address);
+        memory.write(base + 32'(8 + 8 * band), {32'(reserved(3, band)), address});
+        count = lines - band * per_band;
+        if (count > per_band)
+          count = per_band;
+        address += 32'(8 * count);
+      end
+
+      run_address.delete();
+      index_address.delete();
+      run_words.delete();
+      for (int line = 0; line < lines; line++) begin
+        make_runs(line, records);
+        address += 32'(8 * (reserved(4, line) % 8));
+        run_address.push_back(address);
+        for (int k = 0; k < records.size(); k += 2) begin
+          upper = k + 1 < records.size() ? records[k + 1] : 32'(reserved(5, line));
+          memory.write(address + 32'(4 * k), {upper, records[k]});
+        end
+        run_words.push_back(32'((records.size() + 1) / 2));
+        field = records.size();
+        if (dense && line % 5 == 3)
+          field = MAX_RUNS + 1 + int'(reserved(6, line) % 500);
+        index_address.push_back(table_address[line / per_band] + 32'(8 * (line % per_band)));
+        memory.write(index_address[line], {21'(reserved(7, line)), 11'(field), address});
+        address += 32'(8 * ((records.size() + 1) / 2));
+      end
+      return (address + 32'd256) & ~32'd63;
+    endfunction
+
+    function int pick(ref int values[$], input int line);
+      if (values.size() == 0)
+        return 0;
+      if (line < values.size())
+        return values[line];
+      return values[values.size() - 1];
+    endfunction
+
+    function int vertical(int line);
+      return pick(v_true, line);
+    endfunction
+
+    function int horizontal(int line);
+      return pick(h_true, line);
+    endfunction
+
+    // the paper under the camera: the reference world through the tone table, shifted, noisy, with defects
+    function void make_scan(int line, int tone[16], scan_buffer scan);
+      int value;
+      fill_row(line + vertical(line), horizontal(line));
+      for (int x = 0; x < LINE_PIXELS; x++) begin
+        value = tone[row[x]] + int'(hash(seed ^ 32'h5a5a_a5a5, line, x) % (2 * noise + 1)) - noise;
+        scan.pixel[x] = value < 0 ? 0 : (value > 255 ? 255 : value);
+      end
+      foreach (blobs[i])
+        if (line >= blobs[i].line_first && line <= blobs[i].line_last)
+          for (int x = blobs[i].x_first; x <= blobs[i].x_last; x++)
+            scan.pixel[x] = blobs[i].value;
+    endfunction
+
+    function void add_blob(int line_first, int line_last, int x_first, int x_last, int value);
+      blobs.push_back('{line_first, line_last, x_first, x_last, value});
+    endfunction
+
+    function void set_line(int line, line_kind_t kind, int point, int gap);
+      plan[line] = '{kind, point, gap};
+    endfunction
+
+    function void constant_truth(int v, int h);
+      v_true.delete();
+      h_true.delete();
+      v_true.push_back(v);
+      h_true.push_back(h);
+    endfunction
+
+    function void truth_at(int line, int v, int h);
+      while (v_true.size() <= line)
+        v_true.push_back(v_true.size() == 0 ? 0 : v_true[v_true.size() - 1]);
+      while (h_true.size() <= line)
+        h_true.push_back(h_true.size() == 0 ? 0 : h_true[h_true.size() - 1]);
+      v_true[line] = v;
+      h_true[line] = h;
+    endfunction
+  endclass
+
+endpackage
+
+module vdv_tb;
+
+  import vdv_pkg::*;
+  import vdv_model::*;
+  import vdv_stimulus::*;
+
+  localparam bit [11:0] ADDR_CTRL = 12'h000;
+  localparam bit [11:0] ADDR_COMMAND = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_NEXT_BASE = 12'h00c;
+  localparam bit [11:0] ADDR_CUR_BASE = 12'h010;
+  localparam bit [11:0] ADDR_THRESHOLDS = 12'h014;
+  localparam bit [11:0] ADDR_REG_INIT = 12'h018;
+  localparam bit [11:0] ADDR_REG_NOW = 12'h01c;
+  localparam bit [11:0] ADDR_LINE_COUNTS = 12'h020;
+  localparam bit [11:0] ADDR_REC_COUNTS = 12'h024;
+  localparam bit [11:0] ADDR_PAGE_COUNTS = 12'h028;
+  localparam bit [11:0] ADDR_TONE0 = 12'h030;
+
+  localparam int LINE_GOAL = 2090;
+
+  // clocks and resets
+  real period_ns = 11.904;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #10 hclk = ~hclk;
+
+  // design under test
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic cam_valid = 1'b0;
+  logic [15:0] cam_data = '0;
+  logic cam_sol = 1'b0;
+  logic cam_eol = 1'b0;
+  logic cam_sop = 1'b0;
+  logic cam_eop = 1'b0;
+  logic axi_arvalid;
+  logic axi_arready = 1'b0;
+  logic [31:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_rvalid = 1'b0;
+  logic axi_rready;
+  logic [63:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 1'b0;
+  logic rec_valid;
+  logic rec_ready = 1'b0;
+  logic [31:0] rec_data;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  vdv dut (.*);
+
+  // shared state
+  memory_image memory = new();
+  configuration settings = new();
+  verifier model = new(settings);
+  scan_buffer scan = new();
+  string test_name = "workload";
+  int latency = 32;
+  int arready_percent = 100;
+  int ready_percent = 100;
+  int line_gap = MIN_LINE_GAP;
+  int failures = 0;
+  bit bench_ready = 1'b0;
+  longint cycle = 0;
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return next_random() % 100 < percent;
+  endfunction
+
+  function automatic void fail(string reason);
+    failures++;
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+  endfunction
+
+  function automatic void expect_equal(longint actual, longint wanted, string what);
+    if (actual != wanted)
+      fail($sformatf("%s: got %0d (0x%0h), expected %0d (0x%0h)", what, actual, actual, wanted, wanted));
+  endfunction
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ahb-lite master
+  bit ahb_lock = 1'b0;
+
+  task automatic ahb_acquire();
+    while (ahb_lock)
+      @(posedge hclk);
+    ahb_lock = 1'b1;
+  endtask
+
+  // one transfer, driven 1 ns after a rising edge of hclk and sampled at the falling edge; Verilator
+  // resumes a task on a clock edge before the always blocks of that edge, so a drive on the edge races
+  task automatic ahb_cycle(input bit write, input bit [11:0] address, input bit [2:0] size,
+                           input bit [31:0] data, output bit [31:0] rdata, output bit error);
+    int cycles;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    @(negedge hclk);
+    if (!ahb_hreadyout)
+      fail("ahb: address phase met hreadyout low");
+    @(posedge hclk);
+    #1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write ? data : 32'(next_random());
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      cycles++;
+      if (ahb_hreadyout)
+        break;
+      if (!ahb_hresp)
+        fail($sformatf("ahb: wait state at 0x%03h", address));
+      @(posedge hclk);
+      #1;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    @(posedge hclk);
+    #1;
+    if (error && cycles != 2)
+      fail($sformatf("ahb: error response at 0x%03h took %0d cycles", address, cycles));
+  endtask
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size,
+                              input bit [31:0] data, output bit [31:0] rdata, output bit error);
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    ahb_cycle(write, address, size, data, rdata, error);
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    ahb_transfer(1'b1, address, 3'd2, data, rdata, error);
+    if (error)
+      fail($sformatf("ahb: write to 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, data, error);
+    if (error)
+      fail($sformatf("ahb: read of 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] wanted, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== wanted)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, wanted));
+  endtask
+
+  task automatic load_registers(configuration source);
+    reg_write(ADDR_CTRL, source.ctrl_word());
+    reg_write(ADDR_THRESHOLDS, source.thresholds_word());
+    reg_write(ADDR_REG_INIT, source.reg_init_word());
+    for (int k = 0; k < 4; k++)
+      reg_write(ADDR_TONE0 + 12'(4 * k), source.tone_word(k));
+  endtask
+
+  task automatic wait_apply_done();
+    bit [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (8) @(posedge hclk);
+      reg_read(ADDR_COMMAND, value);
+      polls++;
+    end while (value[0] && polls < 200);
+    if (value[0])
+      fail("apply never acknowledged");
+  endtask
+
+  task automatic apply_registers();
+    reg_write(ADDR_COMMAND, 32'd1);
+    wait_apply_done();
+  endtask
+
+  task automatic arm_base(page_image image);
+    reg_write(ADDR_NEXT_BASE, image.base);
+  endtask
+
+  // NEXT_TAKEN, then the base now rendered
+  task automatic wait_taken(page_image image);
+    bit [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (64) @(posedge hclk);
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (!value[0] && polls < 20000);
+    if (!value[0]) begin
+      fail($sformatf("base 0x%08h never taken", image.base));
+      return;
+    end
+    reg_write(ADDR_STATUS, 32'd0);
+    reg_read(ADDR_STATUS, value);
+    if (!value[0])
+      fail("writing 0 cleared STATUS.NEXT_TAKEN");
+    reg_write(ADDR_STATUS, 32'd1);
+    reg_expect(ADDR_CUR_BASE, image.base, "CUR_BASE after a take");
+  endtask
+
+  task automatic feed_pages(page_image images[$]);
+    foreach (images[i]) begin
+      arm_base(images[i]);
+      wait_taken(images[i]);
+    end
+  endtask
+
+  // axi4 read memory
+  typedef struct {
+    bit [31:0] address;
+    int beats;
+    longint due;
+  } burst_t;
+
+  burst_t bursts[$];
+  int beat_index = 0;
+  int error_beats = 0;
+  bit error_beats_cleared = 1'b0;
+  int stray_beats = 0;
+  int error_reads[int unsigned];
+  bit pending_ar = 1'b0;
+  bit [31:0] pending_address = '0;
+  bit [7:0] pending_length = '0;
+  longint last_ar_cycle = 0;
+  bit measuring = 1'b0;
+  bit [31:0] measure_address[8];
+  longint measure_cycle[8];
+  int measured_lines = 0;
+
+  always @(posedge clk) begin
+    bit [31:0] address;
+    if (!rst_n) begin
+      bursts.delete();
+      beat_index = 0;
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_arready <= 1'b0;
+      pending_ar = 1'b0;
+      error_beats = 0;
+    end else begin
+      if (axi_rvalid && axi_rready) begin
+        if (axi_rresp[1]) begin
+          error_beats++;
+          address = bursts[0].address + 32'(8 * beat_index);
+          error_reads[address[31:3]] = error_reads.exists(address[31:3]) ? error_reads[address[31:3]] + 1 : 1;
+        end
+        beat_index++;
+        if (beat_index == bursts[0].beats) begin
+          void'(bursts.pop_front());
+          beat_index = 0;
+        end
+      end
+
+      if (pending_ar && (!axi_arvalid || axi_araddr != pending_address || axi_arlen != pending_length))
+        fail("axi: read address changed or dropped before arready");
+      pending_ar = axi_arvalid && !axi_arready;
+      pending_address = axi_araddr;
+      pending_length = axi_arlen;
+
+      if (axi_arvalid && axi_arready) begin
+        if (axi_araddr[2:0] != 3'd0)
+          fail($sformatf("axi: unaligned address 0x%08h", axi_araddr));
+        if (axi_arlen > 8'd7)
+          fail($sformatf("axi: burst of %0d beats", axi_arlen + 1));
+        if (32'(axi_araddr[5:0]) + 32'(8 * (axi_arlen + 1)) > 32'd64)
+          fail($sformatf("axi: burst at 0x%08h of %0d beats crosses 64 bytes", axi_araddr, axi_arlen + 1));
+        bursts.push_back('{axi_araddr, int'(axi_arlen) + 1, cycle + longint'(latency)});
+        if (bursts.size() > MAX_BURSTS)
+          fail("axi: more than five bursts outstanding");
+        last_ar_cycle = cycle;
+        if (measuring && measured_lines < 8 && axi_araddr == measure_address[measured_lines]) begin
+          measure_cycle[measured_lines] = cycle;
+          measured_lines++;
+        end
+      end
+
+      if (bursts.size() > 0 && bursts[0].due <= cycle + 1) begin
+        address = bursts[0].address + 32'(8 * beat_index);
+        if (!memory.mapped(address) && !(axi_rvalid && !axi_rready))
+          stray_beats++;
+        axi_rvalid <= 1'b1;
+        axi_rdata <= memory.read(address);
+        axi_rresp <= memory.is_error(address) ? (address[3] ? 2'b11 : 2'b10) : 2'b00;
+        axi_rlast <= beat_index == bursts[0].beats - 1;
+      end else begin
+        axi_rvalid <= 1'b0;
+        axi_rlast <= 1'b0;
+        axi_rdata <= {next_random(), next_random()};
+        axi_rresp <= 2'(next_random());
+      end
+      axi_arready <= chance(arready_percent);
+    end
+  end
+
+  task automatic wait_fetch_idle(int quiet);
+    do
+      @(posedge clk);
+    while (bursts.size() != 0 || cycle - last_ar_cycle < quiet);
+  endtask
+
+  // the first run-record read of each of the first eight lines of a page
+  task automatic measure_line_cycles(page_image image);
+    for (int line = 0; line < 8; line++)
+      measure_address[line] = line < image.lines ? image.run_address[line] : 32'd1;
+    measured_lines = 0;
+    measuring = 1'b1;
+  endtask
+
+  task automatic finish_line_cycles(output int worst);
+    while (measured_lines < 8)
+      @(posedge clk);
+    measuring = 1'b0;
+    worst = 0;
+    for (int line = 1; line < 8; line++)
+      if (measure_cycle[line] - measure_cycle[line - 1] > worst)
+        worst = int'(measure_cycle[line] - measure_cycle[line - 1]);
+  endtask
+
+  // defect record sink
+  typedef enum int {READY_RANDOM, READY_HOLD} ready_mode_t;
+  ready_mode_t ready_mode = READY_RANDOM;
+  int records_received = 0;
+  bit last_valid = 1'b0;
+  bit last_ready = 1'b0;
+  bit [31:0] last_data = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      records_received = 0;
+      last_valid = 1'b0;
+      rec_ready <= 1'b0;
+    end else begin
+      if (last_valid && !last_ready && (!rec_valid || rec_data !== last_data))
+        fail("record link: rec_valid or rec_data changed while stalled");
+      if (rec_valid && rec_ready) begin
+        records_received++;
+        if (model.expected.size() == 0)
+          fail($sformatf("unexpected record 0x%08h (%s)", rec_data, describe_record(rec_data)));
+        else if (rec_data !== model.expected[0])
+          fail($sformatf("record 0x%08h (%s), expected 0x%08h (%s)", rec_data, describe_record(rec_data),
+                         model.expected[0], describe_record(model.expected[0])));
+        if (model.expected.size() != 0)
+          void'(model.expected.pop_front());
+      end
+      last_valid = rec_valid;
+      last_ready = rec_ready;
+      last_data = rec_data;
+      rec_ready <= ready_mode == READY_HOLD ? 1'b0 : chance(ready_percent);
+    end
+  end
+
+  // outputs held quiet in reset
+  bit core_was_low = 1'b0;
+
+  always @(posedge clk) begin
+    if (bench_ready && !rst_n && core_was_low && (axi_arvalid || axi_rready || rec_valid))
+      fail("core reset: axi_arvalid, axi_rready or rec_valid high");
+    core_was_low = !rst_n;
+  end
+
+  always @(posedge hclk)
+    if (bench_ready && !hresetn && (!ahb_hreadyout || ahb_hresp))
+      fail("fabric reset: ahb_hreadyout low or ERROR");
+
+  // registration and line number seen through REG_NOW in the middle of a line
+  event sample_event;
+  bit [31:0] sample_expected = '0;
+  int samples = 0;
+
+  initial begin
+    bit [31:0] wanted;
+    bit [31:0] value;
+    forever begin
+      @(sample_event);
+      wanted = sample_expected;
+      reg_read(ADDR_REG_NOW, value);
+      samples++;
+      if (value != wanted)
+        fail($sformatf("REG_NOW 0x%08h (line %0d v %0d h %0d), expected line %0d v %0d h %0d", value,
+                       value[31:16], $signed(value[7:0]), $signed(value[15:8]), wanted[31:16],
+                       $signed(wanted[7:0]), $signed(wanted[15:8])));
+    end
+  end
+
+  // camera
+  int camera_page = -1;
+  int camera_line = -1;
+  int camera_beat = -1;
+  bit camera_ignored = 1'b0;
+  event line_started;
+  logic [15:0] line_beats[LINE_BEATS];
+
+  task automatic camera_idle();
+    int unsigned noise;
+    noise = next_random();
+    cam_valid <= 1'b0;
+    cam_data <= 16'(noise);
+    cam_sol <= noise[16];
+    cam_eol <= noise[17];
+    cam_sop <= noise[18];
+    cam_eop <= noise[19];
+  endtask
+
+  task automatic drive_line(line_plan_t plan, bit sop, bit eop, bit sample, output int delivered, output bit good);
+    int total;
+    bit eol;
+    total = plan.kind == LINE_LONG ? LINE_BEATS + plan.point : (plan.kind == LINE_SHORT ? plan.point + 1 : LINE_BEATS);
+    for (int k = 0; k < LINE_BEATS; k++)
+      line_beats[k] = {8'(scan.pixel[2 * k + 1]), 8'(scan.pixel[2 * k])};
+    for (int k = 0; k < total; k++) begin
+      if (plan.kind == LINE_GAP && k == plan.point)
+        repeat (5) begin
+          @(negedge clk);
+          camera_idle();
+        end
+      @(negedge clk);
+      camera_beat = k;
+      cam_valid <= 1'b1;
+      cam_data <= k < LINE_BEATS ? line_beats[k] : 16'(next_random());
+      cam_sol <= k == 0 && plan.kind != LINE_NO_SOL;
+      cam_sop <= k == 0 && sop && plan.kind != LINE_NO_SOL;
+      eol = k == total - 1 && plan.kind != LINE_NO_EOL;
+      cam_eol <= eol;
+      cam_eop <= eol && eop;
+      if (sample && k == LINE_BEATS / 2) begin
+        sample_expected = model.reg_now_word();
+        ->sample_event;
+      end
+    end
+    @(negedge clk);
+    camera_idle();
+    case (plan.kind)
+      LINE_SHORT: delivered = plan.point + 1;
+      LINE_GAP: delivered = plan.point;
+      default: delivered = LINE_BEATS;
+    endcase
+    good = plan.kind == LINE_NORMAL;
+  endtask
+
+  task automatic drive_page(page_image image, int index);
+    reference_page page_reference;
+    line_plan_t plan;
+    bit sop;
+    bit eop;
+    bit feed;
+    int delivered;
+    bit good;
+    page_reference = new(memory, image.base);
+    for (int n = 0; n < image.scan_lines; n++) begin
+      plan = image.plan.exists(n) ? image.plan[n] : '{LINE_NORMAL, 0, line_gap};
+      sop = n == 0;
+      eop = n == image.scan_lines - 1 && image.end_with_eop;
+      if (sop)
+        camera_ignored = image.ignored;
+      camera_page = index;
+      camera_line = n;
+      camera_beat = -1;
+      ->line_started;
+      image.make_scan(n, settings.tone, scan);
+      feed = !camera_ignored && plan.kind != LINE_NO_SOL;
+      if (feed && sop)
+        model.start_page(page_reference);
+      drive_line(plan, sop, eop, feed && (plan.kind != LINE_GAP || plan.point > LINE_BEATS / 2), delivered, good);
+      if (feed && !camera_ignored)
+        model.scan_line(scan, delivered, good, eop && (plan.kind == LINE_NORMAL || plan.kind == LINE_SHORT));
+      repeat (plan.gap - 1) begin
+        @(negedge clk);
+        camera_idle();
+      end
+    end
+  endtask
+
+  task automatic wait_camera(int page, int line, int beat);
+    while (camera_page < page || (camera_page == page && camera_line < line))
+      @(line_started);
+    while (camera_page == page && camera_line == line && camera_beat < beat)
+      @(negedge clk);
+  endtask
+
+  // resets and start-up
+  task automatic start_bench();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("latency=%d", latency));
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    bench_ready = 1'b1;
+    repeat (4) @(posedge hclk);
+    #1;
+    hresetn <= 1'b1;
+    #(7.3);
+    rst_n = 1'b1;
+    repeat (20) @(posedge hclk);
+  endtask
+
+  function automatic configuration press_settings();
+    configuration result = new();
+    result.tone = PRESS_TONE;
+    result.missing = 48;
+    result.extra = 56;
+    result.tile = 16;
+    return result;
+  endfunction
+
+  task automatic use_settings(configuration source);
+    settings = source;
+    model.settings = source;
+  endtask
+
+  // counters, snapshot and record totals at the end of a run
+  int underrun_slack_low = 0;
+  int underrun_slack_high = 0;
+
+  task automatic finish_run();
+    bit [31:0] value;
+    int waited;
+    waited = 0;
+    while (model.expected.size() != 0 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d records never arrived, first %s", model.expected.size(), describe_record(model.expected[0])));
+    repeat (200) @(posedge hclk);
+
+    reg_read(ADDR_LINE_COUNTS, value);
+    if (int'(value[15:0]) < (model.underruns + underrun_slack_low) % 65536
+        || int'(value[15:0]) > (model.underruns + underrun_slack_high) % 65536)
+      fail($sformatf("LINE_COUNTS.UNDERRUNS %0d, expected %0d plus %0d to %0d", value[15:0], model.underruns,
+                     underrun_slack_low, underrun_slack_high));
+    expect_equal(value[31:16], model.line_errors % 65536, "LINE_COUNTS.ERRORS");
+    reg_read(ADDR_REC_COUNTS, value);
+    expect_equal(value[15:0], records_received % 65536, "REC_COUNTS.SENT");
+    expect_equal(value[31:16], model.dropped % 65536, "REC_COUNTS.DROPPED");
+    reg_read(ADDR_PAGE_COUNTS, value);
+    expect_equal(value[15:0], model.pages % 65536, "PAGE_COUNTS.PAGES");
+    expect_equal(value[31:16], error_beats % 65536, "PAGE_COUNTS.AXI_ERRORS");
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[1], error_beats != 0 && !error_beats_cleared, "STATUS.AXI_ERROR");
+    expect_equal(value[4:2], 3'b010, "STATUS page, configured and reset bits after the last page");
+    foreach (memory.failing[word])
+      if (!error_reads.exists(word))
+        fail($sformatf("error beat at 0x%08h never read", {word[28:0], 3'b000}));
+
+    $display("summary: test %s, %0d pages, %0d lines compared, %0d tracked, %0d/%0d steps, %0d records, %0d dropped, %0d underruns, %0d errors, %0d REG_NOW samples, %0d stray beats",
+             test_name, model.pages, model.compared_lines, model.tracked_lines, model.vertical_steps,
+             model.horizontal_steps, model.records_made, model.dropped, model.underruns, model.line_errors,
+             samples, stray_beats);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  initial begin
+    longint expected_cycles;
+    start_bench();
+    case (test_name)
+      "workload": test_workload();
+      "drift": test_drift();
+      "limits": test_limits();
+      "late_base": test_late_base();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "axi": test_axi();
+      "records": test_records();
+      "camera": test_camera();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog, sized from the lines that a run drives
+  longint watchdog_cycles = 600000;
+
+  initial begin
+    forever begin
+      #(20000.0 * period_ns);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog after %0d cycles in test %s", cycle, test_name));
+        $finish;
+      end
+    end
+  end
+
+  task automatic set_watchdog(int lines);
+    watchdog_cycles = longint'(lines) * 2600 + 60000;
+  endtask
+
+  // common start: settings, first base taken, optional throughput measurement
+  task automatic start_pages(configuration source, page_image first, bit measure, output int worst);
+    use_settings(source);
+    load_registers(source);
+    worst = 0;
+    measure_line_cycles(first);
+    arm_base(first);
+    wait_taken(first);
+    if (measure) begin
+      finish_line_cycles(worst);
+      wait_fetch_idle(400);
+    end else begin
+      // the renderer outruns the camera, so the scan may start once five lines are under way
+      while (measured_lines < 5)
+        @(posedge clk);
+      measuring = 1'b0;
+      repeat (600) @(posedge clk);
+    end
+  endtask
+
+  // sustained page of 1,536-run lines at the minimum gap, and the line figure
+  task automatic test_workload();
+    page_image page = new(11, 48, 48);
+    int worst;
+    set_watchdog(64);
+    ready_percent = 90;
+    page.dense = 1'b1;
+    page.band_shift = 4;
+    page.truth_at(2, 0, 1);
+    page.add_blob(4, 9, 170, 175, MISSING_INK);
+    page.add_blob(10, 14, 1282, 1286, EXTRA_INK);
+    page.add_blob(20, 23, 2468, 2471, MISSING_INK);
+    page.add_blob(25, 25, 3204, 3220, EXTRA_INK);
+    page.add_blob(27, 30, 4090, 4095, EXTRA_INK);
+    page.add_blob(40, 47, 600, 603, MISSING_INK);
+    page.add_blob(42, 44, 3000, 3031, EXTRA_INK);
+    void'(page.build(memory, 32'h8078_0000));
+    start_pages(press_settings(), page, 1'b1, worst);
+    $display("FIGURE line_cycles %0d", worst);
+    drive_page(page, 0);
+  endtask
+
+  // same-direction steps with no underrun, then a step on every line at the minimum gap
+  task automatic test_drift();
+    page_image first = new(21, 42, 36);
+    page_image second = new(22, 35, 32);
+    page_image later[$];
+    bit [31:0] address;
+    int worst;
+    int steps_before;
+    set_watchdog(80);
+    ready_percent = 75;
+    for (int n = 0; n < 36; n++)
+      first.truth_at(n, n / 7 > 5 ? 5 : n / 7, -(n / 12));
+    first.add_blob(3, 9, 700, 705, MISSING_INK);
+    first.add_blob(30, 35, 2100, 2105, EXTRA_INK);
+    first.add_blob(28, 31, 3800, 3805, MISSING_INK);
+    for (int n = 0; n < 32; n++)
+      second.truth_at(n, n < 2 ? 0 : (n % 2 == 0 ? 1 : 0), n < 2 ? 0 : triangle(n - 1, 4));
+    second.add_blob(12, 17, 1500, 1505, EXTRA_INK);
+    address = first.build(memory, 32'h4a90_0000);
+    void'(second.build(memory, address));
+    start_pages(press_settings(), first, 1'b0, worst);
+    later.push_back(second);
+    fork
+      feed_pages(later);
+    join_none
+    drive_page(first, 0);
+    steps_before = model.vertical_steps;
+    drive_page(second, 1);
+    if (model.vertical_steps - steps_before != 30)
+      fail($sformatf("stimulus: second page stepped %0d times, not on every tracked line",
+                     model.vertical_steps - steps_before));
+  endtask
+
+  // horizontal and vertical limits with tints across both segment edges, pages back to back
+  task automatic test_limits();
+    configuration source = press_settings();
+    page_image right = new(31, 32, 32);
+    page_image left = new(32, 32, 32);
+    page_image later[$];
+    bit [31:0] address;
+    int worst;
+    set_watchdog(68);
+    source.v_limit = 1;
+    source.h_limit = 3;
+    right.level_low = 3;
+    right.level_high = 7;
+    right.tint_right = 192;
+    right.constant_truth(2, 4);
+    right.add_blob(8, 13, 1000, 1005, EXTRA_INK);
+    left.level_low = 3;
+    left.level_high = 7;
+    left.tint_left = 192;
+    left.band_shift = 15;
+    left.constant_truth(-1, -4);
+    left.add_blob(25, 30, 2500, 2505, MISSING_INK);
+    address = right.build(memory, 32'h2548_0000);
+    void'(left.build(memory, address));
+    start_pages(source, right, 1'b0, worst);
+    later.push_back(left);
+    fork
+      feed_pages(later);
+    join_none
+    drive_page(right, 0);
+    if (model.h != 3 || model.v != 1)
+      fail("stimulus: right page did not end at the limits");
+    drive_page(left, 1);
+    if (model.h != -3 || model.v != -1)
+      fail("stimulus: left page did not end at the limits");
+  endtask
+
+  // next base written after the page has started, then a page on time
+  task automatic test_late_base();
+    page_image first = new(41, 8, 8);
+    page_image late = new(42, 36, 36);
+    page_image third = new(43, 24, 24);
+    bit [31:0] address;
+    bit [31:0] value;
+    int worst;
+    set_watchdog(72);
+    first.truth_at(3, 0, 1);
+    first.add_blob(2, 7, 300, 305, MISSING_INK);
+    late.add_blob(32, 35, 900, 905, EXTRA_INK);
+    late.add_blob(33, 35, 2000, 2006, MISSING_INK);
+    third.truth_at(2, 0, -1);
+    third.truth_at(3, 1, -1);
+    third.add_blob(2, 8, 1200, 1205, EXTRA_INK);
+    third.add_blob(18, 23, 4000, 4005, MISSING_INK);
+    address = first.build(memory, 32'h1230_0000);
+    address = late.build(memory, address);
+    void'(third.build(memory, address));
+    start_pages(press_settings(), first, 1'b0, worst);
+    fork
+      begin
+        wait_camera(1, 1, 100);
+        arm_base(late);
+        wait_taken(late);
+        arm_base(third);
+        wait_taken(third);
+      end
+      begin
+        wait_camera(2, 1, 0);
+        reg_read(ADDR_LINE_COUNTS, value);
+        $display("late base: %0d underruns on the late page", value[15:0]);
+      end
+    join_none
+    // the late page starts with no base, and how many of its lines underrun depends on the fetch timing
+    underrun_slack_low = 2;
+    underrun_slack_high = 8;
+    drive_page(first, 0);
+    drive_page(late, 1);
+    drive_page(third, 2);
+  endtask
+
+  // core reset alone in mid-page with an apply in flight
+  task automatic test_core_reset();
+    configuration source = press_settings();
+    page_image first = new(51, 48, 48);
+    page_image unused = new(52, 24, 24);
+    page_image second = new(53, 24, 24);
+    bit [31:0] address;
+    int worst;
+    set_watchdog(80);
+    first.add_blob(6, 11, 400, 405, MISSING_INK);
+    first.add_blob(33, 36, 3000, 3007, EXTRA_INK);
+    first.add_blob(40, 45, 1600, 1605, MISSING_INK);
+    second.truth_at(2, 0, 1);
+    second.add_blob(17, 22, 2200, 2205, EXTRA_INK);
+    address = first.build(memory, 32'hc0a8_0000);
+    address = unused.build(memory, address);
+    void'(second.build(memory, address));
+    start_pages(source, first, 1'b0, worst);
+    arm_base(unused);
+    fork
+      begin
+        wait_camera(0, 36, 600);
+        core_reset_in_page(source, second);
+      end
+    join_none
+    drive_page(first, 0);
+    drive_page(second, 1);
+  endtask
+
+  task automatic core_reset_in_page(configuration source, page_image next);
+    bit [31:0] value;
+    bit error;
+    if (model.expected.size() != 0)
+      fail("core reset: records of the first tile row still pending");
+    reg_write(ADDR_COMMAND, 32'd1);
+    #(3.1);
+    rst_n = 1'b0;
+    camera_ignored = 1'b1;
+    model.core_reset();
+
+    // snapshot registers read 0, the apply is held, the armed base is gone
+    repeat (4) @(posedge hclk);
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[4:2], 3'b001, "STATUS reset, configured and page bits in a core reset");
+    reg_expect(ADDR_REG_NOW, 32'd0, "REG_NOW in a core reset");
+    reg_expect(ADDR_LINE_COUNTS, 32'd0, "LINE_COUNTS in a core reset");
+    reg_expect(ADDR_REC_COUNTS, 32'd0, "REC_COUNTS in a core reset");
+    reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS in a core reset");
+    reg_expect(ADDR_CUR_BASE, 32'd0, "CUR_BASE in a core reset");
+    reg_expect(ADDR_COMMAND, 32'd1, "COMMAND in a core reset");
+    reg_expect(ADDR_THRESHOLDS, source.thresholds_word(), "THRESHOLDS kept in a core reset");
+    repeat (20) @(posedge clk);
+
+    // an access in the first hclk cycle after the release; the new limit is never reached
+    ahb_acquire();
+    @(posedge hclk);
+    #(4.7);
+    rst_n = 1'b1;
+    @(posedge hclk);
+    #1;
+    source.v_limit = source.v_limit + 1;
+    ahb_cycle(1'b1, ADDR_REG_INIT, 3'd2, source.reg_init_word(), value, error);
+    if (error)
+      fail("write after the core reset answered ERROR");
+    ahb_lock = 1'b0;
+    reg_expect(ADDR_REG_INIT, source.reg_init_word(), "REG_INIT written as the core reset ended");
+
+    // fresh copy, then only a base armed after the reset is taken
+    wait_apply_done();
+    do begin
+      repeat (16) @(posedge hclk);
+      reg_read(ADDR_STATUS, value);
+    end while (value[2] || !value[3]);
+    arm_base(next);
+    wait_taken(next);
+  endtask
+
+  // fabric reset alone in mid-page with an apply in flight
+  task automatic test_fabric_reset();
+    configuration source = press_settings();
+    configuration later;
+    page_image first = new(61, 36, 36);
+    page_image second = new(62, 20, 20);
+    bit [31:0] address;
+    int worst;
+    set_watchdog(60);
+    first.truth_at(2, 0, 1);
+    first.truth_at(20, 0, 3);
+    first.add_blob(4, 9, 1000, 1005, MISSING_INK);
+    first.add_blob(26, 31, 2000, 2005, EXTRA_INK);
+    second.constant_truth(0, 2);
+    second.add_blob(10, 15, 3300, 3305, MISSING_INK);
+    address = first.build(memory, 32'h6064_0000);
+    void'(second.build(memory, address));
+    later = source.copy();
+    later.h0 = 2;
+    start_pages(source, first, 1'b0, worst);
+    arm_base(second);
+    fork
+      begin
+        wait_camera(0, 16, 500);
+        fabric_reset_in_page(later);
+      end
+    join_none
+    drive_page(first, 0);
+    drive_page(second, 1);
+    reg_expect(ADDR_CUR_BASE, second.base, "CUR_BASE, base kept by the core through a fabric reset");
+  endtask
+
+  task automatic fabric_reset_in_page(configuration later);
+    bit [31:0] value;
+    bit error;
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    ahb_cycle(1'b1, ADDR_COMMAND, 3'd2, 32'd1, value, error);
+    hresetn <= 1'b0;
+
+    // a write during the reset is ignored
+    @(posedge hclk);
+    #1;
+    ahb_cycle(1'b1, ADDR_REG_INIT, 3'd2, 32'd0, value, error);
+    repeat (6) @(posedge hclk);
+    #1;
+
+    // a write whose address phase is in the first cycle after the release
+    hresetn <= 1'b1;
+    ahb_cycle(1'b1, ADDR_THRESHOLDS, 3'd2, later.thresholds_word(), value, error);
+    if (error)
+      fail("write after the fabric reset answered ERROR");
+    ahb_lock = 1'b0;
+    reg_expect(ADDR_THRESHOLDS, later.thresholds_word(), "THRESHOLDS written as the fabric reset ended");
+
+    // registers back at reset values, the core keeps its own
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after a fabric reset");
+    // NEXT_ARMED may show the base that the core still holds, so only the apply bit is checked
+    reg_read(ADDR_COMMAND, value);
+    expect_equal(value[0], 0, "COMMAND.APPLY after a fabric reset");
+    reg_expect(ADDR_NEXT_BASE, 32'd0, "NEXT_BASE after a fabric reset");
+    reg_expect(ADDR_REG_INIT, 32'h1008_0000, "REG_INIT after a fabric reset");
+    reg_expect(ADDR_TONE0, 32'hccdd_eeff, "TONE0 after a fabric reset");
+    reg_expect(ADDR_TONE0 + 12'd12, 32'h0011_2233, "TONE3 after a fabric reset");
+    repeat (40) @(posedge hclk);
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[4:2], 3'b110, "STATUS page, configured and reset bits after a fabric reset");
+
+    // restore, with a new start registration for the next page
+    load_registers(later);
+    apply_registers();
+    use_settings(later);
+  endtask
+
+  // read latency 64 with the line figure, error responses on a run beat, an index entry and a header
+  task automatic test_axi();
+    page_image first = new(71, 36, 36);
+    page_image broken = new(72, 40, 4);
+    page_image third = new(73, 20, 20);
+    page_image later[$];
+    bit [31:0] address;
+    bit [31:0] value;
+    int worst;
+    set_watchdog(72);
+    first.dense = 1'b1;
+    first.band_shift = 4;
+    first.truth_at(2, 0, 1);
+    first.truth_at(19, 0, 2);
+    first.add_blob(6, 11, 2600, 2605, MISSING_INK);
+    third.band_shift = 2;
+    third.add_blob(14, 19, 100, 105, EXTRA_INK);
+    address = first.build(memory, 32'hf0f0_0000);
+    address = broken.build(memory, address);
+    void'(third.build(memory, address));
+    memory.mark_error(first.run_address[20] + 32'(8 * 300));
+    memory.mark_error(first.index_address[30]);
+    memory.mark_error(broken.base);
+    start_pages(press_settings(), first, 1'b1, worst);
+    $display("line cycles at read latency %0d: %0d", latency, worst);
+    if (worst > LINE_GOAL)
+      fail($sformatf("line cycles %0d at read latency %0d, goal %0d", worst, latency, LINE_GOAL));
+    later.push_back(broken);
+    later.push_back(third);
+    fork
+      feed_pages(later);
+    join_none
+    drive_page(first, 0);
+    drive_page(broken, 1);
+    drive_page(third, 2);
+    repeat (200) @(posedge hclk);
+    reg_read(ADDR_STATUS, value);
+    if (!value[1])
+      fail("STATUS.AXI_ERROR not set");
+    reg_write(ADDR_STATUS, 32'd2);
+    error_beats_cleared = 1'b1;
+  endtask
+
+  // record link held until the fifo is full, drops counted
+  task automatic test_records();
+    page_image first = new(81, 48, 48);
+    page_image second = new(82, 10, 10);
+    page_image later[$];
+    bit [31:0] address;
+    int worst;
+    int x;
+    set_watchdog(64);
+    for (int k = 0; k < 40; k++) begin
+      x = 32 * (3 * k + 2);
+      if (k == 16) begin
+        first.add_blob(4, 12, x, x + 31, MISSING_INK);
+      end else if (k == 17) begin
+        first.add_blob(4, 9, x, x + 2, MISSING_INK);
+        first.add_blob(4, 8, x + 10, x + 13, EXTRA_INK);
+      end else if (k == 18) begin
+        first.add_blob(0, 31, x, x + 7, EXTRA_INK);
+      end else begin
+        first.add_blob(4, 8, x + 4, x + 8, k % 2 == 1 ? EXTRA_INK : MISSING_INK);
+      end
+    end
+    for (int k = 0; k < 12; k++)
+      first.add_blob(40, 44, 32 * (10 * k + 3), 32 * (10 * k + 3) + 4, MISSING_INK);
+    second.add_blob(3, 8, 1200, 1205, EXTRA_INK);
+    address = first.build(memory, 32'h0818_0000);
+    void'(second.build(memory, address));
+    start_pages(press_settings(), first, 1'b0, worst);
+    later.push_back(second);
+    fork
+      feed_pages(later);
+      begin
+        wait_camera(0, 28, 0);
+        ready_mode = READY_HOLD;
+        model.hold_records(1'b1);
+        wait_camera(0, 36, 0);
+        model.hold_records(1'b0);
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+      end
+    join_none
+    drive_page(first, 0);
+    drive_page(second, 1);
+    if (model.dropped != 24)
+      fail($sformatf("stimulus: %0d records dropped, 24 planned", model.dropped));
+  endtask
+
+  // malformed lines and missing markers
+  task automatic test_camera();
+    configuration source = press_settings();
+    page_image first = new(91, 42, 40);
+    page_image second = new(92, 24, 24);
+    page_image later[$];
+    bit [31:0] address;
+    int worst;
+    set_watchdog(70);
+    arready_percent = 80;
+    ready_percent = 80;
+    source.v0 = 1;
+    source.h0 = -2;
+    first.quirks = 1'b1;
+    first.band_shift = 0;
+    first.blank_line = 31;
+    first.end_with_eop = 1'b0;
+    first.truth_at(0, 1, -2);
+    first.truth_at(12, 1, -1);
+    first.set_line(3, LINE_SHORT, 1499, 90);
+    first.set_line(8, LINE_LONG, 40, 86);
+    first.set_line(12, LINE_GAP, 700, 120);
+    first.set_line(15, LINE_NO_EOL, 0, 300);
+    first.set_line(20, LINE_NO_SOL, 0, 86);
+    first.set_line(26, LINE_NORMAL, 0, 500);
+    first.add_blob(3, 3, 3200, 3231, MISSING_INK);
+    first.add_blob(12, 12, 2000, 2039, EXTRA_INK);
+    first.add_blob(15, 15, 480, 499, EXTRA_INK);
+    first.add_blob(34, 38, 1300, 1305, MISSING_INK);
+    second.quirks = 1'b1;
+    second.band_shift = 1;
+    second.constant_truth(1, -2);
+    second.set_line(23, LINE_SHORT, 1000, 86);
+    second.add_blob(0, 0, 600, 639, MISSING_INK);
+    second.add_blob(8, 13, 3000, 3005, EXTRA_INK);
+    second.add_blob(23, 23, 2100, 2131, EXTRA_INK);
+    address = first.build(memory, 32'h3c2c_0000);
+    void'(second.build(memory, address));
+    start_pages(source, first, 1'b0, worst);
+    later.push_back(second);
+    fork
+      feed_pages(later);
+    join_none
+    drive_page(first, 0);
+    drive_page(second, 1);
+  endtask
+
+  // register map, error responses, applies that meet, a disabled page and a base written twice
+  task automatic test_regs();
+    configuration source = press_settings();
+    configuration loose;
+    page_image disabled = new(101, 40, 3);
+    page_image first = new(102, 24, 24);
+    page_image wrong = new(103, 40, 8);
+    page_image second = new(104, 40, 8);
+    bit [31:0] address;
+    bit [31:0] value;
+    bit [31:0] words[$];
+    bit error;
+    int polls;
+    set_watchdog(48);
+    first.add_blob(5, 10, 1800, 1805, MISSING_INK);
+    first.add_blob(18, 23, 200, 205, EXTRA_INK);
+    second.add_blob(1, 6, 3500, 3505, MISSING_INK);
+    disabled.ignored = 1'b1;
+    address = first.build(memory, 32'h00d0_0000);
+    address = wrong.build(memory, address);
+    void'(second.build(memory, address));
+    disabled.base = first.base;
+    use_settings(source);
+
+    // fresh configuration after the power-up reset
+    polls = 0;
+    do begin
+      repeat (16) @(posedge hclk);
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (!value[3] && polls < 100);
+    expect_equal(value, 32'h8, "STATUS after reset");
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL reset");
+    reg_expect(ADDR_COMMAND, 32'd0, "COMMAND reset");
+    reg_expect(ADDR_NEXT_BASE, 32'd0, "NEXT_BASE reset");
+    reg_expect(ADDR_CUR_BASE, 32'd0, "CUR_BASE reset");
+    reg_expect(ADDR_THRESHOLDS, 32'h0010_4040, "THRESHOLDS reset");
+    reg_expect(ADDR_REG_INIT, 32'h1008_0000, "REG_INIT reset");
+    reg_expect(ADDR_REG_NOW, 32'd0, "REG_NOW reset");
+    reg_expect(ADDR_LINE_COUNTS, 32'd0, "LINE_COUNTS reset");
+    reg_expect(ADDR_REC_COUNTS, 32'd0, "REC_COUNTS reset");
+    reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS reset");
+    reg_expect(12'h02c, 32'd0, "unmapped 0x02c");
+    reg_expect(ADDR_TONE0, 32'hccdd_eeff, "TONE0 reset");
+    reg_expect(ADDR_TONE0 + 12'd4, 32'h8899_aabb, "TONE1 reset");
+    reg_expect(ADDR_TONE0 + 12'd8, 32'h4455_6677, "TONE2 reset");
+    reg_expect(ADDR_TONE0 + 12'd12, 32'h0011_2233, "TONE3 reset");
+
+    // writable and read-only bits
+    reg_write(ADDR_CTRL, 32'hffff_fffc);
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL reserved bits");
+    reg_write(ADDR_THRESHOLDS, 32'hffff_ffff);
+    reg_expect(ADDR_THRESHOLDS, 32'h03ff_ffff, "THRESHOLDS writable bits");
+    reg_write(ADDR_REG_INIT, 32'hffff_ffff);
+    reg_expect(ADDR_REG_INIT, 32'h7f7f_ffff, "REG_INIT writable bits");
+    reg_write(ADDR_TONE0 + 12'd8, 32'h5aa5_c33c);
+    reg_expect(ADDR_TONE0 + 12'd8, 32'h5aa5_c33c, "TONE2 written");
+    reg_write(ADDR_REG_NOW, 32'hffff_ffff);
+    reg_write(ADDR_LINE_COUNTS, 32'hffff_ffff);
+    reg_write(ADDR_REC_COUNTS, 32'hffff_ffff);
+    reg_write(ADDR_PAGE_COUNTS, 32'hffff_ffff);
+    reg_write(ADDR_CUR_BASE, 32'hffff_fff8);
+    reg_write(ADDR_STATUS, 32'hffff_ffff);
+    reg_write(12'h040, 32'hffff_ffff);
+    reg_write(12'hffc, 32'hffff_ffff);
+    reg_expect(ADDR_REG_NOW, 32'd0, "REG_NOW read-only");
+    reg_expect(ADDR_LINE_COUNTS, 32'd0, "LINE_COUNTS read-only");
+    reg_expect(ADDR_REC_COUNTS, 32'd0, "REC_COUNTS read-only");
+    reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS read-only");
+    reg_expect(ADDR_CUR_BASE, 32'd0, "CUR_BASE read-only");
+    reg_expect(ADDR_STATUS, 32'h8, "STATUS read-only bits");
+    reg_expect(12'h040, 32'd0, "unmapped 0x040");
+    reg_expect(12'hffc, 32'd0, "unmapped 0xffc");
+
+    // error responses and idle transfers change nothing
+    reg_write(ADDR_THRESHOLDS, 32'h0012_3456);
+    ahb_transfer(1'b1, ADDR_THRESHOLDS, 3'd0, 32'h0, value, error);
+    if (!error)
+      fail("byte write not answered ERROR");
+    ahb_transfer(1'b1, ADDR_THRESHOLDS + 12'd2, 3'd2, 32'h0, value, error);
+    if (!error)
+      fail("unaligned write not answered ERROR");
+    ahb_transfer(1'b0, ADDR_THRESHOLDS, 3'd1, 32'h0, value, error);
+    if (!error)
+      fail("halfword read not answered ERROR");
+    ahb_transfer(1'b1, ADDR_THRESHOLDS, 3'd3, 32'h0, value, error);
+    if (!error)
+      fail("doubleword write not answered ERROR");
+    idle_write(ADDR_THRESHOLDS, 2'b00, 1'b1);
+    idle_write(ADDR_THRESHOLDS, 2'b01, 1'b1);
+    idle_write(ADDR_THRESHOLDS, 2'b10, 1'b0);
+    reg_expect(ADDR_THRESHOLDS, 32'h0012_3456, "THRESHOLDS after refused transfers");
+
+    // pipelined bursts, no wait states
+    for (int k = 0; k < 4; k++)
+      words.push_back(source.tone_word(k));
+    burst_write(ADDR_TONE0, words);
+    burst_read(ADDR_TONE0, 4, words);
+    for (int k = 0; k < 4; k++)
+      expect_equal(words[k], source.tone_word(k), $sformatf("TONE%0d read by a burst", k));
+
+    // a page that starts while ENABLE is 0 is ignored
+    loose = source.copy();
+    loose.enable = 1'b0;
+    load_registers(loose);
+    apply_registers();
+    drive_page(disabled, 0);
+    repeat (200) @(posedge hclk);
+    reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS after a disabled page");
+    reg_expect(ADDR_LINE_COUNTS, 32'd0, "LINE_COUNTS after a disabled page");
+
+    // an apply requested while one is pending runs after it, with the later values
+    loose = source.copy();
+    loose.missing = 0;
+    loose.extra = 0;
+    loose.tile = 0;
+    load_registers(loose);
+    reg_write(ADDR_COMMAND, 32'd1);
+    reg_read(ADDR_COMMAND, value);
+    if (!value[0])
+      fail("COMMAND.APPLY not pending after the request");
+    reg_write(ADDR_THRESHOLDS, source.thresholds_word());
+    reg_write(ADDR_COMMAND, 32'd1);
+    wait_apply_done();
+    reg_write(ADDR_NEXT_BASE, first.base | 32'd7);
+    reg_read(ADDR_COMMAND, value);
+    if (!value[1])
+      fail("COMMAND.NEXT_ARMED not set by a NEXT_BASE write");
+    reg_expect(ADDR_NEXT_BASE, first.base, "NEXT_BASE low bits");
+    wait_taken(first);
+    wait_fetch_idle(400);
+
+    // the later of two base writes is armed
+    fork
+      begin
+        wait_camera(1, 4, 0);
+        arm_base(wrong);
+        arm_base(second);
+        reg_read(ADDR_COMMAND, value);
+        if (!value[1])
+          fail("COMMAND.NEXT_ARMED not set in a page");
+        reg_expect(ADDR_NEXT_BASE, second.base, "NEXT_BASE written twice");
+        reg_read(ADDR_STATUS, value);
+        if (!value[4])
+          fail("STATUS.PAGE_ACTIVE not set in a page");
+        wait_taken(second);
+      end
+    join_none
+    drive_page(first, 1);
+    drive_page(second, 2);
+  endtask
+
+  // transfers that must not write: idle, busy, or not selected
+  task automatic idle_write(bit [11:0] address, bit [1:0] transfer, bit select);
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    ahb_hsel <= select;
+    ahb_haddr <= address;
+    ahb_htrans <= transfer;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("ahb: idle transfer not answered OKAY");
+    @(posedge hclk);
+    #1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= 32'hffff_ffff;
+    @(negedge hclk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("ahb: idle transfer not answered OKAY");
+    @(posedge hclk);
+    #1;
+    ahb_lock = 1'b0;
+  endtask
+
+  // incrementing bursts, one address phase per cycle
+  task automatic burst_write(bit [11:0] address, bit [31:0] data[$]);
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    for (int k = 0; k <= data.size(); k++) begin
+      ahb_hsel <= k < data.size();
+      ahb_haddr <= address + 12'(4 * k);
+      ahb_htrans <= k == data.size() ? 2'b00 : (k == 0 ? 2'b10 : 2'b11);
+      ahb_hwrite <= k < data.size();
+      ahb_hsize <= 3'd2;
+      if (k > 0)
+        ahb_hwdata <= data[k - 1];
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("ahb: wait or error in a write burst");
+      @(posedge hclk);
+      #1;
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic burst_read(bit [11:0] address, int count, output bit [31:0] data[$]);
+    data.delete();
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    for (int k = 0; k <= count; k++) begin
+      ahb_hsel <= k < count;
+      ahb_haddr <= address + 12'(4 * k);
+      ahb_htrans <= k == count ? 2'b00 : (k == 0 ? 2'b10 : 2'b11);
+      ahb_hwrite <= 1'b0;
+      ahb_hsize <= 3'd2;
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("ahb: wait or error in a read burst");
+      if (k > 0)
+        data.push_back(ahb_hrdata);
+      @(posedge hclk);
+      #1;
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+endmodule
