@@ -1,7 +1,7 @@
 package vdv_pkg;
 
   // sizing
-  localparam int H_OFFSETS = 11;
+  localparam int H_OFFSETS = 7;
   localparam int H_SIDE = (H_OFFSETS - 1) / 2;
   localparam int V_STREAMS = 5;
   localparam int ACC_BITS = 20;
