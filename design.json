@@ -69,7 +69,8 @@
       "+test=axi +latency=64",
       "+test=records",
       "+test=camera",
-      "+test=regs"
+      "+test=regs",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

@@ -245,8 +245,17 @@ package vdv_model;
       page_open = 1'b1;
       pages++;
       line = 0;
-      v = settings.v0;
-      h = settings.h0;
+      v = clamp(settings.v0, settings.v_limit);
+      h = clamp(settings.h0, settings.h_limit);
+    endfunction
+
+    static function int clamp(int value, int limit);
+      return value > limit ? limit : (value < -limit ? -limit : value);
+    endfunction
+
+    // a line that came without the minimum gap or met an open line is never delivered
+    function void reject_line();
+      line_errors++;
     endfunction
 
     function void scan_line(scan_buffer scan, int beats, bit good, bit page_end);
@@ -392,16 +401,8 @@ package vdv_model;
         vertical_steps++;
       if (best_dh != 0)
         horizontal_steps++;
-      v += sign(best_dv);
-      h += sign(best_dh);
-      if (v > settings.v_limit)
-        v = settings.v_limit;
-      if (v < -settings.v_limit)
-        v = -settings.v_limit;
-      if (h > settings.h_limit)
-        h = settings.h_limit;
-      if (h < -settings.h_limit)
-        h = -settings.h_limit;
+      v = clamp(v + sign(best_dv), settings.v_limit);
+      h = clamp(h + sign(best_dh), settings.h_limit);
     endfunction
 
     static function int saturate(int count);

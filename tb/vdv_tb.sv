@@ -17,7 +17,9 @@ package vdv_stimulus;
     LINE_LONG,
     LINE_GAP,
     LINE_NO_EOL,
-    LINE_NO_SOL
+    LINE_NO_SOL,
+    LINE_CUT,
+    LINE_EARLY
   } line_kind_t;
 
   typedef struct {
@@ -32,6 +34,7 @@ package vdv_stimulus;
     int x_first;
     int x_last;
     int value;
+    bit relative;
   } blob_t;
 
   function automatic int unsigned hash(int unsigned a, int unsigned b, int unsigned c);
@@ -64,6 +67,10 @@ package vdv_stimulus;
     int scan_lines;
     int band_shift = 3;
     bit dense = 1'b0;
+    bit varied = 1'b0;
+    int family = 0;
+    int cached_line = -1000000;
+    int cached_segment[LINE_PIXELS + 128];
     bit quirks = 1'b0;
     bit ignored = 1'b0;
     bit end_with_eop = 1'b1;
@@ -115,7 +122,7 @@ package vdv_stimulus;
     endfunction
 
     function int world(int line, int pixel);
-      int phase;
+      int segment;
       if (line == blank_line)
         return 0;
       if (tint_right > 0 && pixel >= LINE_PIXELS - tint_right)
@@ -124,11 +131,88 @@ package vdv_stimulus;
         return tint_level;
       if (quirks && (pixel < 8 || (line >= 10 && line < 18 && pixel >= 2000 && pixel < 2040)))
         return 0;
-      if (dense) begin
-        phase = (pixel + 8192) % 8;
-        pixel -= phase < 3 ? phase : (phase < 6 ? phase - 3 : phase - 6);
+      if (dense || family != 0) begin
+        segment = segment_of(line, pixel);
+        return dense_level(line, segment);
       end
       return smooth(line, pixel);
+    endfunction
+
+    static function int floor_div(int value, int divisor);
+      return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
+    endfunction
+
+    // lines 0 to 7 use the phases in which a run straddles every word boundary
+    static function int phase_of(int pattern);
+      int straddle[5] = '{1, 3, 4, 6, 7};
+      if (pattern >= 0 && pattern < 8)
+        return straddle[pattern % 5];
+      return pattern - 8 * floor_div(pattern, 8);
+    endfunction
+
+    // lines of a family share one pattern; alternating lines are retouched in four runs, so their sums differ a little
+    function int pattern_of(int line);
+      case (family)
+        1: return 4096 + line - 2 * floor_div(line, 2);
+        2: return 4096 + floor_div(line, 2);
+        default: return line;
+      endcase
+    endfunction
+
+    // runs of 3, 3 and 2 pixels in every 8, shifted by the line's phase; with a phase that gives
+    // 1,537 pieces the first two are one run, so every line holds 1,536 runs. family pages use runs of 5
+    function int segment_of(int line, int pixel);
+      int phase;
+      int offset;
+      int quotient;
+      int remainder;
+      int segment;
+      int first;
+      if (varied && line >= 8)
+        return varied_segment(line, pixel);
+      phase = phase_of(pattern_of(line));
+      offset = pixel - phase;
+      if (family != 0)
+        return floor_div(offset, 5);
+      quotient = floor_div(offset, 8);
+      remainder = offset - 8 * quotient;
+      segment = 3 * quotient + (remainder < 3 ? 0 : (remainder < 6 ? 1 : 2));
+      if (phase != 0 && phase != 2 && phase != 5) begin
+        offset = -phase;
+        quotient = floor_div(offset, 8);
+        remainder = offset - 8 * quotient;
+        first = 3 * quotient + (remainder < 3 ? 0 : (remainder < 6 ? 1 : 2));
+        if (segment == first + 1)
+          segment = first;
+      end
+      return segment;
+    endfunction
+
+    // runs of random length from line 8 on, with level 0 left uncovered
+    function int varied_segment(int line, int pixel);
+      int segment;
+      if (line != cached_line) begin
+        segment = 0;
+        for (int x = 0; x < LINE_PIXELS + 128; x++) begin
+          if (x > 0 && hash(seed ^ 32'h7777_1111, line, x) % 5 == 0)
+            segment++;
+          cached_segment[x] = segment;
+        end
+        cached_line = line;
+      end
+      pixel += 64;
+      return cached_segment[pixel < 0 ? 0 : (pixel >= LINE_PIXELS + 128 ? LINE_PIXELS + 127 : pixel)];
+    endfunction
+
+    // neighbouring runs alternate in parity, so they never share a level
+    function int dense_level(int line, int segment);
+      int level;
+      level = 2 * int'(hash(seed, pattern_of(line), segment) % 8) + (segment & 1);
+      if (family == 1)
+        for (int k = 0; k < 4; k++)
+          if (segment == int'(hash(seed ^ 32'h0f0f_3c3c, line, k) % 819))
+            level ^= 8;
+      return level;
     endfunction
 
     function void fill_row(int line, int offset);
@@ -147,11 +231,15 @@ package vdv_stimulus;
       bit [3:0] top;
       records.delete();
       fill_row(line, 0);
-      if (dense) begin
-        for (int word = 0; word < LINE_WORDS; word++) begin
-          records.push_back({4'(reserved(line, word)), 4'(row[8 * word]), 12'(8 * word + 2), 12'(8 * word)});
-          records.push_back({4'(reserved(line, word + 700)), 4'(row[8 * word + 3]), 12'(8 * word + 5), 12'(8 * word + 3)});
-          records.push_back({4'(reserved(line, word + 1400)), 4'(row[8 * word + 6]), 12'(8 * word + 7), 12'(8 * word + 6)});
+      if (dense || family != 0) begin
+        first = 0;
+        while (first < LINE_PIXELS) begin
+          last = first;
+          while (last + 1 < LINE_PIXELS && segment_of(line, last + 1) == segment_of(line, first))
+            last++;
+          if (row[first] != 0 || !varied)
+            records.push_back({4'(reserved(line, first)), 4'(row[first]), 12'(last), 12'(first)});
+          first = last + 1;
         end
         return;
       end
@@ -244,12 +332,19 @@ package vdv_stimulus;
       end
       foreach (blobs[i])
         if (line >= blobs[i].line_first && line <= blobs[i].line_last)
-          for (int x = blobs[i].x_first; x <= blobs[i].x_last; x++)
-            scan.pixel[x] = blobs[i].value;
+          for (int x = blobs[i].x_first; x <= blobs[i].x_last; x++) begin
+            value = blobs[i].relative ? tone[row[x]] + blobs[i].value : blobs[i].value;
+            scan.pixel[x] = value < 0 ? 0 : (value > 255 ? 255 : value);
+          end
     endfunction
 
     function void add_blob(int line_first, int line_last, int x_first, int x_last, int value);
-      blobs.push_back('{line_first, line_last, x_first, x_last, value});
+      blobs.push_back('{line_first, line_last, x_first, x_last, value, 1'b0});
+    endfunction
+
+    // scan pixels a fixed step away from the toned reference, for the threshold edges
+    function void add_step(int line_first, int line_last, int x_first, int x_last, int step);
+      blobs.push_back('{line_first, line_last, x_first, x_last, step, 1'b1});
     endfunction
 
     function void set_line(int line, line_kind_t kind, int point, int gap);
@@ -669,14 +764,10 @@ module vdv_tb;
     end
   end
 
-  // outputs held quiet in reset
-  bit core_was_low = 1'b0;
-
-  always @(posedge clk) begin
-    if (bench_ready && !rst_n && core_was_low && (axi_arvalid || axi_rready || rec_valid))
+  // outputs held quiet in reset, from the first edge on because rst_n asserts asynchronously
+  always @(posedge clk)
+    if (bench_ready && !rst_n && (axi_arvalid || axi_rready || rec_valid))
       fail("core reset: axi_arvalid, axi_rready or rec_valid high");
-    core_was_low = !rst_n;
-  end
 
   always @(posedge hclk)
     if (bench_ready && !hresetn && (!ahb_hreadyout || ahb_hresp))
@@ -728,6 +819,8 @@ module vdv_tb;
     for (int k = 0; k < LINE_BEATS; k++)
       line_beats[k] = {8'(scan.pixel[2 * k + 1]), 8'(scan.pixel[2 * k])};
     for (int k = 0; k < total; k++) begin
+      if (plan.kind == LINE_CUT && k == plan.point)
+        break;
       if (plan.kind == LINE_GAP && k == plan.point)
         repeat (5) begin
           @(negedge clk);
@@ -747,14 +840,29 @@ module vdv_tb;
         ->sample_event;
       end
     end
+    // a new cam_sol on the next beat ends the line and is itself rejected
+    if (plan.kind == LINE_CUT)
+      drive_rejected();
     @(negedge clk);
     camera_idle();
     case (plan.kind)
       LINE_SHORT: delivered = plan.point + 1;
-      LINE_GAP: delivered = plan.point;
+      LINE_GAP, LINE_CUT: delivered = plan.point;
       default: delivered = LINE_BEATS;
     endcase
-    good = plan.kind == LINE_NORMAL;
+    good = plan.kind == LINE_NORMAL || plan.kind == LINE_EARLY;
+  endtask
+
+  task automatic drive_rejected();
+    for (int k = 0; k < LINE_BEATS; k++) begin
+      @(negedge clk);
+      cam_valid <= 1'b1;
+      cam_data <= 16'(next_random());
+      cam_sol <= k == 0;
+      cam_sop <= 1'b0;
+      cam_eol <= k == LINE_BEATS - 1;
+      cam_eop <= 1'b0;
+    end
   endtask
 
   task automatic drive_page(page_image image, int index);
@@ -778,11 +886,26 @@ module vdv_tb;
       ->line_started;
       image.make_scan(n, settings.tone, scan);
       feed = !camera_ignored && plan.kind != LINE_NO_SOL;
+
+      // a line that starts too soon after the previous one, then the line itself after plan.point idle cycles
+      if (plan.kind == LINE_EARLY) begin
+        drive_rejected();
+        if (feed)
+          model.reject_line();
+        repeat (plan.point) begin
+          @(negedge clk);
+          camera_idle();
+        end
+      end
+
       if (feed && sop)
         model.start_page(page_reference);
-      drive_line(plan, sop, eop, feed && (plan.kind != LINE_GAP || plan.point > LINE_BEATS / 2), delivered, good);
+      drive_line(plan, sop, eop, feed && ((plan.kind != LINE_GAP && plan.kind != LINE_CUT) || plan.point > LINE_BEATS / 2),
+                 delivered, good);
       if (feed && !camera_ignored)
         model.scan_line(scan, delivered, good, eop && (plan.kind == LINE_NORMAL || plan.kind == LINE_SHORT));
+      if (feed && plan.kind == LINE_CUT)
+        model.reject_line();
       repeat (plan.gap - 1) begin
         @(negedge clk);
         camera_idle();
@@ -887,6 +1010,7 @@ module vdv_tb;
       "records": test_records();
       "camera": test_camera();
       "regs": test_regs();
+      "exact": test_exact();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -995,6 +1119,8 @@ module vdv_tb;
     set_watchdog(68);
     source.v_limit = 1;
     source.h_limit = 3;
+    source.v0 = 5;
+    source.h0 = -12;
     right.level_low = 3;
     right.level_high = 7;
     right.tint_right = 192;
@@ -1103,6 +1229,9 @@ module vdv_tb;
     rst_n = 1'b0;
     camera_ignored = 1'b1;
     model.core_reset();
+    #1;
+    if (axi_arvalid || axi_rready || rec_valid)
+      fail("core reset: axi_arvalid, axi_rready or rec_valid high 1 ns after rst_n fell");
 
     // snapshot registers read 0, the apply is held, the armed base is gone
     repeat (4) @(posedge hclk);
@@ -1216,7 +1345,7 @@ module vdv_tb;
     use_settings(later);
   endtask
 
-  // read latency 64 with the line figure, error responses on a run beat, an index entry and a header
+  // read latency 64 with the line figure, error responses on a run beat, an index entry, a header and a band entry
   task automatic test_axi();
     page_image first = new(71, 36, 36);
     page_image broken = new(72, 40, 4);
@@ -1239,6 +1368,7 @@ module vdv_tb;
     memory.mark_error(first.run_address[20] + 32'(8 * 300));
     memory.mark_error(first.index_address[30]);
     memory.mark_error(broken.base);
+    memory.mark_error(third.base + 32'd8 + 32'd8 * 2);
     start_pages(press_settings(), first, 1'b1, worst);
     $display("line cycles at read latency %0d: %0d", latency, worst);
     if (worst > LINE_GOAL)
@@ -1331,6 +1461,11 @@ module vdv_tb;
     first.set_line(15, LINE_NO_EOL, 0, 300);
     first.set_line(20, LINE_NO_SOL, 0, 86);
     first.set_line(26, LINE_NORMAL, 0, 500);
+    first.set_line(6, LINE_CUT, 900, 200);
+    first.set_line(22, LINE_NORMAL, 0, 40);
+    first.set_line(23, LINE_EARLY, 100, 86);
+    first.add_blob(6, 6, 1000, 1031, MISSING_INK);
+    first.add_blob(6, 6, 2000, 2031, MISSING_INK);
     first.add_blob(3, 3, 3200, 3231, MISSING_INK);
     first.add_blob(12, 12, 2000, 2039, EXTRA_INK);
     first.add_blob(15, 15, 480, 499, EXTRA_INK);
@@ -1503,6 +1638,139 @@ module vdv_tb;
     join_none
     drive_page(first, 1);
     drive_page(second, 2);
+  endtask
+
+  // exact scans against strongly varying references: every misrendered pixel, threshold edge and
+  // registration decision shows in the records or in REG_NOW
+  localparam int EXACT_TONE[16] = '{250, 12, 205, 66, 150, 108, 98, 171, 40, 231, 0, 245, 28, 190, 83, 130};
+
+  task automatic test_exact();
+    configuration source = press_settings();
+    configuration alternate;
+    configuration pairs;
+    page_image first = new(111, 16, 16);
+    page_image second = new(112, 8, 8);
+    page_image third = new(113, 12, 12);
+    page_image fourth = new(114, 8, 8);
+    page_image later[$];
+    bit [31:0] address;
+    int worst;
+    int steps_before;
+    set_watchdog(64);
+    source.tone = EXACT_TONE;
+    source.missing = 21;
+    source.extra = 30;
+    source.tile = 0;
+
+    // offsets 0 to 7 at both ends of a run, every step around both thresholds
+    first.dense = 1'b1;
+    first.varied = 1'b1;
+    first.noise = 0;
+    for (int k = 0; k < 4; k++) begin
+      first.add_step(2, 5, 320 + (1 << k) - 1, 320 + (2 << k) - 2, source.missing - 1 + k);
+      first.add_step(2, 5, 384 + (1 << k) - 1, 384 + (2 << k) - 2, -(source.extra - 1 + k));
+    end
+    first.add_step(6, 7, 448, 463, source.missing);
+    first.add_step(6, 7, 464, 479, -source.extra);
+    first.add_blob(13, 15, 640, 650, MISSING_INK);
+
+    // next page back to back, with defects in its first tile row
+    second.dense = 1'b1;
+    second.noise = 0;
+    second.add_blob(0, 3, 640, 650, MISSING_INK);
+    second.add_blob(0, 2, 1300, 1310, EXTRA_INK);
+    second.set_line(7, LINE_NORMAL, 0, 3500);
+
+    // v steps from minima at dv = -2 and dv = 2 whose line family repeats at dv = 0
+    alternate = source.copy();
+    alternate.missing = 255;
+    alternate.extra = 255;
+    alternate.v0 = 2;
+    third.family = 1;
+    third.noise = 0;
+    third.constant_truth(2, 0);
+    third.truth_at(4, 0, 0);
+    third.truth_at(5, 1, 0);
+    third.truth_at(6, 3, 0);
+    third.truth_at(7, 2, 0);
+    third.set_line(11, LINE_NORMAL, 0, 1500);
+
+    // h steps from a minimum at dh = -4 that ties with the same line again at dv = 1, where the
+    // tie goes to the smaller |dv| + |dh|
+    pairs = alternate.copy();
+    pairs.v0 = 0;
+    pairs.h0 = 4;
+    fourth.family = 2;
+    fourth.noise = 0;
+    fourth.constant_truth(0, 4);
+    fourth.truth_at(2, 0, 0);
+    fourth.truth_at(3, 0, 3);
+
+    address = first.build(memory, 32'h5150_0000);
+    address = second.build(memory, address);
+    address = third.build(memory, address);
+    void'(fourth.build(memory, address));
+    start_pages(source, first, 1'b0, worst);
+    later.push_back(second);
+    later.push_back(third);
+    later.push_back(fourth);
+    fork
+      feed_pages(later);
+      begin
+        apply_between_pages(1, second, alternate);
+        apply_between_pages(2, third, pairs);
+      end
+    join_none
+    drive_page(first, 0);
+    drive_page(second, 1);
+    steps_before = model.vertical_steps;
+    drive_page(third, 2);
+    if (model.v != 2 || model.vertical_steps - steps_before != 2)
+      fail("stimulus: the alternating page did not step down and up");
+    drive_page(fourth, 3);
+    if (model.v != 0 || model.h != 3)
+      fail("stimulus: the paired page did not step to h = 3");
+  endtask
+
+  // new settings applied after a page's last line, before the next page starts
+  task automatic apply_between_pages(int page, page_image image, configuration next);
+    bit [31:0] values[$];
+    wait_camera(page, image.scan_lines - 1, LINE_BEATS - 1);
+    repeat (400) @(posedge clk);
+    load_registers(next);
+    apply_and_poll(values);
+    foreach (values[k])
+      if (!values[k][0])
+        fail($sformatf("COMMAND.APPLY read 0 in read %0d right after the request", k));
+    wait_apply_done();
+    if (camera_page != page || camera_line != image.scan_lines - 1)
+      fail("stimulus: the apply did not finish between pages");
+    use_settings(next);
+  endtask
+
+  // write APPLY and read COMMAND in the next four cycles; the copy cannot have crossed both ways by then
+  task automatic apply_and_poll(output bit [31:0] values[$]);
+    values.delete();
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    for (int k = 0; k <= 5; k++) begin
+      ahb_hsel <= k < 5;
+      ahb_haddr <= ADDR_COMMAND;
+      ahb_htrans <= k < 5 ? 2'b10 : 2'b00;
+      ahb_hwrite <= k == 0;
+      ahb_hsize <= 3'd2;
+      if (k == 1)
+        ahb_hwdata <= 32'd1;
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("ahb: wait or error after an apply");
+      if (k > 1)
+        values.push_back(ahb_hrdata);
+      @(posedge hclk);
+      #1;
+    end
+    ahb_lock = 1'b0;
   endtask
 
   // transfers that must not write: idle, busy, or not selected
