@@ -1,0 +1,120 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build/flow
+THREADS := 8
+OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
+stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL ?= $(DESIGN_FILES)
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+VIEWS := $(BUILD)/views
+ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/vdv/base
+
+export BUILD THREADS PDK_ROOT FLOW_HOME
+
+.PHONY: all ci signoff-bench views synth floorplan place check-floorplan early image clean-flow
+all: place
+
+# stages are redone only when the content of their inputs changes
+define fingerprint
+$(BUILD)/hash/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+STAGE_COMMON := flow/scripts/settings.tcl flow/scripts/open.tcl
+FUNC_SDC := flow/constraints/vdv_func.sdc flow/constraints/vdv_common.sdc flow/constraints/vdv_interfaces.sdc
+$(eval $(call fingerprint,synth,$(RTL) flow/config.mk))
+$(eval $(call fingerprint,floorplan,flow/scripts/floorplan.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,scan,flow/scripts/scan.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,sram_io,flow/scripts/sram_io.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,pdn,flow/scripts/pdn.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,global_place,flow/scripts/global_place.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,detail_place,flow/scripts/detail_place.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,report,flow/scripts/report_timing.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+
+# run-time views of the sram
+$(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# the liberty's 0.04 ns pin slew stops repair; the sdc sets the limit that the pin drivers meet
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04;/d' $< > $@
+
+views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+# synthesis through orfs
+# orfs copies the sdc elsewhere, so it gets one line that sources the real one
+$(BUILD)/synth.sdc: FORCE
+	@mkdir -p $(@D)
+	@echo "source $(abspath flow/constraints/vdv_func.sdc)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ORFS_RESULTS)/1_synth.odb: $(BUILD)/hash/synth.md5 $(BUILD)/synth.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+	rm -rf $(BUILD)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
+	  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(BUILD)/synth.sdc) \
+	  VIEWS=$(abspath $(VIEWS)) synth
+
+$(BUILD)/1_synth.odb $(BUILD)/synth.v: $(ORFS_RESULTS)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+
+synth: $(BUILD)/synth.v
+
+# own stages after synthesis
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(BUILD)/hash/floorplan.md5
+	$(call stage,floorplan)
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(BUILD)/hash/scan.md5
+	$(call stage,scan)
+
+$(BUILD)/4_sram_io.odb: $(BUILD)/3_scan.odb $(BUILD)/hash/sram_io.md5
+	$(call stage,sram_io)
+
+$(BUILD)/5_pdn.odb: $(BUILD)/4_sram_io.odb $(BUILD)/hash/pdn.md5
+	$(call stage,pdn)
+
+$(BUILD)/6_global.odb: $(BUILD)/5_pdn.odb $(BUILD)/hash/global_place.md5
+	$(call stage,global_place)
+
+$(BUILD)/placed.odb: $(BUILD)/6_global.odb $(BUILD)/hash/detail_place.md5
+	$(call stage,detail_place)
+
+$(BUILD)/reports/timing_%.rpt: $(BUILD)/placed.odb $(BUILD)/hash/report.md5
+	CORE_PERIOD=$* $(OPENROAD) flow/scripts/report_timing.tcl > $(BUILD)/logs/report_$*.log 2>&1
+
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/scripts/layout_image.py
+	klayout -b -r flow/scripts/layout_image.py
+
+floorplan: $(BUILD)/5_pdn.odb
+
+place: $(BUILD)/placed.odb $(BUILD)/reports/timing_11.904.rpt $(BUILD)/reports/timing_11.428.rpt
+
+image: $(BUILD)/placed.png
+
+check-floorplan: $(BUILD)/placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/vdv.toml --early $(BUILD)/placed.odb
+
+# every part runs, and any failure fails ci
+ci:
+	$(MAKE) -k signoff-bench early check-floorplan
+
+signoff-bench: views
+	signoff lock
+	signoff run signoff/vdv.toml --only lock,design,bench
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,30 @@
+import os
+import pya
+
+flow_home = os.environ["FLOW_HOME"]
+build = os.path.abspath(os.environ["BUILD"])
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = [
+    f"{flow_home}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef",
+    f"{flow_home}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef",
+    f"{build}/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef",
+]
+lefdef.read_lef_with_def = False
+lefdef.produce_cell_outlines = True
+
+view = pya.LayoutView()
+view.load_layout(f"{build}/placed.def", options, True)
+view.max_hier()
+
+# the supply straps would hide the cells
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if properties.source_name.split(".")[0].split("/")[0] in ("met4", "met5", "via3", "via4"):
+        properties.visible = False
+        view.set_layer_properties(layers, properties)
+    layers.next()
+view.zoom_fit()
+view.save_image(f"{build}/placed.png", 1600, 1000)
