@@ -1,12 +1,14 @@
 Design review
 =============
 
-The specification was reviewed before design work for faults that can be
-shown with a concrete case, by working examples through the data flow, the
-limits and mode changes, and the budgets. Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the
-testbench run or flow run that covers it. Testbench runs are named by their
-plusargs.
+*Variable-data print verifier specification* was reviewed before design work
+for faults that can be shown with a concrete case, by working examples through
+the data flow, the limits and mode changes, and the budgets. Each row gives
+the failing case, its severity, the fix now in the specification or in
+*Interface of the variable-data print verifier*, or the reason for none, and
+the testbench run or flow run that covers it. Testbench runs are named by their
+plusargs (``+test=`` and, where given, ``+latency=``), and flow runs by their
+records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,9 @@ plusargs.
      - high
      - The fabric domain uses ``hresetn`` directly, timed as a
        ``fabric_clk`` input with a 45% budget.
-     - ``resets``, with ``hresetn`` alone in mid-traffic, a write in the first
-       cycle after release, then a read-back
+     - ``fabric_reset``: the fabric reset alone in mid-page with an apply in
+       flight, a write during the reset that is ignored, and a write in the
+       first cycle after release that lands
    * - R2
      - A fabric reset alone clears the apply toggle and the registers
        together. The toggle change reaches the core one cycle before a
@@ -36,9 +39,10 @@ plusargs.
      - The raw peer reset asserts the peer flag asynchronously. A toggle is
        acted on after two stable cycles with the flag clear, and a copy is
        staged and committed one cycle later only if the flag stayed clear.
-     - ``resets``, in which each reset comes alone in mid-page while an apply
-       and a snapshot are in flight, checking the other domain's
-       configuration and the records
+     - ``fabric_reset``: the core's configuration and armed base survive a
+       fabric reset with an apply in flight. ``core_reset``: a core reset
+       with an apply in flight, the snapshot registers reading 0 during it,
+       and an access in the first ``hclk`` cycle after release
    * - R3
      - The next base had no armed state. A base written after the fetcher
        has finished page k's reference, or a core reset in mid-page, makes
@@ -48,8 +52,9 @@ plusargs.
      - Armed bit on the next base, ``NEXT_TAKEN`` status bit and a stated
        deadline. With no armed base the fetcher waits and the lines count as
        underruns, and after a core reset only a base armed after it is taken.
-     - ``late_base`` and ``resets``, checking that later pages use the right
-       reference or count as underruns
+     - ``late_base``: the next base written during the page it serves, with
+       the underruns bounded and the next page exact. ``core_reset``: a base
+       armed before the reset is not used
    * - R4
      - Reference positions off the line or page were read as level 0. A gray
        tint across the segment edge at h = +3 raises 96 false extra-ink flags
@@ -58,8 +63,8 @@ plusargs.
      - Positions outside the line or page are invalid. Compare neither flags
        nor counts them, and the tracker sums only scan pixels whose whole
        window lies inside the line.
-     - ``limit_edge``, with the registration at the horizontal limits and a
-       tint across the edge (no records), and page-edge lines at v = +1
+     - ``limits``: the registration at both horizontal limits with a tint
+       across both segment edges, and v = +1 at the page bottom
    * - R5
      - A throughput goal of 2,134 cycles per line leaves no surplus. After
        two steps in the same direction the ring's lead is gone and every
@@ -70,8 +75,10 @@ plusargs.
        first run reads of consecutive lines while slots are free. A line is
        compared when its centre stream is ready even if outer streams are
        late.
-     - ``workload`` prints ``FIGURE line_cycles``. ``drift`` repeats steps
-       in one direction at the minimum gap with zero underruns.
+     - ``workload``: ``FIGURE line_cycles`` with worst-case 1,536-run lines,
+       a 48-line page at the minimum gap with zero underruns, and the
+       activity for power. ``drift``: five steps in one direction with zero
+       underruns
    * - R6
      - A 32-beat run FIFO with 16-beat bursts allows one burst in flight
        while the renderer draws half a beat per cycle, so any read latency
@@ -81,7 +88,10 @@ plusargs.
      - 48-beat FIFO, bursts of 8, up to five outstanding, and the next
        line's index entry read ahead. Latency is 32 cycles nominal and the
        goal holds up to 64.
-     - ``workload`` at 32 cycles and ``latency64``, both within the goal
+     - ``workload`` at 32 cycles (``line_cycles`` 2,064).
+       ``axi +latency=64``, which checks the figure against 2,090 (2,061
+       measured) and gives error responses on a run beat, an index entry, a
+       band-table entry and a page header
    * - R7
      - Ring slots tagged only by the line number within the page either free
        the next page's first lines at a page change or keep the old page's
@@ -90,8 +100,8 @@ plusargs.
      - medium
      - Each slot is tagged with a page bit and its line number and freed by
        that tag.
-     - ``pages``, with back-to-back pages, no extra gap and a registration
-       step at the boundary
+     - ``limits``: back-to-back pages with registration steps at the
+       boundary
    * - R8
      - The SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to a
        0.04 ns transition. At ss, 100 C, 1.60 V the best driver on a bare pin
@@ -101,17 +111,19 @@ plusargs.
      - A strong last driver within a few um of each limited pin. The pins are
        listed under ``[[timing.macro_pin]]`` with this reason and an SDC
        maximum transition that the drivers meet.
-     - The routed slew report on the 176 pins at ss, and the sign-off
-       electrical check
+     - The SRAM pin drivers placed by the floorplan stage. The routed slew
+       report, not yet run
    * - R9
-     - Placed WNS of -0.6 ns at 11.904 ns, as first allowed at the RTL
-       milestone, is -1.08 ns at the frozen ECO period. A miss on the
-       accumulate path repeats across 55 copies and alone exceeds the ECO's
-       3% touch limit.
+     - Placed WNS of -0.6 ns at 11.904 ns, the limit first set before
+       routing, is -1.08 ns at the frozen ECO period. A miss on the
+       accumulate path repeats across every accumulator (55 at 11 offsets,
+       35 at 7) and alone exceeds the ECO's 3% touch limit.
      - high
      - At RTL freeze placed timing has no negative slack at 11.428 ns, and
        the accumulator paths keep 0.5 ns of slack at 11.904 ns.
-     - A trial placement timed at both periods, recorded in runs/
+     - Trial placement timed at both periods. The trial placement at
+       ``H_OFFSETS`` 11 gave +0.921 ns at 11.904 ns and +0.659 ns at
+       11.428 ns. For ``H_OFFSETS`` 7 see runs/
    * - R10
      - A rectangular die as a fallback would put the camera pins on the
        bottom edge, cover the notch in the hand-off abstract and drop the
@@ -119,8 +131,8 @@ plusargs.
      - medium
      - No fallback. The first floorplan run carries the six-corner die
        through pins, grid, placement and a LEF abstract.
-     - The first floorplan run, and the CI floorplan check (pin sides,
-       outline, utilization over the L)
+     - The first floorplan run, and the CI floorplan check (outline,
+       utilization over the L, pin sides)
    * - R11
      - ``scan_out`` tied low in the RTL differs from the stitched netlist,
        where each output is driven by a flip-flop, so equivalence fails.
@@ -128,7 +140,8 @@ plusargs.
      - The scan ports are listed as inserted at the layout stage, with
        ``scan_en`` and ``test_mode`` held at 0, so equivalence compares the
        functional mode.
-     - Sign-off equiv and rtl checks on the stitched netlist
+     - The scan ports' ``[[inserted]]`` entry in the sign-off
+       configuration. Equivalence not yet run
    * - R12
      - The 70-cycle registration deadline was planned as a testbench figure,
        but a testbench may not look inside the design, so it could not be
@@ -136,8 +149,8 @@ plusargs.
      - medium
      - The deadline is an immediate assertion in the tracker, checked in
        every testbench run.
-     - The assertion in every run, and ``drift``, which steps the
-       registration on every line at the minimum gap
+     - The assertion, in every testbench run. ``drift``: a vertical and a
+       horizontal step on every line at the minimum gap
    * - R13
      - The straps that feed the block are the chip's own grid, so a drop
        outside the block adds to the block's 3%.
@@ -145,7 +158,8 @@ plusargs.
      - The block is the project's only level and keeps its 3%. The
        integration notes state the chip-side assumption of nominal supply at
        the strap ends, and the ECO revision checks the drop again.
-     - Sign-off ir in both revisions, and the integration notes
+     - The sign-off ir check with feed points at the met5 strap ends, not
+       yet run. The integration notes state the assumption
    * - R14
      - The rule that read ports face one channel and write ports face the
        write bus cannot hold for both rows with the macro's pin sides
@@ -169,8 +183,9 @@ plusargs.
      - Both ends of each handshake return to phase zero while either domain
        is in reset. The peer flag holds the receiving end's toggle registers
        and held copy at reset, and an outstanding request is dropped.
-     - ``resets``, with a fabric reset alone after an odd number of applies, and
-       a core reset with an armed apply in flight
+     - ``fabric_reset`` and ``core_reset``, each with an apply in flight at
+       the reset. In ``core_reset`` the apply carries an armed base, which
+       is not used after the reset
    * - R16
      - The fetcher takes base B at the end of page k's reference. Software
        writes ``THRESHOLDS`` and ``APPLY`` before the snapshot shows the
@@ -184,8 +199,10 @@ plusargs.
        carrying it is taken, unless ``NEXT_BASE`` is written in or after that
        cycle. ``COMMAND.NEXT_ARMED`` also reads 1 while that copy is in
        flight or the core's valid flag shows set.
-     - ``late_base``, with an apply right after ``NEXT_BASE``, and an apply just
-       after a take with the next base late
+     - Partly. ``regs``: ``NEXT_BASE`` written twice within a page, and only
+       the later base taken. ``late_base``: a late next base, with the next
+       page exact. No run applies right after a take with the next base
+       late
    * - R17
      - The apply that carries base C commits in the cycle in which the
        fetcher takes base B. If the take's clear wins, C is lost, the
@@ -194,7 +211,8 @@ plusargs.
      - medium
      - A commit of an armed base wins over the take's clear in the same
        cycle.
-     - ``late_base``, with ``NEXT_BASE`` writes swept across the take cycle
+     - Not covered. No run sweeps a ``NEXT_BASE`` write across the take
+       cycle
    * - R18
      - The core has counted five error beats. A fabric reset alone returns
        the fabric's stored counts to 0, and the first snapshot after it
@@ -204,18 +222,21 @@ plusargs.
      - medium
      - The first snapshot after a reset of either domain only loads the
        reference counts and sets no status bit.
-     - ``resets``, with a status read after each reset and no new take or
-       error
+     - Partly. ``core_reset`` and ``fabric_reset`` read ``STATUS`` after the
+       reset and check ``STATUS.AXI_ERROR`` at the end, but neither has
+       error beats before its reset, and a false ``NEXT_TAKEN`` is not
+       checked directly
    * - R19
      - Page k ends after line 40 with its ``cam_eop`` missing, and page
        k + 1 starts. Lines 32 to 40 fill tile row 1 but no walk follows, so
        their counts add to page k + 1's tile row 0, whose records then carry
        flags of the previous page.
      - medium
-     - The open tile row is walked, with the old page's row and page bit,
-       during the new page's first line, which is never compared.
-     - ``malformed``, with a page that lacks ``cam_eop`` and has defects in
-       its last partial tile row, followed by another page
+     - The page cut short by ``cam_sop`` is closed after the new page's
+       first line, which is never compared, and its open tile row is walked
+       with the old page's row and page bit.
+     - ``camera``: a page without ``cam_eop`` with defects in its last
+       partial tile row, followed by another page
    * - R20
      - A page ends at the minimum gap. The walk of its last tile row takes
        128 cycles from the line end, and the next page's start changes the
@@ -224,8 +245,9 @@ plusargs.
        column 80 onward, by the pipeline depth) the new page's bit and row 0.
      - medium
      - The walk latches the tile row and page bit at its start.
-     - ``pages``, with back-to-back pages at the minimum gap and defects in
-       the right-hand tiles of the last tile row
+     - ``records``: defects in columns 83 to 113 of a page's last tile row,
+       with the next page at the minimum gap. ``exact``: defects in the
+       first tile row of a second back-to-back page
    * - R21
      - The camera input rejects a line whose ``cam_sol`` comes fewer than 86
        cycles after the previous line's last beat and does not advance the
@@ -235,14 +257,15 @@ plusargs.
        that the RTL drops, and every later line of the page is numbered one
        lower in the RTL.
      - medium
-     - One rule. A line that begins fewer than 86 cycles after the previous
-       line's last beat, including at a ``cam_sol`` inside an open line, is
-       rejected whole, counts once as malformed and does not advance the
-       line number. Such a start is far more often a glitch within the line
-       in progress than a new line, and after a tracked line the new
+     - The interface now states that a ``cam_sol`` inside a line ends the
+       open line at the previous beat and rejects the new line, and that a
+       ``cam_sol`` after fewer than 86 idle cycles rejects the new line. A
+       rejected line counts once as malformed and does not advance the line
+       number. Such a start is far more often a glitch within the line in
+       progress than a new line, and after a tracked line the new
        registration is not known in time.
-     - ``malformed``, with a ``cam_sol`` inside a line and a line after a
-       50-cycle gap
+     - ``camera``: a ``cam_sol`` inside a line and a line after a short
+       gap
    * - R22
      - An apply that lowers ``MISSING`` commits in the middle of a line.
        Pixels before and after the commit use different thresholds, and the
@@ -250,16 +273,18 @@ plusargs.
        testbench can predict that line's flags. A tone table change in
        mid-line mixes two tables in the tracker's sums.
      - medium
-     - The tracker and compare use one configuration for a whole line, and a
-       copy committed during a line takes effect from the next line.
-     - ``workload``, with an apply of new thresholds and tone table in mid-page
+     - None in the design. The interface now states that the beat at which a
+       new threshold or tone table takes effect is not defined, and that
+       software applies such changes between pages.
+     - ``exact``, which applies new thresholds and tone tables between
+       pages
    * - R23
      - ``REG_INIT`` holds V0 = 12 with ``V_LIMIT`` = 8. The registration
        is held within the limits after each step but set to V0 at the page
        start, so line 0 uses v = 12, outside the limits.
      - low
      - V0 and H0 are clamped to the limits at the page start.
-     - ``limit_edge``, with V0 and H0 beyond the limits
+     - ``limits``: V0 and H0 beyond the limits, clamped at the page start
    * - R24
      - Pages run back to back with lines of 1,536 runs, and the registration
        at the end of page k is v = -5. The ring holds lines n - 7 to n of
@@ -274,8 +299,8 @@ plusargs.
        ninth slot exists. The specification states that back-to-back pages
        need v = -3 or above at the page end, and the interface must state
        the same limit.
-     - ``pages``, with back-to-back pages ending at v = -3 (no underruns) and at
-       v = -5
+     - Not covered. No run ends a page below v = -3, and the interface does
+       not state the limit yet
 
 Budgets recomputed
 ------------------
@@ -292,10 +317,10 @@ These budgets were recomputed and found to close:
 * The farthest read port lies about 2 mm (Manhattan) from the tracker at the
   inner corner, and that wire has a full cycle after the stream select.
 * Registering the scan pair once per stream row cuts the fan-out of each
-  scan bit from 55 accumulators to 11.
+  scan bit from 5 x ``H_OFFSETS`` accumulators to ``H_OFFSETS`` (35 to 7 at
+  7 offsets).
 * Static IR drop is about 12 mV against the 54 mV limit, with the feeds at the
   strap ends.
-* ``H_OFFSETS`` from 7 to 15 spans the size range around 36,000 cells.
 * A 1,536-run line renders in at most 2,048 cycles. The 2,090-cycle goal
   leaves 44 cycles per line at 84 MHz, which wins back a line within 48 lines
   (45 lines at 87.5 MHz).
@@ -306,5 +331,12 @@ These budgets were recomputed and found to close:
   kind fit the 11-bit tile counts.
 * The tile walk passes column c at cycle c, and the next line's counts reach
   it no earlier than cycle 87 + 16c, so the walk stays ahead.
-* The argmin finishes within 19 cycles of the last beat, inside the 70-cycle
-  deadline, which itself leaves 16 cycles before the earliest next line.
+* The argmin finishes within ``H_OFFSETS`` + 8 cycles of the last beat (15
+  at 7 offsets), inside the 70-cycle deadline, which itself leaves 16 cycles
+  before the earliest next line.
+
+One budget did not hold after synthesis. ``H_OFFSETS`` from 7 to 15 was
+expected to span the size range around 36,000 cells, but with the flow's
+delay-oriented synthesis every value lies above it (46,297 cells at 7 in the
+size bracket run). ``H_OFFSETS`` is therefore 7, the nearest, as
+*Variable-data print verifier specification*, section Sizing, describes.

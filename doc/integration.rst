@@ -124,9 +124,10 @@ signals below are not ports and are tied at the interconnect.
      - no write response is expected
 
 Bursts never cross a 64-byte boundary and carry at most eight beats. The
-reference rate given in the specification holds with a read latency of up to
-64 core cycles from the address handshake to the first data beat, and 32
-cycles is the nominal figure.
+reference rate given in *Variable-data print verifier specification*,
+section Reference rate, holds with a read latency of up to 64 core cycles from
+the address handshake to the first data beat, and 32 cycles is the nominal
+figure.
 
 Defect records
 --------------
@@ -153,9 +154,9 @@ The block is signed off for a static IR drop of 3% of 1.8 V (54 mV) on each
 rail, measured from the strap ends inward, with each SRAM taken as 6 mW. It
 assumes nominal supply at the strap ends, so the chip must budget its own drop
 to the block boundary separately, and the two drops add. The drop inside the
-block is estimated at about 12 mV, and the sign-off figure and the block's
-power at the workload are given in the specification. The ECO revision is
-checked again at its own activity.
+block is estimated at about 12 mV. The sign-off figure and the block's power
+at the workload have not been measured yet. The ECO revision is checked again
+at its own activity.
 
 Placement
 ---------
@@ -174,7 +175,7 @@ Scan
 
 The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
 with no chain crossing a clock domain. The chain lengths are set when the
-chains are stitched and are listed in the specification.
+chains are stitched during placement.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +227,9 @@ soon as ``NEXT_TAKEN`` shows the previous one taken leaves about one page of
 time. A later base is still taken, but the first lines of its page count as
 underruns.
 
-Thresholds, the tone table and ``CTRL.TRACK`` take effect from the scan line
-after their copy arrives, ``REG_INIT`` from the next page and
+Thresholds, the tone table and ``CTRL.TRACK`` take effect a few cycles after
+the apply, at a beat that is not defined, so software applies changes to them
+between pages. ``REG_INIT`` takes effect from the next page and
 ``CTRL.ENABLE`` at the next start of page.
 
 After a core reset alone, the block drops any armed base. Software waits until

@@ -6,8 +6,8 @@ The verifier (``vdv``) has two clock domains. The core domain runs on
 domain runs on ``hclk`` and holds the AHB-Lite register slave. This
 document gives everything that can be seen at the ports and registers,
 and is the reference that the testbench checks against. The sizing
-parameter ``H_OFFSETS`` is 11 in this release, so the horizontal search
-reaches ``D = (H_OFFSETS - 1) / 2 = 5`` pixels either side.
+parameter ``H_OFFSETS`` is 7 in this release, so the horizontal search
+reaches ``D = (H_OFFSETS - 1) / 2 = 3`` pixels either side.
 
 Ports
 -----

@@ -274,12 +274,12 @@ Windows and sums
 ~~~~~~~~~~~~~~~~
 
 Each stream is tone-mapped through the 16-entry table into a window of
-``H_OFFSETS`` + 1 pixels (12 for 11 offsets), which covers both pixels of a beat
+``H_OFFSETS`` + 1 pixels (8 for 7 offsets), which covers both pixels of a beat
 at every horizontal offset. A reference position outside 0 to 4,095 is invalid,
 never level 0. The tracker accumulates only scan pixels whose whole window lies
 inside the line, so every offset sums the same pixels.
 
-The array has 5 x ``H_OFFSETS`` accumulators (55 for 11 offsets). Each adds
+The array has 5 x ``H_OFFSETS`` accumulators (35 for 7 offsets). Each adds
 the absolute differences of both pixels of the beat in every cycle. The scan
 pixel pair is registered once per stream row, so no net fans out to more than
 one row of ``H_OFFSETS`` accumulators.
@@ -296,7 +296,7 @@ Argmin and step
 After the last pixel the argmin compares the five vertical sums of one
 horizontal offset per cycle, with the compares pipelined so that none runs a
 carry over 12 bits in a cycle. It finishes within ``H_OFFSETS`` + 8 cycles of
-the line's last beat (19 cycles for 11 offsets). Ties go to the smaller
+the line's last beat (15 cycles for 7 offsets). Ties go to the smaller
 abs(dv) + abs(dh), then to the smaller dv, then to the smaller dh. The
 registration then moves at most one line and one pixel toward the minimum, as
 the interface states, and applies from the next scan line. At a page start
@@ -320,7 +320,7 @@ assertion in ``vdv_track`` checks this in every testbench run. The earliest
 first beat of line n + 1 comes 87 cycles after line n's last beat (a gap of 86
 idle cycles), so the deadline leaves 16 cycles for the ring's 3-cycle read
 latency, the tracker's input stage and the window preload. The argmin ends
-within 19 cycles, and the step and the slot lookup add a few more, well inside
+within 15 cycles, and the step and the slot lookup add a few more, well inside
 70.
 
 Compare and tile counting
@@ -345,8 +345,8 @@ a record that finds the 16-entry FIFO full is dropped and counted. The next
 line's first pixel arrives at least 87 cycles after the walk starts and reaches
 column c about 16c cycles later, while the walk passes column c at cycle c, so
 the walk always stays ahead of new counts. A page that ends by a new
-``cam_sop`` without ``cam_eop`` is walked during the new page's first line,
-which is never compared.
+``cam_sop`` without ``cam_eop`` is walked after the new page's first line,
+which is never compared, with the old page's tile row and page bit.
 
 Clocks, modes and resets
 ------------------------
@@ -457,10 +457,12 @@ core loads the staging register, commits it to its shadow registers, pulses a
 commit to the units and toggles the acknowledge. The first commit after a core
 reset sets ``configured``.
 
-The tracker and the compare unit use one configuration for a whole line. A
-copy committed while a line is in progress takes effect from the next line,
-``REG_INIT`` from the next page and ``CTRL.ENABLE`` at the next ``cam_sop``.
-An armed base takes effect at once.
+The tracker and the compare unit read the shadow registers directly, so a
+copy committed during a line changes the thresholds and the tone table from
+its commit cycle on. That cycle moves with the synchronizers, so the interface
+leaves the beat undefined and software applies such changes between pages.
+``REG_INIT`` is used at the next page start, ``CTRL.ENABLE`` at the next
+``cam_sop``, and an armed base at once.
 
 An armed base travels to the core in exactly one copy. The arm bit in the
 fabric clears when a copy carrying it is taken, unless ``NEXT_BASE`` is written
@@ -520,9 +522,11 @@ utilization.
      - 0.8 H x 0.5 H
      - 1,778 x 1,111 um, about 1,780 x 1,112 um
 
-The exact outline is computed from the first synthesis and fixed at RTL
-freeze. The die is a polygon given by the six corners of the L to
-``initialize_floorplan -die_area``. No rectangular fallback exists, because a
+The exact outline is computed from the synthesized cell and SRAM area at the
+chosen ``H_OFFSETS`` and the same 46%, and is fixed at RTL freeze. Synthesis
+gives more cells than this estimate (see `Sizing`_), so the L grows a little
+beyond the figures above. The die is a polygon given by the six corners of the
+L to ``initialize_floorplan -die_area``. No rectangular fallback exists, because a
 rectangle would put the camera pins on the bottom edge and the notch inside the
 hand-off abstract.
 
@@ -628,7 +632,9 @@ The grid has met1 rails along the standard cell rows, met4 vertical straps
 over the logic and met5 horizontal straps over the whole block, SRAMs
 included. The met5 straps are the chip grid where it crosses the block, so the
 block's supply pins are on met5 and signal routing stops at met4. A macro grid
-joins each SRAM's met4 ring to the met5 straps.
+joins each SRAM's met4 ring to the met5 straps. The straps are 1.6 um wide, at
+a pitch of 27.14 um on met4 and 27.2 um on met5, and the supply nets are
+``VPWR`` and ``VGND``.
 
 Static IR drop must stay within 3% of 1.8 V, which is 54 mV on each rail, with
 each SRAM taken as 6 mW (48 mW for eight) and the logic at the workload's
@@ -700,9 +706,9 @@ bits in a cycle on the wide datapaths. The RTL is frozen before the ECO, so it
 is pipelined for 87.5 MHz. Placed timing at the slow corner, with scan
 flip-flops, clock gates, 5% OCV and uncertainty, must be within 0.6 ns (5%) of
 11.904 ns before routing starts, and at RTL freeze it must show no negative
-slack at 11.428 ns. The 55 accumulator paths keep at least 0.5 ns of slack at
-11.904 ns, because a miss there repeats across every copy and alone would
-exceed the ECO's touch limit of 3% of instances.
+slack at 11.428 ns. The accumulator paths (35 copies at 7 offsets) keep at
+least 0.5 ns of slack at 11.904 ns, because a miss there repeats across every
+copy and alone would exceed the ECO's touch limit of 3% of instances.
 
 Reference rate
 --------------
@@ -735,11 +741,41 @@ Sizing
 ------
 
 The number of horizontal offsets moves the size most. It is ``H_OFFSETS`` in
-``vdv_pkg``, odd, 11 as planned and accepted from 7 to 15. Each step of two
-offsets adds or removes ten accumulators with their difference logic and two
-window pixels per stream. After the first synthesis ``H_OFFSETS`` is set to
-the value in that range whose cell count lies nearest 36,000. No logic is added
-or removed to reach a size.
+``vdv_pkg``, odd, and accepted from 7 to 15. Each step of two offsets adds or
+removes ten accumulators with their difference logic and two window pixels per
+stream. No logic is added or removed to reach a size.
+
+``H_OFFSETS`` is 7, the accepted value whose cell count lies nearest the
+estimate of 36,000 cells. It was chosen after trial synthesis in the flow with
+the delay-oriented ABC script and no adder mapping, which gave these counts in
+the size bracket run.
+
+.. list-table:: Cells after synthesis (size bracket run)
+   :header-rows: 1
+
+   * - ``H_OFFSETS``
+     - cells
+     - cells without buffers and ties
+   * - 7
+     - 46,297
+     - 44,055
+   * - 9
+     - 49,899
+     - 47,529
+   * - 11
+     - 53,984
+     - 51,469
+
+Each step of two offsets costs about 3,600 to 4,100 cells, and every accepted
+value lies above the estimate.
+
+The area-oriented ABC script gave 33,559, 35,524 and 37,695 cells at 9, 11 and
+13 offsets in the same run, which would have put 11 nearest the estimate. It
+maps the accumulator adds into ripple chains of full-adder cells, each about
+1.2 ns at the slow corner. In the area-script trial placement, at 13 offsets,
+the design missed 11.904 ns by 1.918 ns (TNS -47.1 ns) and 11.428 ns by
+2.394 ns, well beyond the 0.6 ns allowed before routing, so the flow keeps the
+delay script.
 
 .. list-table:: Widths
    :header-rows: 1
@@ -769,19 +805,60 @@ or removed to reach a size.
      - 16 x 32 bits
      - one entry per record
 
-Figures pending
----------------
+Measured figures
+----------------
 
-These figures come from the first synthesis and the first runs:
+Each figure below names the run that gave it. Flow runs are recorded under
+their names in runs/.
 
-* final ``H_OFFSETS`` and the cell count at each value tried
-* the tracker's scan delay, the compare latency and the argmin latency in
-  cycles
-* the cycle of the first read after line n's last beat, against 70
-* the apply and snapshot latencies in core and fabric cycles
-* flip-flop count, scan chain lengths and the split of chains between the
-  domains
-* exact outline corners, core area and utilization
-* strap pitch and width on met4 and met5, and the supply pin names
-* logic power at the workload and the static IR drop
-* ``line_cycles`` at 32 and 64 cycles of read latency
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - cells at ``H_OFFSETS`` 7, 9 and 11, delay script
+     - 46,297, 49,899 and 53,984
+     - size bracket
+   * - cells at ``H_OFFSETS`` 9, 11 and 13, area script
+     - 33,559, 35,524 and 37,695
+     - size bracket
+   * - placed worst slack at ``H_OFFSETS`` 11, delay script
+     - +0.921 ns at 11.904 ns, +0.659 ns at 11.428 ns
+     - trial placement at ``H_OFFSETS`` 11
+   * - placed worst slack at ``H_OFFSETS`` 13, area script
+     - -1.918 ns at 11.904 ns (TNS -47.1 ns), -2.394 ns at 11.428 ns
+     - area-script trial placement
+   * - placed timing, outline corners, utilization, flip-flop count and scan
+       chain lengths at ``H_OFFSETS`` 7
+     - see runs/
+     - placement at ``H_OFFSETS`` 7
+   * - ``line_cycles`` at 32 cycles of read latency
+     - 2,064
+     - testbench ``workload``
+   * - ``line_cycles`` at 64 cycles of read latency
+     - 2,061
+     - testbench ``axi +latency=64``
+   * - testbench, all eleven runs
+     - pass, about 35 s of Verilator time
+     - sign-off function run
+   * - line and branch coverage at ``H_OFFSETS`` 7
+     - 99.4% and 99.2%
+     - sign-off function run
+   * - mutants caught, all and control
+     - 27 of 30 and 18 of 20 at ``H_OFFSETS`` 11, 26 of 30 and 17 of 20 at
+       ``H_OFFSETS`` 7, both passing, with the survivors listed
+     - sign-off function run
+
+Both ``line_cycles`` figures meet the specification's goal of 2,090. The
+70-cycle registration deadline is an assertion in the RTL, and it held in
+every testbench run.
+
+These have not been run yet, so no figure exists for them:
+
+* clock tree synthesis and its skew
+* routing, routed timing and the routed slew on the SRAM pins
+* logic power at the workload and the static IR drop with the feeds at the
+  met5 strap ends
+* gate-level simulation and the scan-shift simulation of the stitched netlist
+* equivalence of the stitched netlist with the RTL
