@@ -15,7 +15,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/vdv/base
 
 export BUILD THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all ci signoff-bench views synth floorplan place check-floorplan early image clean-flow
+.PHONY: all ci flow-checks signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow
 all: place
 
 # stages are redone only when the content of their inputs changes
@@ -108,13 +108,23 @@ check-floorplan: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/vdv.toml --early $(BUILD)/placed.odb
 
-# every part runs, and any failure fails ci
+# every part runs, and any failure fails ci; the function checks and the flow go side by side
 ci:
-	$(MAKE) -k signoff-bench early check-floorplan
+	$(MAKE) views
+	$(MAKE) -k -j2 signoff-function flow-checks
 
-signoff-bench: views
+flow-checks:
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff-function: views
 	signoff lock
-	signoff run signoff/vdv.toml --only lock,design,bench
+	signoff run signoff/vdv.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+# sign-off feed points at the met5 strap ends, regenerated when the grid changes
+power-sources: $(BUILD)/5_pdn.odb
+	POWER_SOURCES=signoff/vdv_power.toml $(OPENROAD) flow/scripts/power_sources.tcl
+
 
 clean-flow:
 	rm -rf $(BUILD)

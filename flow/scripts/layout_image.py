@@ -18,11 +18,13 @@ view = pya.LayoutView()
 view.load_layout(f"{build}/placed.def", options, True)
 view.max_hier()
 
-# the supply straps would hide the cells
+# wires, rails and labels would hide the cells, so only outlines, blockages, pins and macro obstructions stay
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
-    if properties.source_name.split(".")[0].split("/")[0] in ("met4", "met5", "via3", "via4"):
+    name = properties.source_name.split("/")[0].split("@")[0].strip()
+    shown = name == "OUTLINE" or name == "PLACEMENT_BLK" or name.endswith(".PIN") or name.endswith(".OBS")
+    if not shown:
         properties.visible = False
         view.set_layer_properties(layers, properties)
     layers.next()

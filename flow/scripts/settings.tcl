@@ -1,9 +1,9 @@
 # outline
 # the L core holds the first synthesis' cell and sram area at 46% (flow/scripts/outline.tcl prints these)
-set die_width 3621.12
-set die_height 2263.04
-set notch_width 1810.56
-set notch_height 1131.52
+set die_width 3585.24
+set die_height 2241.28
+set notch_width 1792.62
+set notch_height 1120.64
 set core_margin_x 10.12
 set core_margin_y 10.88
 set start_utilization 0.46
