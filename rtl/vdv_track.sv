@@ -58,9 +58,9 @@ module vdv_track
   localparam int CENTRE = 2;
   localparam int DEADLINE = 70;
 
-  // Beat k reaches the pair select TAP_FEED cycles after it arrives. The feed starts up to
+  // beat k reaches the pair select TAP_FEED cycles after it arrives. The feed starts up to
   // D + 3 pairs earlier, and its first two words can be read as late as two cycles after the
-  // line's first beat has been looked up, so TAP_FEED covers the read latency and that lead.
+  // line's first beat has been looked up, so TAP_FEED covers the read latency and that lead
   localparam int FEED_LEAD = 10;
   localparam int TAP_FEED = FEED_LEAD + 1 + D;
   localparam int TAP_ROW = TAP_FEED + 1;

@@ -3,6 +3,7 @@ import pya
 
 flow_home = os.environ["FLOW_HOME"]
 build = os.path.abspath(os.environ["BUILD"])
+stage = os.environ.get("LAYOUT_STAGE", "placed")
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -15,7 +16,7 @@ lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
 
 view = pya.LayoutView()
-view.load_layout(f"{build}/placed.def", options, True)
+view.load_layout(f"{build}/{stage}.def", options, True)
 view.max_hier()
 
 # wires, rails and labels would hide the cells, so only outlines, blockages, pins and macro obstructions stay
@@ -29,4 +30,4 @@ while not layers.at_end():
         view.set_layer_properties(layers, properties)
     layers.next()
 view.zoom_fit()
-view.save_image(f"{build}/placed.png", 1600, 1000)
+view.save_image(f"{build}/{stage}.png", 1600, 1000)

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at
+ss_100C_1v60 with 5% derates and 0.357 ns of setup uncertainty, with ideal
+clocks before the clock tree. Overflow and DRC are blank until a run
+reaches global and detailed routing. Area is the standard-cell and SRAM area
+of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS at 11.904 ns
+     - WNS at 11.428 ns
+     - TNS
+     - hold (slow, ideal)
+     - overflow
+     - DRC
+     - cells
+     - area (mm2)
+   * - `Size bracket <size-bracket.rst>`_
+     - ``292f013``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 33,559 to 53,984
+     - 2.72 to 2.78
+   * - `Trial placement at H_OFFSETS 11 <trial-placement-h11.rst>`_
+     - ``292f013`` RTL, ``876189f`` flow
+     - detailed placement
+     - +0.921
+     - +0.659
+     - 0
+     - +0.075
+     -
+     -
+     - 53,984
+     - 2.77
+   * - `Area-script trial placement <area-script-trial-placement.rst>`_
+     - ``292f013`` RTL at 13 offsets, ``876189f`` flow
+     - detailed placement
+     - -1.918
+     - -2.394
+     - -47.104
+     - +0.118
+     -
+     -
+     - 37,695
+     - 2.78
+   * - `Placement at H_OFFSETS 7 <placement-h7.rst>`_
+     - ``bd5e247``
+     - detailed placement
+     - +0.852
+     - +0.590
+     - 0
+     - +0.094
+     -
+     -
+     - 46,297
+     - 2.72
