@@ -152,3 +152,10 @@ output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
+
+# the floorplan check must reject a macro in the wrong orientation
+[[fault]]
+name = "rotated_sram"
+build = "openroad -exit -no_splash -no_init tests/faults/rotate_sram.tcl"
+command = "make check-floorplan"
+says = "FAIL"
