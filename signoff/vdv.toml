@@ -153,6 +153,27 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
 
+# ports that the design reads or drives in part, by the interface's definition
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "every read is 8-byte aligned, so the low three address bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and so are IDLE and BUSY, so only bit 1 decides"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "SLVERR and DECERR are both errors to the fetcher, and OKAY and EXOKAY both success, so only bit 1 decides"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
+reason = "bits 31:28 of the second run record in each beat are reserved and ignored"
+
 # the floorplan check must reject a macro in the wrong orientation
 [[fault]]
 name = "rotated_sram"
