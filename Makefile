@@ -15,7 +15,8 @@ ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/vdv/base
 
 export BUILD THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all ci flow-checks signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow
+.PHONY: all ci flow-checks signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow \
+  scan cts route final
 all: place
 
 # stages are redone only when the content of their inputs changes
@@ -126,5 +127,57 @@ power-sources: $(BUILD)/5_pdn.odb
 	POWER_SOURCES=signoff/vdv_power.toml $(OPENROAD) flow/scripts/power_sources.tcl
 
 
+# own stages after placement
+
+$(eval $(call fingerprint,scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,gds,flow/scripts/stream_gds.py))
+
+$(BUILD)/scanned.odb $(BUILD)/scan_chains.txt &: $(BUILD)/placed.odb $(BUILD)/hash/scan_stitch.md5
+	$(call stage,scan_stitch)
+
+$(BUILD)/cts.odb: $(BUILD)/scanned.odb $(BUILD)/hash/cts.md5
+	$(call stage,cts)
+
+$(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
+	$(call stage,global_route)
+
+$(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
+	$(call stage,detail_route)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(BUILD)/routed.odb $(BUILD)/hash/final.md5
+	$(call stage,final)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/$(SRAM).lef $(BUILD)/hash/gds.md5
+	klayout -b -r flow/scripts/stream_gds.py > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/stream_gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/scripts/layout_image.py
+	LAYOUT_STAGE=final klayout -b -r flow/scripts/layout_image.py
+
+scan: $(BUILD)/scanned.odb
+
+cts: $(BUILD)/cts.odb
+
+route: $(BUILD)/grouted.odb $(BUILD)/routed.odb
+
+final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# own netlist simulations
+.PHONY: x-after-reset scan-shift
+SIM_BUILD ?= $(BUILD)/sim
+export SIM_BUILD
+
+x-after-reset: $(BUILD)/synth.v
+	NETLIST=$(BUILD)/synth.v scripts/x_after_reset.sh
+
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+scan-shift:
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh

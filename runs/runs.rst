@@ -65,3 +65,14 @@ of the synthesized netlist.
      -
      - 46,297
      - 2.72
+   * - `First back-end pass <backend-first-pass.rst>`_
+     - ``bd5e247`` placement, stages of this record's commit
+     - detailed route, stopped
+     - -0.619 (global route)
+     -
+     - -2.333
+     - +0.178 slow, +0.031 fast
+     - 261
+     - 14,051 (third pass)
+     - 46,297
+     - 2.72

@@ -33,7 +33,7 @@ reason = "the sram liberty limits these pins to a 0.04 ns transition, which no s
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the rtl ties scan_out low and the chains are stitched after global placement, so equivalence compares functional mode"
+reason = "the rtl ties scan_out low and the chains are stitched after detailed placement, so equivalence compares functional mode"
 
 # resets
 [[crossing]]

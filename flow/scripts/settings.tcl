@@ -45,3 +45,25 @@ set scan_chains 8
 # placement and repair
 set place_density 0.60
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# scan stitching
+set scan_core_port clk
+set scan_fabric_port hclk
+set scan_band_height 21.76
+set scan_sync_first_stage {\.stage1\W}
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+
+# clock tree and timing repair
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_repair_margin 0.10
+set hold_repair_margin 0.05
+
+# global and detailed routing
+set clock_min_routing_layer met3
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 10
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

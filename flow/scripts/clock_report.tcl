@@ -1,0 +1,57 @@
+# per clock and corner: the spread of register arrivals, and how far registers on port paths sit from the mean
+proc report_port_registers {} {
+  # test and reset pins carry no port budget
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [sta::get_full_name [[$path pin] instance]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend port_registers [sta::get_full_name [[[[$path path] start_path] pin] instance]]
+  }
+  set port_registers [lsort -unique $port_registers]
+  foreach clock {core_clk fabric_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {max(0.02 * $period, 0.3)}]
+    dict for {corner mean} $means {
+      set low 1e9
+      set high -1e9
+      set worst 0.0
+      set worst_pin ""
+      set outside 0
+      dict for {pin corners} $pins {
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+        set instance [sta::get_full_name [$pin instance]]
+        if {$instance ni $port_registers} {
+          continue
+        }
+        set off [expr {$time - [sta::time_sta_ui $mean]}]
+        if {abs($off) > abs($worst)} {
+          set worst $off
+          set worst_pin [sta::get_full_name $pin]
+        }
+        if {abs($off) > $window} {
+          incr outside
+        }
+      }
+      puts [format "clock %s %s: mean %.3f, registers %.3f to %.3f, port registers worst %+.3f (%s), %d outside %.3f" \
+        $clock $corner [sta::time_sta_ui $mean] $low $high $worst $worst_pin $outside $window]
+    }
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}

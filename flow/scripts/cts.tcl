@@ -1,0 +1,76 @@
+set stage_input scanned
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+read_sdc flow/constraints/vdv_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+# one tree for each clock, sram clock pins included
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# the builder's latency balancing chains delay buffers onto whole branches without narrowing the spread of
+# arrivals here, and they cost a quarter more hold buffers, so each chain is bypassed and removed
+set block [ord::get_db_block]
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr delay_buffers
+}
+puts "tree delay buffers removed: $delay_buffers"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+detailed_placement
+
+set sram_clocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {clk0 clk1} {
+      set net [[$inst findITerm $pin] getNet]
+      if {[llength [$net getBTerms]] == 0} {
+        incr sram_clocks
+      }
+    }
+  }
+}
+puts "sram clock pins on the tree: $sram_clocks"
+
+# port delays now count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc flow/constraints/vdv_func.sdc
+# scan_en and test_mode are left free so that shift and test paths get hold repair too
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_slack "after the tree"
+report_port_registers
+
+# setup first, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_repair_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# figures in functional mode, as sign-off reads them
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_slack "after repair"
+report_port_registers
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/cts.odb

@@ -1,0 +1,37 @@
+set stage_input routed
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# filler cells, then the outputs, ahead of extraction, which drops the router's patches
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# abstract: the occupied layers come out as the bounding box, notch included, so each is cut back to the l
+write_abstract_lef -bloat_occupied_layers $build/final_box.lef
+set box_file [open $build/final_box.lef]
+set abstract [read $box_file]
+close $box_file
+set l_rects [format "RECT  0 0 %s %s ;\n     RECT  %s %s %s %s ;" $notch_width $die_height \
+  $notch_width $notch_height $die_width $die_height]
+regsub -all {RECT +0 0 [0-9.]+ [0-9.]+ ;} $abstract $l_rects clipped
+if {$clipped eq $abstract} {
+  error "the abstract has no bounding-box obstruction to clip"
+}
+set lef_file [open $build/final.lef w]
+puts -nonewline $lef_file $clipped
+close $lef_file
+
+# routed timing on extracted parasitics
+set ::clock_tree_built 1
+read_sdc flow/constraints/vdv_func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+report_slack "routed"
+report_port_registers
+report_check_types -max_slew -max_capacitance -max_fanout -violators
