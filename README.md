@@ -21,17 +21,17 @@ revision are open.
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | placed WNS +0.852 ns, TNS 0, ideal clocks; -0.619 ns at global route, on the `hresetn` crossing bound only | placement at H_OFFSETS 7 (`bd5e247`), first back-end pass (`203ce24`) |
-| core clock, ECO | 87.5 MHz (11.428 ns) | placed WNS +0.590 ns on the base netlist, ideal clocks; no ECO yet | placement at H_OFFSETS 7 (`bd5e247`) |
+| core clock, base | 84.0 MHz (11.904 ns) | placed WNS +0.852 ns with TNS 0 and ideal clocks, and -0.619 ns at global route on the `hresetn` crossing bound alone | placement at H_OFFSETS 7 (`bd5e247`), first back-end pass (`203ce24`) |
+| core clock, ECO | 87.5 MHz (11.428 ns) | placed WNS +0.590 ns on the base netlist with ideal clocks, and no ECO yet | placement at H_OFFSETS 7 (`bd5e247`) |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.33 ns | placement at H_OFFSETS 7 (`bd5e247`) |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 46,297 at 7 offsets (44,055 without buffers and ties), nearest of 7, 9 and 11 | size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | placement at H_OFFSETS 7 (`bd5e247`) |
 | reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | sign-off function run (`c9ac803`) |
 | outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 45.99% | placement at H_OFFSETS 7 (`bd5e247`) |
 | pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check (`bd5e247`) |
-| signal routing | met1 to met4 | set in the flow, not routed yet | |
+| signal routing | met1 to met4 | set in the flow, detailed routing not finished | |
 | static IR drop | 3% per rail | not run | |
-| corners | setup ss 100C 1.60 V, hold ss and ff | at global route: hold +0.178 ns at ss and +0.031 ns at ff, setup +1.518 ns at ff; no extracted parasitics yet | first back-end pass (`203ce24`) |
+| corners | setup ss 100C 1.60 V, hold ss and ff | hold +0.178 ns at ss and +0.031 ns at ff, setup +1.518 ns at ff, at global route without extracted parasitics | first back-end pass (`203ce24`) |
 | ECO touch | 3% of instances | not started | |
 | coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | sign-off function run (`c9ac803`) |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off function run (`c9ac803`) |
