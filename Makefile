@@ -181,3 +181,12 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
 scan-shift:
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh
+
+# the whole sign-off: the layout rebuilt to gds, the sign-off command, and the project's own netlist runs
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/vdv.toml || status=1; \
+	$(MAKE) x-after-reset || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
