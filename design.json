@@ -63,14 +63,15 @@
       "+test=workload",
       "+test=drift",
       "+test=limits",
-      "+test=late_base",
+      "+test=missed_base",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset +then=reset_commit",
       "+test=axi +latency=64",
-      "+test=records",
+      "+test=records +then=record_stall",
       "+test=camera",
-      "+test=regs",
-      "+test=exact"
+      "+test=regs +then=rearm",
+      "+test=exact",
+      "+test=page_carry"
     ]
   },
   "spec": "doc/specification.rst",

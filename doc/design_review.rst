@@ -6,7 +6,10 @@ for faults that can be shown with a concrete case, by working examples through
 the data flow, the limits and mode changes, and the budgets. Each row gives
 the failing case, its severity, the fix now in the specification or in
 *Interface of the variable-data print verifier*, or the reason for none, and
-the testbench run or flow run that covers it. Testbench runs are named by their
+the testbench run or flow run that covers it. Rows R25 to R28, and the new
+form of R24, come from a second review of the plan, which worked cases
+through the page sequencing, the crossings and the record port after the
+first layout pass. Testbench runs are named by their
 plusargs (``+test=`` and, where given, ``+latency=``), and flow runs by their
 records in runs/.
 
@@ -52,7 +55,7 @@ records in runs/.
      - Armed bit on the next base, ``NEXT_TAKEN`` status bit and a stated
        deadline. With no armed base the fetcher waits and the lines count as
        underruns, and after a core reset only a base armed after it is taken.
-     - ``late_base``: the next base written during the page it serves, with
+     - ``missed_base``: the next base written during the page it serves, with
        the underruns bounded and the next page exact. ``core_reset``: a base
        armed before the reset is not used
    * - R4
@@ -199,10 +202,10 @@ records in runs/.
        carrying it is taken, unless ``NEXT_BASE`` is written in or after that
        cycle. ``COMMAND.NEXT_ARMED`` also reads 1 while that copy is in
        flight or the core's valid flag shows set.
-     - Partly. ``regs``: ``NEXT_BASE`` written twice within a page, and only
-       the later base taken. ``late_base``: a late next base, with the next
-       page exact. No run applies right after a take with the next base
-       late
+     - ``regs``: ``NEXT_BASE`` written twice within a page, and only the
+       later base taken. ``missed_base``: a late next base, with the next
+       page exact. ``regs +then=rearm``: an apply at every offset around a
+       take
    * - R17
      - The apply that carries base C commits in the cycle in which the
        fetcher takes base B. If the take's clear wins, C is lost, the
@@ -286,21 +289,69 @@ records in runs/.
      - V0 and H0 are clamped to the limits at the page start.
      - ``limits``: V0 and H0 beyond the limits, clamped at the page start
    * - R24
-     - Pages run back to back with lines of 1,536 runs, and the registration
-       at the end of page k is v = -5. The ring holds lines n - 7 to n of
-       page k, so the fetcher renders page k's last line during the last
-       scan line, takes the next base only at ``cam_eop`` and starts page
-       k + 1 about one line late. It wins back 44 cycles per line, so about
-       50 lines at the top of page k + 1 underrun although its base was armed
-       in time. At v = -4 two lines underrun.
+     - Pages run back to back with lines of 1,536 runs. At v = +10 the ring
+       holds only lines 0 to 7 of the next page when it starts, and its
+       first scan line needs lines 8 to 12, so about 140 lines go
+       uncompared. With the registration reset at every page, a page that
+       ends at v = -5 keeps all eight slots to its end, and about 48 lines of
+       the next page underrun although its base was armed in time.
+     - high
+     - The registration carries into the next page and holds from the take
+       of that page's base to the end of the page in progress. The fetcher
+       renders the next page from line max(0, v - 2).
+     - ``page_carry``: a page that starts at v = +10 and one after a page
+       that ends at v = -5, with 1,536-run lines
+   * - R25
+     - Software misses the base of page k+1 and writes page k+2's base
+       during page k+1 to catch up. With a one-bit page tag the fetcher takes
+       it for page k+1, and every later page is compared with the next
+       page's reference.
+     - high
+     - Each base carries its page number (``NEXT_PAGE``, which increments
+       after each ``NEXT_BASE`` write). Slots are tagged with the 8-bit page
+       number. The core takes a base for the page in progress or the next
+       one, holds one for a later page and discards one for a page that has
+       passed, so a missed base costs its own page only.
+     - ``missed_base``: a page without a base, whose lines count as
+       underruns while the next page is compared with its own reference, then
+       a late base taken for its page
+   * - R26
+     - The peer-in-reset flag asserts asynchronously into the commit enables
+       and the handshake state. A fabric reset just before a commit edge can
+       load some shadow bits and hold others, so a threshold of 63 becomes
+       127 or 0 for the running page. A zero-delay RTL simulation resolves
+       the edge cleanly and cannot show it.
+     - high
+     - Each flag passes through a ``vdv_sync`` on the receiving clock. A
+       toggle needs four stable samples, a staged copy four cycles without
+       the flag, and the receiver waits 15 cycles after the peer returns
+       before it takes a toggle.
+     - ``fabric_reset +then=reset_commit``: a fabric reset at every cycle offset around a
+       commit, with the whole old or the whole new configuration in the
+       core. The timing of the flag itself rests on the cycle counts in the
+       specification, since no simulation here can show a setup violation
+   * - R27
+     - The fetcher takes the last base of a job, and an apply for a new
+       threshold is copied before the clear of the armed bit has crossed.
+       The copy re-arms the base, the fetcher takes it again after the page
+       and compares the next job's first page with the old reference.
+     - high
+     - The fabric clears its armed bit only for the copy that carried it, and
+       the core discards a base whose page the fetcher already has.
+     - ``regs +then=rearm``: an apply at every offset of a 52-cycle window
+       around the take, and re-armed bases for pages already taken
+   * - R28
+     - All 128 tiles of a row fail, and the receiver holds ``rec_ready`` low
+       during the walk. The plan gives no FIFO depth and no rule for a full
+       FIFO, so failing tiles can vanish unseen and a bad page can pass.
      - medium
-     - None in the design. The fetcher cannot skip the page's last lines,
-       because the scan page's length is known only at ``cam_eop``, and no
-       ninth slot exists. The specification states that back-to-back pages
-       need v = -3 or above at the page end, and the interface must state
-       the same limit.
-     - Not covered. No run ends a page below v = -3, and the interface does
-       not state the limit yet
+     - The interface states the 16-record FIFO, the stall that it covers
+       without loss, and that queued records are kept and new ones dropped.
+       A drop counts in ``REC_COUNTS.DROPPED`` and sets
+       ``STATUS.RECORD_DROPPED``.
+     - ``records +then=record_stall``: a stall of 13 cycles from the first
+       ``rec_valid`` without loss, one cycle longer losing one record, and a
+       stall over the whole walk that keeps 16 records and drops 112
 
 Budgets recomputed
 ------------------

@@ -318,39 +318,76 @@ Reference rendering and the line ring
 
 Each reference line is rendered into one of eight ring slots, 512 words
 of eight 4-bit pixels, pixel 8w+i in bits 4i+3:4i of word w. The fetcher
-renders the lines of a page in order, each as soon as a slot is free. A
+renders the lines of a page in order from its first needed line (see
+Registration), each as soon as a slot is free. A
 slot is freed when the scan has passed its line (its line is below
 ``n + v - 2`` for scan line ``n`` of the same page), when the scan has
-ended its page with ``cam_eop``, or when the scan has started a later page. At most eight lines are held, so the renderer runs
+ended its page with ``cam_eop``, or when its page is neither the scan's
+page nor the fetcher's. At most eight lines are held, so the renderer runs
 up to three lines ahead of the five that the current scan line needs.
 
 Pages and the next base
 -----------------------
 
-Every page's band-list base is written to ``NEXT_BASE``, which arms it.
-The fetcher takes an armed base when it has no page, or when it has
-rendered the last line of its page and the scan has started that page.
-Taking a base clears the armed state and sets ``STATUS.NEXT_TAKEN``. The
-base of page k+1 must therefore be written after page k's ``NEXT_TAKEN``
-and before the fetcher has rendered page k's last reference line. With
-three lines of lead that is scan line ``LINES - 6 - v`` of page k, about
-five lines before its end at ``v = 0``. A base written later is
-still taken, and the lines of page k+1 whose reference is not ready in
-time count as underruns.
+Pages are numbered from 0 after every core reset, in the order in which
+the scan starts them, modulo 256. Page ``p`` is the page that starts when
+``PAGE_COUNTS.PAGES`` goes from ``p`` to ``p + 1``. Every page's band-list
+base is written to ``NEXT_BASE`` together with its page number in
+``NEXT_PAGE``. The ``NEXT_BASE`` write arms the pair and requests an apply,
+and ``NEXT_PAGE`` then increments, so software that writes the bases in
+page order never writes ``NEXT_PAGE``. Software that skips a page writes
+``NEXT_PAGE`` first.
 
-Each base taken serves one scan page. When the fetcher takes a base while
-the scan is still on the fetcher's previous page, the base serves the next
-page. When the scan has already started a page that has no base, the base
-serves that page. If the scan starts a page while the fetcher is still
-rendering an earlier one, the fetcher finishes the line in progress and
-renders no more of that page.
+The core holds one armed base. In the rules below, ``s`` is the number of
+the next page to start, which is ``PAGES`` modulo 256, so the page in
+progress (if any) is ``s - 1``. An armed base for page ``p`` is
+
+* taken at once when ``p = s - 1``, that page is in progress and the
+  fetcher has no base for it yet (a late base),
+* taken when ``p = s`` and the fetcher is not rendering page ``s - 1``. If
+  the fetcher is still on an earlier page, or on a page that has ended,
+  it finishes the line in progress and renders no more of that page,
+* held while ``p = s`` and the fetcher is rendering page ``s - 1``, and
+  while ``p`` lies 1 to 127 pages after ``s``,
+* discarded when the fetcher already has page ``p``, when ``p`` lies 128
+  to 255 pages after ``s``, or when ``p = s - 1`` and no page is in
+  progress.
+
+Taking a base clears ``COMMAND.NEXT_ARMED`` and sets ``STATUS.NEXT_TAKEN``.
+Discarding it clears ``COMMAND.NEXT_ARMED`` and sets
+``STATUS.NEXT_DISCARDED``.
+
+The base of page k+1 should be written after page k's ``NEXT_TAKEN`` and
+before the fetcher has rendered page k's last reference line. With three
+lines of lead that is scan line ``LINES - 6 - v`` of page k, about five
+lines before its end at ``v = 0``. A base written later is still taken
+for its page, and the lines of that page whose reference is not ready in
+time count as underruns. A base that is never written costs its own page
+only. Every line of that page whose reference lies on the page counts as
+an underrun, because the page's line count is not known (see Compare and
+tile records), and the next page's base can be taken as soon as the page
+without a base has started.
+
+A late base is rendered from line ``max(0, n + v - 1)``, where ``n`` and
+``v`` are the scan line and the vertical registration at the take, since
+the lines below it can no longer be used.
 
 Registration
 ------------
 
 The registration ``(v, h)`` maps scan pixel ``x`` of scan line ``n`` to
-reference pixel ``x + h`` of reference line ``n + v`` of the same page. It
-is ``(V0, H0)`` from ``REG_INIT`` at the first line of every page.
+reference pixel ``x + h`` of reference line ``n + v`` of the same page.
+The registration carries from one page into the next. It is set to
+``(V0, H0)`` from ``REG_INIT``, clamped to the limits, at the start of the
+first page after the core's configuration has arrived following a core
+reset, and at the start of every page while ``CTRL.TRACK`` is 0.
+
+The registration with which a page starts is fixed when the fetcher takes
+that page's base. If a page is in progress then, its registration holds
+from the take to its end, so the next page starts where this one stopped.
+The fetcher renders such a page from line ``max(0, v - 2)`` of that start
+registration, since ``v`` falls by at most one a line and the lines below
+are never needed.
 
 For every tracked line the tracker forms, for ``dv`` from -2 to 2 and
 ``dh`` from ``-D`` to ``D``,
@@ -389,9 +426,14 @@ reference lies off the page is neither compared nor counted.
 After scan line 31 of every tile row, and after the last line of a page,
 the 128 tiles of the row are examined in column order. A tile whose
 missing count or extra count exceeds ``TILE`` sends a record, and every
-count is then cleared. A record that finds the record FIFO (16 entries)
-full is dropped and counts in ``REC_COUNTS.DROPPED``. Records leave in the
-order that they were made.
+count is then cleared. The walk examines one tile a cycle, and records
+leave in the order that they were made. The record FIFO holds 16 records.
+When every tile of a row fails, ``rec_ready`` may stay low for 13 cycles
+from the first ``rec_valid`` of the walk without a loss, and each further
+cycle of the stall loses one record. A record that finds the FIFO
+full is dropped, the queued records are kept, and the loss counts in
+``REC_COUNTS.DROPPED`` and sets ``STATUS.RECORD_DROPPED``. The walk never
+waits, because the next tile row's counts start with the next line.
 
 .. list-table:: Defect record
    :header-rows: 1
@@ -485,6 +527,19 @@ Writes to read-only fields are ignored.
      - R
      - 0
      - ``PAGE_ACTIVE``, a scan page is in progress
+   * -
+     -
+     - 5
+     - R, W1C
+     - 0
+     - ``NEXT_DISCARDED``, the core discarded an armed base for a page that
+       had passed or that it already had
+   * -
+     -
+     - 6
+     - R, W1C
+     - 0
+     - ``RECORD_DROPPED``, a record found the record FIFO full
    * - 0x00C
      - ``NEXT_BASE``
      - 31:3
@@ -594,6 +649,16 @@ Writes to read-only fields are ignored.
      - R
      - 0
      - ``AXI_ERRORS``, error beats
+   * - 0x02C
+     - ``NEXT_PAGE``
+     - 7:0
+     - RW
+     - 0
+     - page number of the next base. Increments after every ``NEXT_BASE``
+       write and reads 0 while the core is in reset. A fabric reset also
+       clears it while the core counts on, so software then writes it
+       (``PAGES`` modulo 256, or the page it wants) before the next
+       ``NEXT_BASE``
    * - 0x030 to 0x03C
      - ``TONE0`` to ``TONE3``
      - 31:0
@@ -605,7 +670,8 @@ The tone table resets to ``T(l) = 255 - 17 l``, so level 0 is white paper
 and level 15 is full black. All counters are 16 bits, wrap, and are
 cleared only by a core reset. ``REG_NOW``, the counters, ``CUR_BASE`` and
 the read-only ``STATUS`` bits are a snapshot of the core that is renewed
-every few fabric cycles, and read as 0 while the core is in reset.
+about every 13 fabric cycles. They read as 0 while the core is in reset and
+until the first snapshot after it.
 
 Configuration apply
 -------------------
@@ -664,16 +730,21 @@ Requests that meet
    * - apply while an apply is pending
      - held, and carried out after the pending one with the values of that time
    * - ``NEXT_BASE`` write while the fetcher takes the previous base
-     - the new base is armed for the page after, and ``NEXT_TAKEN`` marks
-       the previous take
+     - the new base is armed for its page, and ``NEXT_TAKEN`` marks the
+       previous take
    * - ``NEXT_BASE`` written twice before a take
-     - the later value is armed
+     - the later pair is armed. Because ``NEXT_PAGE`` has incremented, the
+       second base is for the following page unless software writes
+       ``NEXT_PAGE`` back first to correct a base
+   * - an apply whose copy still carries a base that the core has taken
+     - the core discards it, because the fetcher already has its page
    * - status read during a snapshot
      - each register returns either the old or the new snapshot as a whole
    * - write and W1C of ``STATUS`` in the cycle that a snapshot sets a bit
      - the bit stays set
    * - failing tile while the record FIFO is full
-     - the record is dropped and counted
+     - the record is dropped, counted and flagged, and the queued records
+       are kept
    * - AXI error response
      - as in Reads of the reference
    * - AHB transfer during the fabric reset
@@ -684,4 +755,4 @@ Requests that meet
      - the value is stored but not armed, because a core reset disarms the
        next base
    * - ``NEXT_BASE`` written twice, the first copy already sent to the core
-     - the core holds the later value, and only one base is taken
+     - the core holds the later pair, and only one base is taken

@@ -171,13 +171,13 @@ Slot states and tags
      - may be allocated
    * - ``SLOT_FILLING``
      - the fetcher's fill start
-     - tagged with page bit and line number, being written
+     - tagged with page number and line number, being written
    * - ``SLOT_READY``
      - the renderer's fill done
      - complete, may be read, with its bad flag
 
-The fetcher takes the lowest free slot. The page tag is bit 0 of the fetcher's
-page sequence number, and the line tag is the line number within the page.
+The fetcher takes the lowest free slot. The page tag is the 8-bit number of the
+fetcher's page, and the line tag is the line number within the page.
 
 Freeing
 ~~~~~~~
@@ -185,15 +185,14 @@ Freeing
 A ready slot is freed, at the clock edge at which the condition holds, in
 either of these cases:
 
-* its page bit differs from the scan page's and the fetcher is not one page
-  ahead of the scan
-* its page bit equals the scan page's, and its line lies below n + v - 2 for
-  the next scan line n and registration v, or the scan page has ended with
-  ``cam_eop``
+* its page is the scan's page in progress, and its line lies below n + v - 2
+  for the next scan line n and registration v
+* its page is not the fetcher's page, and not the scan's page in progress
 
 Freeing by the full tag prevents a page change from freeing the next page's
 first lines, and prevents the old page's last lines from being found as ready
-lines of the new page.
+lines of the new page. The comparisons are registered in two halves of the
+tag, as the line compare is.
 
 Five slots hold the window of the current line, and the fetcher fills up to
 three lines ahead of the window's top line. A step up of the registration needs
@@ -203,44 +202,72 @@ change the first lines of the new page fill the free slots while the last lines
 of the old page are still in the window, so back-to-back pages need no extra
 gap.
 
-This holds while the registration at the end of a page is v = -3 or above.
-The fetcher renders every line of its page before it takes the next base, and
-with v below -3 the last lines of the page, which the scan never reads, hold
-the slots that the next page needs. With lines of 1,536 runs the first two
-lines of the next page then underrun at v = -4, and at v = -5 the fetcher
-starts the next page only at ``cam_eop`` and wins back its lag of about one
-line at 44 cycles per line, so some 50 lines underrun. The fetcher cannot skip
-those lines, because the scan page's length is not known until ``cam_eop``.
+The registration carries from one page into the next, and the fetcher renders
+the next page from line max(0, v - 2) of the registration with which that page
+will start. A page that starts at v = +10 therefore has its lines 8 to 12
+ready for its first scan line, instead of lines 0 to 7 that it never reads.
+A page that ends at v = -5 leaves its last lines unrendered, because the
+fetcher takes the next base once it has rendered the line that the window
+needs last, so the next page's first lines again fill the free slots. The
+registration holds from the take of the next base to the end of the page in
+progress, so the start line stays true. The last five lines or so of every
+page are therefore compared but never step the registration.
 
 Page sequencing
 ~~~~~~~~~~~~~~~
 
-The tracker counts scan pages in ``scan_seq`` (8 bits, incremented at each
-accepted page start) and the fetcher counts the pages it takes in
-``fetch_seq``. Both are 0 after a core reset. The band-list base is
-double-buffered. An apply that carries an armed base loads the core's next base
-and sets its valid flag. The fetcher takes that base while ``CTRL.ENABLE`` is 1
-in any of these cases:
+Pages are numbered from 0 after a core reset, in the order in which the scan
+starts them. The tracker counts started pages in ``scan_seq`` (8 bits), so
+the page in progress is ``scan_seq - 1`` while ``scan_active`` is set, from
+the accepted page start to the registration update of its last line. Software
+writes the number of the page that each base serves with the base. An apply
+that carries an armed base loads the core's next base, its page number p and
+the valid flag. Only a commit whose copy carries the arm bit overwrites them.
 
-* it has no page yet
-* it has rendered every line of its page and ``fetch_seq`` equals ``scan_seq``
-* it is behind, that is ``fetch_seq`` differs from both ``scan_seq`` and
-  ``scan_seq + 1``
+With s equal to ``scan_seq``, the fetcher decides on the armed base from
+flags registered one cycle earlier, and waits one cycle after each commit and
+each take, so a decision never uses the flags of an older base.
 
-On a take, ``fetch_seq`` becomes ``fetch_seq + 1`` if it equalled ``scan_seq``
-and becomes ``scan_seq`` otherwise, so a base taken ahead serves the next scan
-page and a base taken late serves the page already started. The valid flag
-clears and the take count increments, which the status snapshot shows as
-``STATUS.NEXT_TAKEN``. An apply that commits a new armed base in the same cycle
-as a take wins over the take's clear, so the new base stays armed for the page
-after. The fetcher then reads the page header and stores ``LINES`` in one of two
-entries, chosen by bit 0 of ``fetch_seq``. While behind, it finishes the line in
-progress and starts no other line of the old page.
+.. list-table::
+   :header-rows: 1
 
-The tracker knows the scan page's length when the fetcher is on the same page
-and has read its header, or when the fetcher is one page ahead. Until then
-every line of the scan page counts as on the page and not ready, so it is an
-underrun.
+   * - armed page p
+     - action
+   * - s - 1, page in progress, fetcher not on it
+     - take at once (late base)
+   * - s, fetcher not rendering the page in progress
+     - take. Rendering means the fetcher is on s - 1, the page is in
+       progress, and lines or the last line's bursts remain
+   * - s or s - 1, and the fetcher's own page
+     - discard, the base was taken before
+   * - s - 1 with no page in progress, or 128 to 254 pages after s
+     - discard, the page has passed
+   * - anything else
+     - hold
+
+A take also needs ``CTRL.ENABLE`` and no read of the header or index in
+flight. It clears the valid flag and increments the take count, which the
+status snapshot shows as ``STATUS.NEXT_TAKEN``. A discard clears the valid
+flag and increments the discard count (``STATUS.NEXT_DISCARDED``). A commit
+of a new armed base in the same cycle wins over either. On a take the
+fetcher drops its old page, although a line whose reads have started still
+finishes. It then reads the page header and stores ``LINES`` with the page
+number in one of two entries, written alternately.
+
+A base taken as s is rendered from line max(0, v - 2) of the start
+registration, and a late base from line max(0, n + v - 1) for the scan line n
+in progress. The fetcher latches the start line when the header arrives and
+seeks to it in registered steps: band index and offset, a clamp past the last
+line, and the band pointer added in two 12-bit halves.
+
+Only one base can be armed, so the fetcher never runs more than one page
+ahead of the scan. A page that is too short for the next page's first lines
+to be rendered before it ends will underrun them, which full-length pages
+never do.
+
+The tracker finds the scan page's length in the entry whose page number
+matches. With no match the page's length is unknown, and every line of the
+page counts as on the page and not ready, so it is an underrun.
 
 Underruns
 ~~~~~~~~~
@@ -299,9 +326,12 @@ carry over 12 bits in a cycle. It finishes within ``H_OFFSETS`` + 8 cycles of
 the line's last beat (15 cycles for 7 offsets). Ties go to the smaller
 abs(dv) + abs(dh), then to the smaller dv, then to the smaller dh. The
 registration then moves at most one line and one pixel toward the minimum, as
-the interface states, and applies from the next scan line. At a page start
-the registration is loaded from V0 and H0, clamped to ``V_LIMIT`` and
-``H_LIMIT``.
+the interface states, and applies from the next scan line. While the fetcher
+holds the next page's base, the registration does not step. At a page start
+the registration carries over, or is loaded from V0 and H0, clamped to
+``V_LIMIT`` and ``H_LIMIT``, when ``CTRL.TRACK`` is 0 or the page is the first
+since a core reset. That choice, and V0 and H0, are frozen from the take of
+the page's base.
 
 Priming and the 70-cycle deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +358,8 @@ Compare and tile counting
 
 The compare unit receives the delayed scan pair, the tone-mapped centre
 reference at x + h and x + 1 + h with a valid bit for each, the beat index,
-and per line a compare flag, the line number, the page bit and a line end. It
+and per line a compare flag, the line number, bit 0 of the page number and a
+line end. It
 flags missing and extra ink by the thresholds and never flags or counts a
 pixel whose reference position is invalid.
 
@@ -341,7 +372,13 @@ After line 31 of each tile row, and after the last line of a page, a walk
 visits the 128 tiles in column order, one per cycle. It latches the tile row
 and page bit at its start, pushes a record for every tile whose missing or
 extra count exceeds ``TILE`` and clears both counts. The walk never stalls, and
-a record that finds the 16-entry FIFO full is dropped and counted. The next
+a record that finds the 16-entry FIFO full is dropped and counted, while the
+queued records stay. The drop count reaches the fabric in the snapshot and
+sets ``STATUS.RECORD_DROPPED``. The first record of a walk reaches
+``rec_valid`` three cycles after the walk starts, and the walk makes at most one
+record a cycle, so a receiver that stalls ``rec_ready`` for no more than 13
+cycles from that first ``rec_valid`` loses nothing, and each further cycle of
+stall loses one record when every tile fails. The next
 line's first pixel arrives at least 87 cycles after the walk starts and reaches
 column c about 16c cycles later, while the walk passes column c at cycle c, so
 the walk always stays ahead of new counts. A page that ends by a new
@@ -411,8 +448,10 @@ Reset of one domain alone
 
 A reset of either domain leaves the other working. Each domain's raw reset
 drives a "peer in reset" flag in the other domain through a ``vdv_reset_sync``
-on the receiving clock, so the flag asserts at once and releases two receiving
-cycles after the reset ends.
+on the receiving clock, which asserts at once and releases two receiving
+cycles after the reset ends. That flag can change at any point of a receiving
+cycle, so it passes through a ``vdv_sync`` on the receiving clock before any
+logic reads it. The synchronized flag is what the handshakes use.
 
 .. list-table::
    :header-rows: 1
@@ -420,20 +459,45 @@ cycles after the reset ends.
    * - flag
      - source
      - receiving clock
+     - synchronizer reads
    * - ``fabric_in_reset``
      - ``hresetn``
      - ``clk``
+     - in reset after the core's own reset, until the fabric is seen running
    * - ``core_in_reset``
      - ``rst_n``
      - ``hclk``
+     - in reset after the fabric's own reset in ``vdv_cdc``, running in
+       ``vdv_regs``
 
-While a peer flag is set, both handshakes are idle and their ends in the
-receiving domain are held at phase zero, the reset phase of the other end. A
-toggle changed by the other domain's reset is therefore never taken as a
-request or an acknowledge. A toggle is acted on only after it has been stable
-for two receiving cycles with the flag clear. A copy goes into a staging
-register and is committed one cycle later only if the flag stayed clear
-throughout.
+While a synchronized flag is set, both handshakes are idle and their ends in
+the receiving domain are held at phase zero, the reset phase of the other end.
+The synchronized flag is seen by the fourth receiving edge after the peer
+enters reset at the latest, counting one core period of skew between the
+raw flag and the peer's toggles. The handshakes are timed around that
+latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - cycles of the receiving clock
+   * - a toggle is acted on after it has been stable for
+     - 4 samples
+   * - a staged copy is committed after
+     - 4 cycles, and dropped if the flag is set in any of them
+   * - after the peer is seen running, the receiver waits
+     - 15 cycles before it takes a toggle
+
+A toggle that the peer's reset changed is first seen one cycle after the
+reset starts and can be acted on no earlier than the fifth edge, one edge
+after the flag. A copy loaded at or after the reset, even one torn by held
+data that changed at the reset, would commit at the fourth edge or later,
+when the flag is seen. A fabric reset can therefore never load reset values
+into the core's shadow registers, and a core reset never leaves a half
+copied snapshot. The wait after the peer returns keeps a core that comes
+back from a short reset from taking the fabric's old request toggle and
+re-arming a base from before the reset.
 
 During a reset no port accepts a transfer. ``axi_arvalid``, ``axi_rready`` and
 ``rec_valid`` are low, camera beats are ignored until the next accepted page
@@ -476,9 +540,11 @@ Status snapshot
 The core captures its status (``status_t``, 162 bits) into a held register
 and toggles a request. The fabric copies it through its own staging register,
 pulses ``status_fresh`` and acknowledges, and the core starts the next snapshot
-at once, so the snapshot is renewed every few fabric cycles. ``NEXT_TAKEN`` and
-``AXI_ERROR`` are set when the take count or the error count differs between
-consecutive snapshots. The first snapshot after a reset of either domain only
+at once, so the snapshot is renewed about every 13 fabric cycles.
+``NEXT_TAKEN``, ``NEXT_DISCARDED``, ``AXI_ERROR`` and ``RECORD_DROPPED`` are
+set when the take count, the discard count, the error count or the dropped
+record count differs between consecutive snapshots. The snapshot fields read 0
+from a core reset until the first snapshot after it. The first snapshot after a reset of either domain only
 loads these reference counts and sets no status bit.
 
 Floorplan

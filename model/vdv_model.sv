@@ -6,6 +6,8 @@ package vdv_model;
   localparam int SEARCH_H = H_SIDE;
   localparam int TILE_SIZE = 32;
   localparam int COUNT_MAX = 127;
+  localparam int RECORD_FIFO = 16;
+  localparam int PAGE_NUMBERS = 256;
 
   // band lists as the bench memory holds them
   class memory_image;
@@ -179,9 +181,10 @@ package vdv_model;
     int pixel[LINE_PIXELS];
   endclass
 
-  // untimed view of the core: tracking, compare, tiles, records and counters
+  // untimed view of the core: page numbers and bases, tracking, compare, tiles, records and counters
   class verifier;
     configuration settings;
+    memory_image memory;
     reference_page page;
     bit page_open;
     bit skip_first;
@@ -197,19 +200,48 @@ package vdv_model;
     bit [31:0] expected[$];
     bit holding;
     int held;
+    string notes[$];
+
+    // armed base and the fetcher's page
+    reference_page taken_page[int];
+    bit armed;
+    bit [31:0] armed_base;
+    int armed_page;
+    bit armed_due;
+    bit fetch_valid;
+    int fetch_page;
+    int taken;
+    int discarded;
+    int ready_from;
+
+    // registration with which the next page starts
+    bit start_fixed;
+    bit start_init;
+    int start_v;
+    int start_h;
+
+    // base of the next page taken, or waiting for the fetcher, while this page is in progress
+    bit next_known;
+    bit next_waits;
+    int next_first;
+    int next_last;
+    bit next_sure;
+    int next_sure_line;
 
     // statistics, used to check that a test does what it claims
     int compared_lines = 0;
     int tracked_lines = 0;
     int vertical_steps = 0;
     int horizontal_steps = 0;
+    int held_steps = 0;
     int records_made = 0;
     int flagged_missing = 0;
     int flagged_extra = 0;
     int last_sums[SEARCH_V * 2 + 1][SEARCH_H * 2 + 1];
 
-    function new(configuration settings);
+    function new(configuration settings, memory_image memory);
       this.settings = settings;
+      this.memory = memory;
       core_reset();
     endfunction
 
@@ -227,6 +259,16 @@ package vdv_model;
       dropped = 0;
       holding = 1'b0;
       held = 0;
+      taken_page.delete();
+      armed = 1'b0;
+      armed_due = 1'b0;
+      fetch_valid = 1'b0;
+      taken = 0;
+      discarded = 0;
+      ready_from = 0;
+      start_fixed = 1'b0;
+      next_known = 1'b0;
+      next_sure = 1'b0;
     endfunction
 
     function void clear_tiles();
@@ -236,21 +278,176 @@ package vdv_model;
       end
     endfunction
 
-    // a page starts at an accepted cam_sop; one that follows no cam_eop skips its first line
-    function void start_page(reference_page page);
-      if (page_open)
-        flush();
-      skip_first = page_open;
-      this.page = page;
-      page_open = 1'b1;
-      pages++;
-      line = 0;
-      v = clamp(settings.v0, settings.v_limit);
-      h = clamp(settings.h0, settings.h_limit);
+    function void note(string text);
+      notes.push_back($sformatf("page %0d line %0d: %s", pages - 1, line, text));
     endfunction
 
     static function int clamp(int value, int limit);
       return value > limit ? limit : (value < -limit ? -limit : value);
+    endfunction
+
+    static function int larger(int a, int b);
+      return a > b ? a : b;
+    endfunction
+
+    // page numbers count modulo 256 from the last core reset
+    function int page_distance(int number);
+      return (number - pages % PAGE_NUMBERS + PAGE_NUMBERS) % PAGE_NUMBERS;
+    endfunction
+
+    function int current_number();
+      return (pages + PAGE_NUMBERS - 1) % PAGE_NUMBERS;
+    endfunction
+
+    // a pair (base, page) whose copy has reached the core
+    function void arm(bit [31:0] base, int number);
+      settle_waiting();
+      if (armed && armed_due && page_open && line >= take_possible())
+        note("a base arrived while the fetcher may or may not have taken the previous one");
+      armed = 1'b1;
+      armed_base = base;
+      armed_page = number % PAGE_NUMBERS;
+      armed_due = 1'b0;
+      evaluate();
+    endfunction
+
+    function void evaluate();
+      int distance;
+      if (!armed || armed_due)
+        return;
+      distance = page_distance(armed_page);
+      if (fetch_valid && armed_page == fetch_page) begin
+        discard();
+      end else if (distance == PAGE_NUMBERS - 1) begin
+        if (page_open)
+          take_late();
+        else
+          discard();
+      end else if (distance == 0) begin
+        if (page_open && fetch_valid && fetch_page == current_number()) begin
+          armed_due = 1'b1;
+          if (!next_known) begin
+            next_known = 1'b1;
+            next_waits = 1'b1;
+            next_first = line;
+          end
+          next_last = line;
+          settle_waiting();
+        end else begin
+          take_next();
+        end
+      end else if (distance >= PAGE_NUMBERS / 2) begin
+        discard();
+      end
+    endfunction
+
+    // the fetcher takes a waiting base once it has rendered the last line of the page in progress, which it
+    // starts at scan line LINES - 6 - v. The take is not seen at the ports, so it may come from two lines
+    // earlier and has surely come two lines later, and a step wanted in between is a fault of the stimulus.
+    function int take_possible();
+      if (!next_waits || page == null)
+        return next_first;
+      return larger(next_first, page.lines - 8 - v);
+    endfunction
+
+    function int take_certain();
+      if (page == null)
+        return next_last;
+      return larger(next_last, page.lines - 4 - v);
+    endfunction
+
+    function void settle_waiting();
+      if (armed && armed_due && page_open && line >= take_certain())
+        take_next();
+    endfunction
+
+    // STATUS.NEXT_TAKEN seen by the bench
+    function void take_seen();
+      if (armed && armed_due)
+        take_next();
+      else if (armed)
+        note($sformatf("the core took a base for page %0d that should still wait", armed_page));
+    endfunction
+
+    function void take_next();
+      reference_page reference = new(memory, armed_base);
+      taken_page[armed_page] = reference;
+      fetch_valid = 1'b1;
+      fetch_page = armed_page;
+      taken++;
+      armed = 1'b0;
+      armed_due = 1'b0;
+      start_fixed = 1'b1;
+      start_init = !settings.track || pages == 0;
+      start_v = clamp(settings.v0, settings.v_limit);
+      start_h = clamp(settings.h0, settings.h_limit);
+      if (page_open) begin
+        if (!next_known) begin
+          next_known = 1'b1;
+          next_waits = 1'b0;
+          next_first = line;
+          next_last = line;
+        end
+        if (!next_sure) begin
+          next_sure = 1'b1;
+          next_sure_line = line;
+        end
+      end
+    endfunction
+
+    // lines after the one in progress at a late take count as ready, so the bench leaves them time
+    function void take_late();
+      reference_page reference = new(memory, armed_base);
+      taken_page[armed_page] = reference;
+      page = reference;
+      ready_from = line + 1;
+      fetch_valid = 1'b1;
+      fetch_page = armed_page;
+      taken++;
+      armed = 1'b0;
+    endfunction
+
+    function void discard();
+      discarded++;
+      armed = 1'b0;
+      armed_due = 1'b0;
+    endfunction
+
+    function bit [31:0] page_base();
+      return page == null ? 32'hffff_ffff : page.base;
+    endfunction
+
+    // a page starts at an accepted cam_sop; one that follows no cam_eop skips its first line
+    function void start_page();
+      int number;
+      if (page_open)
+        flush();
+      if (armed && armed_due)
+        take_next();
+      skip_first = page_open;
+      pages++;
+      number = current_number();
+      page = null;
+      if (taken_page.exists(number)) begin
+        page = taken_page[number];
+        taken_page.delete(number);
+      end
+      ready_from = 0;
+      page_open = 1'b1;
+      line = 0;
+      if (start_fixed) begin
+        if (start_init) begin
+          v = start_v;
+          h = start_h;
+        end
+      end else if (!settings.track || pages == 1) begin
+        v = clamp(settings.v0, settings.v_limit);
+        h = clamp(settings.h0, settings.h_limit);
+      end
+      start_fixed = 1'b0;
+      next_known = 1'b0;
+      next_sure = 1'b0;
+      evaluate();
     endfunction
 
     // a line that came without the minimum gap or met an open line is never delivered
@@ -260,29 +457,39 @@ package vdv_model;
 
     function void scan_line(scan_buffer scan, int beats, bit good, bit page_end);
       bit skip;
+      bit unknown;
       bit compare;
       reference_line centre;
 
+      settle_waiting();
       skip = skip_first && line == 0;
+      unknown = page == null || line < ready_from;
       compare = 1'b0;
-      if (!skip && page != null && page.on_page(line + v)) begin
-        centre = page.get(line + v);
-        if (centre.bad)
+      if (!skip) begin
+        if (unknown) begin
           underruns++;
-        else
-          compare = 1'b1;
+        end else if (page.on_page(line + v)) begin
+          centre = page.get(line + v);
+          if (centre.bad)
+            underruns++;
+          else
+            compare = 1'b1;
+        end
       end
       if (compare)
         compare_line(scan, beats, centre);
-      if (good && settings.track && !skip && window_ready())
+      if (good && settings.track && !skip && !unknown && window_ready())
         track_line(scan);
       if (!good)
         line_errors++;
       if (line % TILE_SIZE == TILE_SIZE - 1 || page_end)
         flush();
       line++;
-      if (page_end)
+      if (page_end) begin
         page_open = 1'b0;
+        if (armed && armed_due)
+          take_next();
+      end
     endfunction
 
     function void compare_line(scan_buffer scan, int beats, reference_line centre);
@@ -394,12 +601,25 @@ package vdv_model;
           end
         end
       end
+      tracked_lines++;
+      if (clamp(v + sign(best_dv), settings.v_limit) == v && clamp(h + sign(best_dh), settings.h_limit) == h)
+        return;
+
+      // the registration holds from the take of the next page's base to the end of this page
+      if (next_known && next_sure && line >= next_sure_line) begin
+        held_steps++;
+        return;
+      end
+      if (next_known && line >= take_possible()) begin
+        note($sformatf("a step (%0d, %0d) is wanted while the next base may or may not be taken", best_dv, best_dh));
+        held_steps++;
+        return;
+      end
 
       // one step toward the minimum, held within the limits
-      tracked_lines++;
-      if (best_dv != 0)
+      if (clamp(v + sign(best_dv), settings.v_limit) != v)
         vertical_steps++;
-      if (best_dh != 0)
+      if (clamp(h + sign(best_dh), settings.h_limit) != h)
         horizontal_steps++;
       v = clamp(v + sign(best_dv), settings.v_limit);
       h = clamp(h + sign(best_dh), settings.h_limit);
@@ -427,7 +647,7 @@ package vdv_model;
     function void emit(bit [31:0] record);
       records_made++;
       if (holding) begin
-        if (held >= REC_FIFO_DEPTH) begin
+        if (held >= RECORD_FIFO) begin
           dropped++;
           return;
         end

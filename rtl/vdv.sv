@@ -170,7 +170,7 @@ module vdv
 
   // ring slot state, shared by fetcher and tracker
   slot_state_t [SLOTS-1:0] slot_state;
-  logic [SLOTS-1:0] slot_page;
+  logic [SLOTS-1:0][7:0] slot_page;
   logic [SLOTS-1:0][15:0] slot_line;
   logic [SLOTS-1:0] slot_bad;
   logic [SLOTS-1:0] free_mask;
@@ -178,7 +178,7 @@ module vdv
   // fetcher to ring and renderer
   logic fill_start;
   logic [2:0] fill_slot;
-  logic fill_page;
+  logic [7:0] fill_page;
   logic [15:0] fill_line;
   logic cmd_valid;
   logic cmd_ready;
@@ -201,11 +201,17 @@ module vdv
 
   // page sequencing between scan and fetch
   logic [7:0] scan_seq;
-  logic [7:0] fetch_seq;
-  logic fetch_header_done;
+  logic scan_active;
+  logic [16:0] late_start_line;
+  logic [6:0] next_start_line;
+  logic [7:0] fetch_page;
+  logic fetch_holds_next;
   logic [1:0][15:0] page_lines;
+  logic [1:0][7:0] page_lines_tag;
+  logic [1:0] page_lines_valid;
   logic [31:3] cur_base;
   logic [1:0] taken_count;
+  logic [1:0] discard_count;
   logic next_valid;
   logic [15:0] axi_errors;
 
@@ -239,11 +245,17 @@ module vdv
     .run_beat_data(run_beat_data),
     .run_beat_error(run_beat_error),
     .scan_seq(scan_seq),
-    .fetch_seq(fetch_seq),
-    .header_done(fetch_header_done),
+    .scan_active(scan_active),
+    .late_start_line(late_start_line),
+    .next_start_line(next_start_line),
+    .fetch_page(fetch_page),
+    .fetch_holds_next(fetch_holds_next),
     .page_lines(page_lines),
+    .page_lines_tag(page_lines_tag),
+    .page_lines_valid(page_lines_valid),
     .cur_base(cur_base),
     .taken_count(taken_count),
+    .discard_count(discard_count),
     .next_valid(next_valid),
     .axi_errors(axi_errors)
   );
@@ -346,10 +358,15 @@ module vdv
     .rd_stream_slot(rd_stream_slot),
     .stream_valid(stream_valid),
     .stream_word(stream_word),
-    .fetch_seq(fetch_seq),
-    .fetch_header_done(fetch_header_done),
+    .fetch_page(fetch_page),
+    .fetch_holds_next(fetch_holds_next),
     .page_lines(page_lines),
+    .page_lines_tag(page_lines_tag),
+    .page_lines_valid(page_lines_valid),
     .scan_seq(scan_seq),
+    .scan_active(scan_active),
+    .late_start_line(late_start_line),
+    .next_start_line(next_start_line),
     .cmp_valid(cmp_valid),
     .cmp_scan(cmp_scan),
     .cmp_ref(cmp_ref),
@@ -404,6 +421,7 @@ module vdv
   assign status_core.axi_errors = axi_errors;
   assign status_core.cur_base = cur_base;
   assign status_core.taken_count = taken_count;
+  assign status_core.discard_count = discard_count;
   assign status_core.configured = configured;
   assign status_core.page_active = page_active;
   assign status_core.next_valid = next_valid;

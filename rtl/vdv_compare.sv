@@ -357,12 +357,17 @@ module vdv_compare
   );
 
   // counters
+  // an accepted record counts one cycle late, so rec_ready reaches a single register and not the 16-bit increment
+  logic record_accepted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_accepted <= 1'b0;
       rec_sent <= '0;
       rec_dropped <= '0;
     end else begin
-      if (rec_valid & rec_ready) begin
+      record_accepted <= rec_valid & rec_ready;
+      if (record_accepted) begin
         rec_sent <= rec_sent + 16'd1;
       end
       if (record_valid & fifo_full) begin

@@ -27,7 +27,7 @@ module vdv_fetch
   input  slot_state_t [SLOTS-1:0] slot_state,
   output logic fill_start,
   output logic [2:0] fill_slot,
-  output logic fill_page,
+  output logic [7:0] fill_page,
   output logic [15:0] fill_line,
 
   output logic cmd_valid,
@@ -42,11 +42,17 @@ module vdv_fetch
   output logic run_beat_error,
 
   input  logic [7:0] scan_seq,
-  output logic [7:0] fetch_seq,
-  output logic header_done,
+  input  logic scan_active,
+  input  logic [16:0] late_start_line,
+  input  logic [6:0] next_start_line,
+  output logic [7:0] fetch_page,
+  output logic fetch_holds_next,
   output logic [1:0][15:0] page_lines,
+  output logic [1:0][7:0] page_lines_tag,
+  output logic [1:0] page_lines_valid,
   output logic [31:3] cur_base,
   output logic [1:0] taken_count,
+  output logic [1:0] discard_count,
   output logic next_valid,
   output logic [15:0] axi_errors
 );
@@ -158,66 +164,126 @@ module vdv_fetch
     .freed(fifo_freed)
   );
 
-  // next base
+  // next base and its page
   logic [31:3] next_base;
+  logic [7:0] next_page;
+  logic arm_load;
   logic take;
+  logic discard;
+
+  assign arm_load = cfg_commit && cfg.next_arm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_base <= '0;
-    end else if (cfg_commit && cfg.next_arm) begin
+      next_page <= '0;
+    end else if (arm_load) begin
       next_valid <= 1'b1;
       next_base <= cfg.next_base;
-    end else if (take) begin
+      next_page <= cfg.next_page;
+    end else if (take || discard) begin
       next_valid <= 1'b0;
     end
   end
 
-  // page sequence against the scan, registered once to keep it off the pointer adders
-  logic [7:0] scan_seq_q;
-  logic seq_same;
-  logic seq_ahead;
-  logic behind;
-  logic page_open;
-  logic single_busy;
-  logic [9:0] beats_left;
+  // armed page and own page against the scan, compared a cycle ahead of the decision
+  logic has_page;
+  logic [7:0] arm_distance;
+  logic [7:0] fetch_distance;
+  logic arm_next;
+  logic arm_late;
+  logic arm_stale;
+  logic arm_own;
+  logic fetch_on_scan;
+  logic scan_open;
+  logic class_fresh;
+
+  assign arm_distance = next_page - scan_seq;
+  assign fetch_distance = fetch_page - scan_seq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_seq_q <= '0;
+      arm_next <= 1'b0;
+      arm_late <= 1'b0;
+      arm_stale <= 1'b0;
+      arm_own <= 1'b0;
+      fetch_holds_next <= 1'b0;
+      fetch_on_scan <= 1'b0;
+      scan_open <= 1'b0;
+      class_fresh <= 1'b0;
     end else begin
-      scan_seq_q <= scan_seq;
+      arm_next <= arm_distance == 8'd0;
+      arm_late <= arm_distance == 8'hff;
+      arm_stale <= arm_distance[7];
+      arm_own <= has_page && next_page == fetch_page;
+      fetch_holds_next <= has_page && fetch_distance == 8'd0;
+      fetch_on_scan <= has_page && fetch_distance == 8'hff;
+      scan_open <= scan_active;
+      // the flags lag a new armed page or a take by one cycle
+      class_fresh <= !arm_load && !take;
     end
   end
 
-  assign seq_same = fetch_seq == scan_seq_q;
-  assign seq_ahead = fetch_seq == scan_seq_q + 8'd1;
-  assign behind = !seq_same && !seq_ahead;
+  // take, hold or discard the armed base
+  logic page_open;
+  logic single_busy;
+  logic seek_busy;
+  logic [9:0] beats_left;
+  logic own;
+  logic still_rendering;
+  logic late_wanted;
+  logic next_wanted;
+  logic decide;
 
-  // a new page waits for the reads of the last line, a page left behind by the scan does not
-  assign take = next_valid && cfg.enable && !single_busy
-              && ((!page_open && beats_left == '0 && seq_same) || behind);
+  assign own = arm_own && (arm_next || arm_late);
+  assign still_rendering = fetch_on_scan && scan_open && (page_open || beats_left != '0);
+  assign late_wanted = arm_late && scan_open && !own;
+  assign next_wanted = arm_next && !own && !still_rendering;
+  assign decide = next_valid && class_fresh;
+
+  assign take = decide && cfg.enable && !single_busy && !seek_busy && (late_wanted || next_wanted);
+  assign discard = decide && (own || (arm_stale && !arm_late) || (arm_late && !scan_open));
+
+  logic start_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_seq <= '0;
+      has_page <= 1'b0;
+      fetch_page <= '0;
+      start_late <= 1'b0;
       taken_count <= '0;
       cur_base <= '0;
     end else if (take) begin
-      fetch_seq <= seq_same ? fetch_seq + 8'd1 : scan_seq_q;
+      has_page <= 1'b1;
+      fetch_page <= next_page;
+      start_late <= late_wanted;
       taken_count <= taken_count + 1'b1;
       cur_base <= next_base;
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_count <= '0;
+    end else if (discard) begin
+      discard_count <= discard_count + 1'b1;
+    end
+  end
+
   // page header
   logic header_wanted;
+  logic header_done;
   logic [15:0] lines_total;
   logic [15:0] band_mask;
+  logic [3:0] band_shift;
+  logic [16:0] start_line;
+  logic entry_select;
   logic [15:0] line;
   logic [15:0] header_lines;
   logic [15:0] header_mask;
+  logic [31:3] band_pointer;
+  logic [31:3] index_pointer;
 
   assign header_lines = resp_error ? '0 : resp_data[15:0];
 
@@ -227,26 +293,75 @@ module vdv_fetch
     end
   end
 
+  // a late base starts at the scan's line, the next page at its start registration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_wanted <= 1'b0;
-      header_done <= 1'b0;
-      page_lines <= '0;
       lines_total <= '0;
       band_mask <= '0;
+      band_shift <= '0;
+      start_line <= '0;
+      entry_select <= 1'b0;
+      page_lines <= '0;
+      page_lines_tag <= '0;
+      page_lines_valid <= '0;
     end else if (take) begin
       header_wanted <= 1'b1;
-      header_done <= 1'b0;
     end else begin
       if (ar_load && ar_kind == READ_HEADER) begin
         header_wanted <= 1'b0;
       end
       if (resp_header) begin
-        header_done <= 1'b1;
-        page_lines[fetch_seq[0]] <= header_lines;
         lines_total <= header_lines;
         band_mask <= header_mask;
+        band_shift <= resp_data[19:16];
+        start_line <= start_late ? late_start_line : 17'(next_start_line);
+        entry_select <= !entry_select;
+        page_lines[entry_select] <= header_lines;
+        page_lines_tag[entry_select] <= fetch_page;
+        page_lines_valid[entry_select] <= 1'b1;
       end
+    end
+  end
+
+  // seek to the start line, with the band pointer added in two halves
+  logic [2:0] seek_stage;
+  logic [15:0] seek_band;
+  logic [14:0] seek_offset;
+  logic seek_beyond;
+  logic [12:0] seek_low;
+  logic [1:0] index_stage;
+  logic [12:0] index_low;
+
+  assign seek_busy = seek_stage != '0 || index_stage != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seek_stage <= '0;
+      header_done <= 1'b0;
+    end else begin
+      seek_stage <= {seek_stage[1:0], resp_header};
+      if (take) begin
+        header_done <= 1'b0;
+      end else if (seek_stage[2]) begin
+        header_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seek_stage[0]) begin
+      seek_band <= start_line[15:0] >> band_shift;
+      seek_offset <= start_line[14:0] & band_mask[14:0];
+      seek_beyond <= start_line >= {1'b0, lines_total};
+    end else if (index_stage[1]) begin
+      seek_offset <= '0;
+    end
+    if (seek_stage[1]) begin
+      seek_low <= {1'b0, band_pointer[14:3]} + {1'b0, seek_band[11:0]};
+    end
+    if (index_stage[0]) begin
+      index_low <= {1'b0, index_pointer[14:3]} + {1'b0, seek_offset[11:0]};
     end
   end
 
@@ -261,8 +376,6 @@ module vdv_fetch
   end
 
   // band table and line index
-  logic [31:3] band_pointer;
-  logic [31:3] index_pointer;
   logic band_ok;
   logic band_bad;
   logic line_wanted;
@@ -276,8 +389,8 @@ module vdv_fetch
   logic [10:0] resp_runs_clamped;
   logic commit;
 
-  assign line_wanted = header_done && page_open && !behind && line != lines_total
-                     && !idx_valid && !single_busy;
+  assign line_wanted = header_done && page_open && line != lines_total
+                     && !idx_valid && !single_busy && index_stage == '0;
   assign band_wanted = line_wanted && !band_ok;
   assign index_wanted = line_wanted && band_ok && !band_bad;
   assign index_skipped = line_wanted && band_ok && band_bad;
@@ -292,6 +405,15 @@ module vdv_fetch
       single_busy <= 1'b1;
     end else if (resp_header || resp_band || resp_index) begin
       single_busy <= 1'b0;
+    end
+  end
+
+  // the first index entry of a page is offset to the start line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_stage <= '0;
+    end else begin
+      index_stage <= {index_stage[0], resp_band};
     end
   end
 
@@ -310,10 +432,21 @@ module vdv_fetch
       if (resp_header || resp_band) begin
         band_pointer <= band_pointer + 1'b1;
       end
+      if (seek_stage[1]) begin
+        line <= seek_beyond ? lines_total : start_line[15:0];
+      end
+      if (seek_stage[2]) begin
+        band_pointer <= {band_pointer[31:15] + 17'(seek_band[15:12]) + 17'(seek_low[12]),
+                         seek_low[11:0]};
+      end
       if (resp_band) begin
         index_pointer <= resp_data[31:3];
-        band_ok <= 1'b1;
         band_bad <= resp_error;
+      end
+      if (index_stage[1]) begin
+        index_pointer <= {index_pointer[31:15] + 17'(seek_offset[14:12]) + 17'(index_low[12]),
+                          index_low[11:0]};
+        band_ok <= 1'b1;
       end
       if (resp_index) begin
         index_pointer <= index_pointer + 1'b1;
@@ -364,13 +497,13 @@ module vdv_fetch
   end
 
   // line start
-  assign commit = idx_valid && !cmd_valid && slot_found && beats_left == '0 && !behind;
+  assign commit = idx_valid && !cmd_valid && slot_found && beats_left == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_start <= 1'b0;
       fill_slot <= '0;
-      fill_page <= 1'b0;
+      fill_page <= '0;
       fill_line <= '0;
       cmd_valid <= 1'b0;
       cmd_slot <= '0;
@@ -380,7 +513,7 @@ module vdv_fetch
       fill_start <= commit;
       if (commit) begin
         fill_slot <= free_slot;
-        fill_page <= fetch_seq[0];
+        fill_page <= fetch_page;
         fill_line <= line;
         cmd_valid <= 1'b1;
         cmd_slot <= free_slot;

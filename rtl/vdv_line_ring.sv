@@ -7,7 +7,7 @@ module vdv_line_ring
 
   input  logic fill_start,
   input  logic [2:0] fill_slot,
-  input  logic fill_page,
+  input  logic [7:0] fill_page,
   input  logic [15:0] fill_line,
   input  logic wr_en,
   input  logic [2:0] wr_slot,
@@ -19,7 +19,7 @@ module vdv_line_ring
   input  logic [SLOTS-1:0] free_mask,
 
   output slot_state_t [SLOTS-1:0] slot_state,
-  output logic [SLOTS-1:0] slot_page,
+  output logic [SLOTS-1:0][7:0] slot_page,
   output logic [SLOTS-1:0][15:0] slot_line,
   output logic [SLOTS-1:0] slot_bad,
 

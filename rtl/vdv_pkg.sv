@@ -46,6 +46,7 @@ package vdv_pkg;
     logic [6:0] h_limit;
     logic [127:0] tone;
     logic [31:3] next_base;
+    logic [7:0] next_page;
     logic next_arm;
   } config_t;
 
@@ -62,6 +63,7 @@ package vdv_pkg;
     logic [15:0] axi_errors;
     logic [31:3] cur_base;
     logic [1:0] taken_count;
+    logic [1:0] discard_count;
     logic configured;
     logic page_active;
     logic next_valid;

@@ -36,10 +36,22 @@ module vdv_regs
   localparam logic [3:0] ADDR_LINE_COUNTS = 4'h8;
   localparam logic [3:0] ADDR_REC_COUNTS = 4'h9;
   localparam logic [3:0] ADDR_PAGE_COUNTS = 4'hA;
+  localparam logic [3:0] ADDR_NEXT_PAGE = 4'hB;
   localparam logic [3:0] ADDR_TONE0 = 4'hC;
   localparam logic [3:0] ADDR_TONE1 = 4'hD;
   localparam logic [3:0] ADDR_TONE2 = 4'hE;
   localparam logic [3:0] ADDR_TONE3 = 4'hF;
+
+  // core reset, seen through a synchronizer
+  // it resets to "running", so a fabric reset alone neither disarms a base written at once nor asks for an apply
+  logic core_in_reset_synced;
+
+  vdv_sync u_core_flag_sync (
+    .clk(hclk),
+    .rst_n(hresetn),
+    .d(core_in_reset),
+    .q(core_in_reset_synced)
+  );
 
   // address phase
   logic transfer;
@@ -87,6 +99,7 @@ module vdv_regs
   logic write_command;
   logic write_status;
   logic write_next_base;
+  logic write_next_page;
   logic write_thresholds;
   logic write_reg_init;
   logic [3:0] write_tone;
@@ -97,6 +110,7 @@ module vdv_regs
   assign write_command = write_any & (data_addr == ADDR_COMMAND);
   assign write_status = write_any & (data_addr == ADDR_STATUS);
   assign write_next_base = write_any & (data_addr == ADDR_NEXT_BASE);
+  assign write_next_page = write_any & (data_addr == ADDR_NEXT_PAGE);
   assign write_thresholds = write_any & (data_addr == ADDR_THRESHOLDS);
   assign write_reg_init = write_any & (data_addr == ADDR_REG_INIT);
   assign write_tone[0] = write_any & (data_addr == ADDR_TONE0);
@@ -107,6 +121,7 @@ module vdv_regs
   // configuration registers
   logic take_carried_arm;
   logic base_written_since_take;
+  logic [7:0] next_page;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -121,7 +136,9 @@ module vdv_regs
       cfg.h_limit <= 7'h10;
       cfg.tone <= 128'h00112233_44556677_8899aabb_ccddeeff;
       cfg.next_base <= '0;
+      cfg.next_page <= 8'h00;
       cfg.next_arm <= 1'b0;
+      next_page <= 8'h00;
     end else begin
       if (write_ctrl) begin
         cfg.enable <= ahb_hwdata[0];
@@ -129,10 +146,20 @@ module vdv_regs
       end
       if (write_next_base) begin
         cfg.next_base <= ahb_hwdata[31:3];
+        cfg.next_page <= next_page;
+      end
+
+      // page numbers restart with the core
+      if (core_in_reset_synced) begin
+        next_page <= 8'h00;
+      end else if (write_next_base) begin
+        next_page <= next_page + 8'd1;
+      end else if (write_next_page) begin
+        next_page <= ahb_hwdata[7:0];
       end
 
       // a core reset disarms, even against a write in the same cycle
-      if (core_in_reset) begin
+      if (core_in_reset_synced) begin
         cfg.next_arm <= 1'b0;
       end else if (write_next_base) begin
         cfg.next_arm <= 1'b1;
@@ -164,7 +191,7 @@ module vdv_regs
   logic [1:0] arm_delivery_wait;
   logic apply_asked;
 
-  assign apply_asked = (write_command & ahb_hwdata[0]) | write_next_base | (core_reset_seen & ~core_in_reset);
+  assign apply_asked = (write_command & ahb_hwdata[0]) | write_next_base | (core_reset_seen & ~core_in_reset_synced);
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -172,15 +199,16 @@ module vdv_regs
       apply_req <= 1'b0;
       apply_busy <= 1'b0;
     end else begin
-      core_reset_seen <= core_in_reset;
+      core_reset_seen <= core_in_reset_synced;
 
-      if (apply_asked) begin
+      // an apply that was in flight when the core went into reset is asked for again
+      if (apply_asked | (core_in_reset_synced & apply_busy)) begin
         apply_req <= 1'b1;
       end else if (apply_take) begin
         apply_req <= 1'b0;
       end
 
-      if (core_in_reset) begin
+      if (core_in_reset_synced) begin
         apply_busy <= 1'b0;
       end else if (apply_take) begin
         apply_busy <= 1'b1;
@@ -208,7 +236,7 @@ module vdv_regs
       end
 
       // the snapshot in flight at apply_done may predate the commit, so NEXT_ARMED waits for two more
-      if (core_in_reset) begin
+      if (core_in_reset_synced) begin
         arm_delivery_wait <= '0;
       end else if (apply_done & take_carried_arm) begin
         arm_delivery_wait <= 2'd2;
@@ -221,18 +249,30 @@ module vdv_regs
   // status bits from the snapshot
   logic next_taken;
   logic axi_error;
+  logic next_discarded;
+  logic record_dropped;
   logic baseline_valid;
   logic [1:0] last_taken_count;
   logic [15:0] last_axi_errors;
+  logic [1:0] last_discard_count;
+  logic [15:0] last_rec_dropped;
   logic taken_changed;
   logic errors_changed;
+  logic discards_changed;
+  logic drops_changed;
   logic write_clear_taken;
   logic write_clear_error;
+  logic write_clear_discarded;
+  logic write_clear_dropped;
 
   assign taken_changed = status_fresh & baseline_valid & (status.taken_count != last_taken_count);
   assign errors_changed = status_fresh & baseline_valid & (status.axi_errors != last_axi_errors);
+  assign discards_changed = status_fresh & baseline_valid & (status.discard_count != last_discard_count);
+  assign drops_changed = status_fresh & baseline_valid & (status.rec_dropped != last_rec_dropped);
   assign write_clear_taken = write_status & ahb_hwdata[0];
   assign write_clear_error = write_status & ahb_hwdata[1];
+  assign write_clear_discarded = write_status & ahb_hwdata[5];
+  assign write_clear_dropped = write_status & ahb_hwdata[6];
 
   // the core's counters restart from 0, so a core reset gives a known baseline and a fabric reset does not
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -240,17 +280,25 @@ module vdv_regs
       baseline_valid <= 1'b0;
       last_taken_count <= '0;
       last_axi_errors <= '0;
+      last_discard_count <= '0;
+      last_rec_dropped <= '0;
       next_taken <= 1'b0;
       axi_error <= 1'b0;
+      next_discarded <= 1'b0;
+      record_dropped <= 1'b0;
     end else begin
-      if (core_in_reset) begin
+      if (core_in_reset_synced) begin
         baseline_valid <= 1'b1;
         last_taken_count <= '0;
         last_axi_errors <= '0;
+        last_discard_count <= '0;
+        last_rec_dropped <= '0;
       end else if (status_fresh) begin
         baseline_valid <= 1'b1;
         last_taken_count <= status.taken_count;
         last_axi_errors <= status.axi_errors;
+        last_discard_count <= status.discard_count;
+        last_rec_dropped <= status.rec_dropped;
       end
 
       if (taken_changed) begin
@@ -264,18 +312,41 @@ module vdv_regs
       end else if (write_clear_error) begin
         axi_error <= 1'b0;
       end
+
+      if (discards_changed) begin
+        next_discarded <= 1'b1;
+      end else if (write_clear_discarded) begin
+        next_discarded <= 1'b0;
+      end
+
+      if (drops_changed) begin
+        record_dropped <= 1'b1;
+      end else if (write_clear_dropped) begin
+        record_dropped <= 1'b0;
+      end
+    end
+  end
+
+  // a snapshot taken before a core reset can still be held here, so it stays hidden until the first one after
+  logic snapshot_valid;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      snapshot_valid <= 1'b0;
+    end else if (core_in_reset_synced) begin
+      snapshot_valid <= 1'b0;
+    end else if (status_fresh) begin
+      snapshot_valid <= 1'b1;
     end
   end
 
   // read data
-  logic snapshot_visible;
   logic snapshot_read;
   logic next_armed;
   logic [31:0] register_word;
   logic [31:0] snapshot_word;
 
-  assign snapshot_visible = ~core_in_reset;
-  assign next_armed = cfg.next_arm | (arm_delivery_wait != 2'd0) | (status.next_valid & snapshot_visible);
+  assign next_armed = cfg.next_arm | (arm_delivery_wait != 2'd0) | (status.next_valid & snapshot_valid & ~core_in_reset_synced);
 
   always_comb begin
     register_word = '0;
@@ -289,7 +360,8 @@ module vdv_regs
         register_word[1:0] = {next_armed, apply_req | apply_busy};
       end
       ADDR_STATUS: begin
-        register_word[2:0] = {core_in_reset, axi_error, next_taken};
+        register_word[2:0] = {core_in_reset_synced, axi_error, next_taken};
+        register_word[6:5] = {record_dropped, next_discarded};
         snapshot_word[4:3] = {status.page_active, status.configured};
         snapshot_read = 1'b1;
       end
@@ -322,6 +394,9 @@ module vdv_regs
         snapshot_word = {status.axi_errors, status.pages};
         snapshot_read = 1'b1;
       end
+      ADDR_NEXT_PAGE: begin
+        register_word[7:0] = next_page;
+      end
       ADDR_TONE0: begin
         register_word = cfg.tone[31:0];
       end
@@ -340,6 +415,6 @@ module vdv_regs
     endcase
   end
 
-  assign ahb_hrdata = data_mapped ? (register_word | (snapshot_word & {32{snapshot_read & snapshot_visible}})) : 32'd0;
+  assign ahb_hrdata = data_mapped ? (register_word | (snapshot_word & {32{snapshot_read & snapshot_valid & ~core_in_reset_synced}})) : 32'd0;
 
 endmodule

@@ -20,7 +20,7 @@ module vdv_track
   input  logic line_page_end,
 
   input  slot_state_t [SLOTS-1:0] slot_state,
-  input  logic [SLOTS-1:0] slot_page,
+  input  logic [SLOTS-1:0][7:0] slot_page,
   input  logic [SLOTS-1:0][15:0] slot_line,
   input  logic [SLOTS-1:0] slot_bad,
   output logic [SLOTS-1:0] free_mask,
@@ -32,10 +32,15 @@ module vdv_track
   input  logic stream_valid,
   input  logic [V_STREAMS-1:0][31:0] stream_word,
 
-  input  logic [7:0] fetch_seq,
-  input  logic fetch_header_done,
+  input  logic [7:0] fetch_page,
+  input  logic fetch_holds_next,
   input  logic [1:0][15:0] page_lines,
+  input  logic [1:0][7:0] page_lines_tag,
+  input  logic [1:0] page_lines_valid,
   output logic [7:0] scan_seq,
+  output logic scan_active,
+  output logic [16:0] late_start_line,
+  output logic [6:0] next_start_line,
 
   output logic cmp_valid,
   output logic [15:0] cmp_scan,
@@ -76,12 +81,14 @@ module vdv_track
   logic line_candidate;
   logic [V_STREAMS-1:0] line_use;
   logic page_open;
+  logic [7:0] scan_page;
   logic [15:0] line_number;
   logic decide;
   logic track_done;
 
   assign decide = line_busy && line_timer == 4'd2;
   assign scan_line = line_number;
+  assign scan_active = page_open;
 
   // plan: registration and reference lines of the next line to be processed
   logic [16:0] plan_top;
@@ -91,35 +98,42 @@ module vdv_track
   logic [16:0] start_top;
   logic [7:0] start_v;
   logic [7:0] start_h;
-  logic [7:0] start_seq;
   logic [16:0] next_top;
   logic [7:0] next_v;
   logic [7:0] next_h;
   logic [7:0] next_seq;
 
   assign start_top = {{9{start_v[7]}}, start_v} - 17'd2;
-  assign start_seq = scan_seq + 8'd1;
 
   always_comb begin
     if (page_open) begin
       next_top = {1'b0, line_number} + {{9{reg_v[7]}}, reg_v} - 17'd2;
       next_v = reg_v;
       next_h = reg_h;
-      next_seq = scan_seq;
+      next_seq = scan_page;
     end else begin
       next_top = start_top;
       next_v = start_v;
       next_h = start_h;
-      next_seq = start_seq;
+      next_seq = scan_seq;
     end
   end
 
-  // targets, one cycle behind the plan
+  // targets, one cycle behind the plan, with the page length found by page number
   logic [V_STREAMS-1:0][16:0] target;
   logic [16:0] target_top;
   logic [7:0] target_v;
   logic [7:0] target_h;
   logic [7:0] target_seq;
+  logic target_known;
+  logic [15:0] target_lines;
+  logic [1:0] entry_hit;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_hit[e] = page_lines_valid[e] && page_lines_tag[e] == plan_seq;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,6 +142,8 @@ module vdv_track
       target_v <= '0;
       target_h <= '0;
       target_seq <= '0;
+      target_known <= 1'b0;
+      target_lines <= '0;
     end else begin
       for (int s = 0; s < V_STREAMS; s++) begin
         target[s] <= plan_top + 17'(s);
@@ -136,6 +152,8 @@ module vdv_track
       target_v <= plan_v;
       target_h <= plan_h;
       target_seq <= plan_seq;
+      target_known <= |entry_hit;
+      target_lines <= entry_hit[1] ? page_lines[1] : page_lines[0];
     end
   end
 
@@ -217,9 +235,8 @@ module vdv_track
     .slot_bad(slot_bad),
     .target(target),
     .target_seq(target_seq),
-    .fetch_seq(fetch_seq),
-    .fetch_header_done(fetch_header_done),
-    .page_lines(page_lines),
+    .target_known(target_known),
+    .target_lines(target_lines),
     .known(lookup_known),
     .on_page(lookup_on_page),
     .ready(lookup_ready),
@@ -498,9 +515,48 @@ module vdv_track
   logic [7:0] stepped_v;
   logic [7:0] stepped_h;
 
-  // a page starts at its initial registration, held within the limits
-  assign start_v = step(cfg.v0, 1'b0, 1'b0, cfg.v_limit);
-  assign start_h = step(cfg.h0, 1'b0, 1'b0, cfg.h_limit);
+  // a page starts with the registration carried from the page before, or with V0 and H0 when
+  // tracking is off or no page has run since reset. The start and the registration are held
+  // while the fetcher holds the next page's base, because it renders that page from this start
+  logic carried;
+  logic start_hold;
+  logic start_from_reg;
+  logic [7:0] initial_v;
+  logic [7:0] initial_h;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_hold <= 1'b0;
+      start_from_reg <= 1'b0;
+      initial_v <= '0;
+      initial_h <= '0;
+    end else begin
+      start_hold <= fetch_holds_next;
+      if (!start_hold) begin
+        start_from_reg <= cfg.track && carried;
+        initial_v <= step(cfg.v0, 1'b0, 1'b0, cfg.v_limit);
+        initial_h <= step(cfg.h0, 1'b0, 1'b0, cfg.h_limit);
+      end
+    end
+  end
+
+  assign start_v = start_from_reg ? reg_v : initial_v;
+  assign start_h = start_from_reg ? reg_h : initial_h;
+
+  // first line to render for a late base (n + v - 1) and for the next page (v - 2)
+  logic [17:0] late_top;
+
+  assign late_top = {2'b00, line_number} + {{10{reg_v[7]}}, reg_v} - 18'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_start_line <= '0;
+      next_start_line <= '0;
+    end else begin
+      late_start_line <= late_top[17] ? '0 : late_top[16:0];
+      next_start_line <= start_top[16] ? '0 : start_top[6:0];
+    end
+  end
 
   assign stepped_v = step(reg_v, best_stream > 3'(CENTRE), best_stream < 3'(CENTRE), cfg.v_limit);
   assign stepped_h = step(reg_h, best_column > 4'(D), best_column < 4'(D), cfg.h_limit);
@@ -516,6 +572,8 @@ module vdv_track
       line_candidate <= 1'b0;
       line_use <= '0;
       page_open <= 1'b0;
+      scan_page <= '0;
+      carried <= 1'b0;
       line_number <= '0;
       scan_seq <= '0;
       reg_v <= '0;
@@ -534,10 +592,12 @@ module vdv_track
         line_timer <= 4'd1;
         line_unexpected <= line_page_start && page_open;
         cmp_line_number <= line_page_start ? 16'd0 : line_number;
-        cmp_page_parity <= line_page_start ? start_seq[0] : scan_seq[0];
+        cmp_page_parity <= line_page_start ? !scan_seq[0] : scan_seq[0];
         if (line_page_start) begin
-          scan_seq <= start_seq;
+          scan_seq <= scan_seq + 8'd1;
+          scan_page <= scan_seq;
           page_open <= 1'b1;
+          carried <= 1'b1;
           line_number <= '0;
         end
       end else if (line_busy && line_timer != 4'hf) begin
@@ -550,7 +610,7 @@ module vdv_track
           plan_top <= start_top;
           plan_v <= start_v;
           plan_h <= start_h;
-          plan_seq <= start_seq;
+          plan_seq <= scan_seq;
           reg_v <= start_v;
           reg_h <= start_h;
         end else begin
@@ -587,7 +647,7 @@ module vdv_track
 
       if (track_done) begin
         line_busy <= 1'b0;
-        if (line_candidate && line_good_seen) begin
+        if (line_candidate && line_good_seen && !start_hold) begin
           reg_v <= stepped_v;
           reg_h <= stepped_h;
         end
@@ -633,39 +693,41 @@ module vdv_track
     end
   end
 
-  // slot freeing: compares split in bytes, decided a cycle later
-  logic [SLOTS-1:0] free_other;
+  // slot freeing: compares split in bytes, decided a cycle later. A slot of the page in progress
+  // is freed once the window has passed its line, any other once it is not the fetcher's page
+  logic [SLOTS-1:0] free_scan;
+  logic [SLOTS-1:0] free_fetch;
   logic [SLOTS-1:0] free_high_less;
   logic [SLOTS-1:0] free_high_equal;
   logic [SLOTS-1:0] free_low_less;
-  logic free_ahead;
-  logic free_ended;
+  logic free_open;
   logic free_top_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_other <= '0;
+      free_scan <= '0;
+      free_fetch <= '0;
       free_high_less <= '0;
       free_high_equal <= '0;
       free_low_less <= '0;
-      free_ahead <= 1'b0;
-      free_ended <= 1'b0;
+      free_open <= 1'b0;
       free_top_negative <= 1'b0;
       free_mask <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        free_other[i] <= slot_page[i] != scan_seq[0];
+        free_scan[i] <= slot_page[i] == scan_page;
+        free_fetch[i] <= slot_page[i] == fetch_page;
         free_high_less[i] <= slot_line[i][15:8] < plan_top[15:8];
         free_high_equal[i] <= slot_line[i][15:8] == plan_top[15:8];
         free_low_less[i] <= slot_line[i][7:0] < plan_top[7:0];
       end
-      free_ahead <= fetch_seq == start_seq;
-      free_ended <= !page_open;
+      free_open <= page_open;
       free_top_negative <= plan_top[16];
       for (int i = 0; i < SLOTS; i++) begin
-        free_mask[i] <= free_other[i] ? !free_ahead :
-                        (free_ended || (!free_top_negative &&
-                         (free_high_less[i] || (free_high_equal[i] && free_low_less[i]))));
+        free_mask[i] <= (free_open && free_scan[i]) ?
+                        (!free_top_negative &&
+                         (free_high_less[i] || (free_high_equal[i] && free_low_less[i]))) :
+                        !free_fetch[i];
       end
     end
   end

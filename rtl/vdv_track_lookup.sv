@@ -5,15 +5,14 @@ module vdv_track_lookup
   input  logic rst_n,
 
   input  slot_state_t [SLOTS-1:0] slot_state,
-  input  logic [SLOTS-1:0] slot_page,
+  input  logic [SLOTS-1:0][7:0] slot_page,
   input  logic [SLOTS-1:0][15:0] slot_line,
   input  logic [SLOTS-1:0] slot_bad,
 
   input  logic [V_STREAMS-1:0][16:0] target,
   input  logic [7:0] target_seq,
-  input  logic [7:0] fetch_seq,
-  input  logic fetch_header_done,
-  input  logic [1:0][15:0] page_lines,
+  input  logic target_known,
+  input  logic [15:0] target_lines,
 
   output logic known,
   output logic [V_STREAMS-1:0] on_page,
@@ -29,9 +28,13 @@ module vdv_track_lookup
   logic [V_STREAMS-1:0] high_equal;
   logic [V_STREAMS-1:0] low_less;
   logic page_known;
-  logic [15:0] lines;
+  logic [SLOTS-1:0] page_match;
 
-  assign lines = page_lines[target_seq[0]];
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      page_match[i] = slot_state[i] == SLOT_READY && slot_page[i] == target_seq;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,15 +47,14 @@ module vdv_track_lookup
     end else begin
       for (int s = 0; s < V_STREAMS; s++) begin
         for (int i = 0; i < SLOTS; i++) begin
-          match[s][i] <= slot_state[i] == SLOT_READY && slot_page[i] == target_seq[0] &&
-                         slot_line[i] == target[s][15:0];
+          match[s][i] <= page_match[i] && slot_line[i] == target[s][15:0];
         end
         before_page[s] <= target[s][16];
-        high_less[s] <= target[s][15:8] < lines[15:8];
-        high_equal[s] <= target[s][15:8] == lines[15:8];
-        low_less[s] <= target[s][7:0] < lines[7:0];
+        high_less[s] <= target[s][15:8] < target_lines[15:8];
+        high_equal[s] <= target[s][15:8] == target_lines[15:8];
+        low_less[s] <= target[s][7:0] < target_lines[7:0];
       end
-      page_known <= (fetch_seq == target_seq && fetch_header_done) || fetch_seq == target_seq + 8'd1;
+      page_known <= target_known;
     end
   end
 

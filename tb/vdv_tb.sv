@@ -74,6 +74,7 @@ package vdv_stimulus;
     bit quirks = 1'b0;
     bit ignored = 1'b0;
     bit end_with_eop = 1'b1;
+    bit expect_base = 1'b1;
     int level_low = 2;
     int level_high = 8;
     int tint_left = 0;
@@ -387,6 +388,7 @@ module vdv_tb;
   localparam bit [11:0] ADDR_LINE_COUNTS = 12'h020;
   localparam bit [11:0] ADDR_REC_COUNTS = 12'h024;
   localparam bit [11:0] ADDR_PAGE_COUNTS = 12'h028;
+  localparam bit [11:0] ADDR_NEXT_PAGE = 12'h02c;
   localparam bit [11:0] ADDR_TONE0 = 12'h030;
 
   localparam int LINE_GOAL = 2090;
@@ -446,7 +448,7 @@ module vdv_tb;
   // shared state
   memory_image memory = new();
   configuration settings = new();
-  verifier model = new(settings);
+  verifier model = new(settings, memory);
   scan_buffer scan = new();
   string test_name = "workload";
   int latency = 32;
@@ -587,8 +589,61 @@ module vdv_tb;
     wait_apply_done();
   endtask
 
+  // the pair (NEXT_BASE, NEXT_PAGE) reaches the core with the apply that the write requests
+  int next_page = 0;
+
   task automatic arm_base(page_image image);
-    reg_write(ADDR_NEXT_BASE, image.base);
+    arm_address(image.base);
+  endtask
+
+  task automatic arm_address(bit [31:0] address);
+    int number;
+    number = next_page;
+    reg_write(ADDR_NEXT_BASE, address);
+    next_page = (next_page + 1) % 256;
+    wait_apply_done();
+    model.arm({address[31:3], 3'b000}, number);
+    check_notes();
+  endtask
+
+  task automatic set_next_page(int number);
+    reg_write(ADDR_NEXT_PAGE, 32'(number));
+    next_page = number;
+  endtask
+
+  function automatic void check_notes();
+    while (model.notes.size() != 0)
+      fail($sformatf("stimulus: %s", model.notes.pop_front()));
+  endfunction
+
+  // sticky STATUS bits that the bench expects from the model's events
+  bit discard_sticky = 1'b0;
+  bit drop_sticky = 1'b0;
+  int discard_mark = 0;
+  int drop_mark = 0;
+
+  function automatic void fold_sticky();
+    if (model.discarded > discard_mark)
+      discard_sticky = 1'b1;
+    if (model.dropped > drop_mark)
+      drop_sticky = 1'b1;
+    discard_mark = model.discarded;
+    drop_mark = model.dropped;
+  endfunction
+
+  task automatic clear_status();
+    reg_write(ADDR_STATUS, 32'h0000_0063);
+    fold_sticky();
+    discard_sticky = 1'b0;
+    drop_sticky = 1'b0;
+  endtask
+
+  task automatic reset_model();
+    fold_sticky();
+    model.core_reset();
+    discard_mark = 0;
+    drop_mark = 0;
+    next_page = 0;
   endtask
 
   // NEXT_TAKEN, then the base now rendered
@@ -605,6 +660,8 @@ module vdv_tb;
       fail($sformatf("base 0x%08h never taken", image.base));
       return;
     end
+    model.take_seen();
+    check_notes();
     reg_write(ADDR_STATUS, 32'd0);
     reg_read(ADDR_STATUS, value);
     if (!value[0])
@@ -638,6 +695,7 @@ module vdv_tb;
   bit [7:0] pending_length = '0;
   longint last_ar_cycle = 0;
   bit measuring = 1'b0;
+  int header_reads[int unsigned];
   bit [31:0] measure_address[8];
   longint measure_cycle[8];
   int measured_lines = 0;
@@ -683,6 +741,11 @@ module vdv_tb;
         if (bursts.size() > MAX_BURSTS)
           fail("axi: more than five bursts outstanding");
         last_ar_cycle = cycle;
+        for (int k = 0; k <= int'(axi_arlen); k++) begin
+          address = axi_araddr + 32'(8 * k);
+          if (header_reads.exists(address[31:3]))
+            header_reads[address[31:3]]++;
+        end
         if (measuring && measured_lines < 8 && axi_araddr == measure_address[measured_lines]) begin
           measure_cycle[measured_lines] = cycle;
           measured_lines++;
@@ -738,6 +801,11 @@ module vdv_tb;
   bit last_valid = 1'b0;
   bit last_ready = 1'b0;
   bit [31:0] last_data = '0;
+  bit collect_records = 1'b0;
+  bit [31:0] collected[$];
+  int stall_length = 0;
+  bit stall_running = 1'b0;
+  int stall_left = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -749,20 +817,52 @@ module vdv_tb;
         fail("record link: rec_valid or rec_data changed while stalled");
       if (rec_valid && rec_ready) begin
         records_received++;
-        if (model.expected.size() == 0)
+        if (collect_records)
+          collected.push_back(rec_data);
+        else if (model.expected.size() == 0)
           fail($sformatf("unexpected record 0x%08h (%s)", rec_data, describe_record(rec_data)));
         else if (rec_data !== model.expected[0])
           fail($sformatf("record 0x%08h (%s), expected 0x%08h (%s)", rec_data, describe_record(rec_data),
                          model.expected[0], describe_record(model.expected[0])));
-        if (model.expected.size() != 0)
+        if (model.expected.size() != 0 && !collect_records)
           void'(model.expected.pop_front());
       end
       last_valid = rec_valid;
       last_ready = rec_ready;
       last_data = rec_data;
       rec_ready <= ready_mode == READY_HOLD ? 1'b0 : chance(ready_percent);
+      // a stall holds rec_ready low for stall_length cycles from the first rec_valid
+      if (stall_length > 0) begin
+        if (!stall_running && rec_valid) begin
+          stall_running = 1'b1;
+          stall_left = stall_length - 1;
+        end
+        if (stall_running && stall_left == 0) begin
+          rec_ready <= 1'b1;
+          stall_running = 1'b0;
+          stall_length = 0;
+        end else begin
+          rec_ready <= 1'b0;
+          if (stall_running)
+            stall_left--;
+        end
+      end
     end
   end
+
+  // phase of the core clock, for placing events at chosen points of its cycle
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  function automatic int clk_phase_bin(int parts);
+    real phase;
+    phase = ($realtime - clk_rise) / period_ns;
+    if (phase >= 1.0)
+      phase = 0.0;
+    return int'($floor(phase * parts));
+  endfunction
 
   // outputs held quiet in reset, from the first edge on because rst_n asserts asynchronously
   always @(posedge clk)
@@ -866,14 +966,12 @@ module vdv_tb;
   endtask
 
   task automatic drive_page(page_image image, int index);
-    reference_page page_reference;
     line_plan_t plan;
     bit sop;
     bit eop;
     bit feed;
     int delivered;
     bit good;
-    page_reference = new(memory, image.base);
     for (int n = 0; n < image.scan_lines; n++) begin
       plan = image.plan.exists(n) ? image.plan[n] : '{LINE_NORMAL, 0, line_gap};
       sop = n == 0;
@@ -898,14 +996,19 @@ module vdv_tb;
         end
       end
 
-      if (feed && sop)
-        model.start_page(page_reference);
+      if (feed && sop) begin
+        model.start_page();
+        if (image.expect_base && model.page_base() != image.base)
+          fail($sformatf("stimulus: page %0d starts with base 0x%08h, planned 0x%08h", model.pages - 1,
+                         model.page_base(), image.base));
+      end
       drive_line(plan, sop, eop, feed && ((plan.kind != LINE_GAP && plan.kind != LINE_CUT) || plan.point > LINE_BEATS / 2),
                  delivered, good);
       if (feed && !camera_ignored)
         model.scan_line(scan, delivered, good, eop && (plan.kind == LINE_NORMAL || plan.kind == LINE_SHORT));
       if (feed && plan.kind == LINE_CUT)
         model.reject_line();
+      check_notes();
       repeat (plan.gap - 1) begin
         @(negedge clk);
         camera_idle();
@@ -979,16 +1082,20 @@ module vdv_tb;
     expect_equal(value[15:0], model.pages % 65536, "PAGE_COUNTS.PAGES");
     expect_equal(value[31:16], error_beats % 65536, "PAGE_COUNTS.AXI_ERRORS");
     reg_read(ADDR_STATUS, value);
+    fold_sticky();
     expect_equal(value[1], error_beats != 0 && !error_beats_cleared, "STATUS.AXI_ERROR");
     expect_equal(value[4:2], 3'b010, "STATUS page, configured and reset bits after the last page");
+    expect_equal(value[5], discard_sticky, "STATUS.NEXT_DISCARDED");
+    expect_equal(value[6], drop_sticky, "STATUS.RECORD_DROPPED");
+    reg_expect(ADDR_NEXT_PAGE, 32'(next_page), "NEXT_PAGE at the end");
     foreach (memory.failing[word])
       if (!error_reads.exists(word))
         fail($sformatf("error beat at 0x%08h never read", {word[28:0], 3'b000}));
 
-    $display("summary: test %s, %0d pages, %0d lines compared, %0d tracked, %0d/%0d steps, %0d records, %0d dropped, %0d underruns, %0d errors, %0d REG_NOW samples, %0d stray beats",
+    $display("summary: test %s, %0d pages, %0d lines compared, %0d tracked, %0d/%0d steps, %0d held, %0d records, %0d dropped, %0d underruns, %0d errors, %0d taken, %0d discarded, %0d REG_NOW samples, %0d stray beats",
              test_name, model.pages, model.compared_lines, model.tracked_lines, model.vertical_steps,
-             model.horizontal_steps, model.records_made, model.dropped, model.underruns, model.line_errors,
-             samples, stray_beats);
+             model.horizontal_steps, model.held_steps, model.records_made, model.dropped, model.underruns,
+             model.line_errors, model.taken, model.discarded, samples, stray_beats);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -996,14 +1103,17 @@ module vdv_tb;
     $finish;
   endtask
 
-  initial begin
-    longint expected_cycles;
-    start_bench();
-    case (test_name)
+  // a run holds one test, or two when +then names a second that continues from the first
+  string then_name = "";
+
+  task automatic run_case(string name);
+    int failures_before;
+    failures_before = failures;
+    case (name)
       "workload": test_workload();
       "drift": test_drift();
       "limits": test_limits();
-      "late_base": test_late_base();
+      "missed_base": test_missed_base();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "axi": test_axi();
@@ -1011,8 +1121,25 @@ module vdv_tb;
       "camera": test_camera();
       "regs": test_regs();
       "exact": test_exact();
-      default: fail($sformatf("unknown test %s", test_name));
+      "page_carry": test_page_carry();
+      "rearm": test_rearm();
+      "reset_commit": test_reset_commit();
+      "record_stall": test_record_stall();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+    check_notes();
+    if (failures == failures_before)
+      $display("CASE %s PASS", name);
+    else
+      $display("CASE %s FAIL with %0d failures", name, failures - failures_before);
+  endtask
+
+  initial begin
+    start_bench();
+    void'($value$plusargs("then=%s", then_name));
+    run_case(test_name);
+    if (then_name != "")
+      run_case(then_name);
     finish_run();
   end
 
@@ -1030,7 +1157,7 @@ module vdv_tb;
   end
 
   task automatic set_watchdog(int lines);
-    watchdog_cycles = longint'(lines) * 2600 + 60000;
+    watchdog_cycles = cycle + longint'(lines) * 2600 + 60000;
   endtask
 
   // common start: settings, first base taken, optional throughput measurement
@@ -1078,20 +1205,21 @@ module vdv_tb;
   // same-direction steps with no underrun, then a step on every line at the minimum gap
   task automatic test_drift();
     page_image first = new(21, 42, 36);
-    page_image second = new(22, 35, 32);
+    page_image second = new(22, 40, 32);
     page_image later[$];
     bit [31:0] address;
     int worst;
     int steps_before;
     set_watchdog(80);
     ready_percent = 75;
+    // the last step comes before the second page's base can be taken, from line 31 on
     for (int n = 0; n < 36; n++)
-      first.truth_at(n, n / 7 > 5 ? 5 : n / 7, -(n / 12));
+      first.truth_at(n, n / 7 > 4 ? 4 : n / 7, -(n / 12));
     first.add_blob(3, 9, 700, 705, MISSING_INK);
     first.add_blob(30, 35, 2100, 2105, EXTRA_INK);
     first.add_blob(28, 31, 3800, 3805, MISSING_INK);
     for (int n = 0; n < 32; n++)
-      second.truth_at(n, n < 2 ? 0 : (n % 2 == 0 ? 1 : 0), n < 2 ? 0 : triangle(n - 1, 4));
+      second.truth_at(n, 4 + (n < 2 ? 0 : (n % 2 == 0 ? 1 : 0)), -2 + (n < 2 ? 0 : triangle(n - 1, 4)));
     second.add_blob(12, 17, 1500, 1505, EXTRA_INK);
     address = first.build(memory, 32'h4a90_0000);
     void'(second.build(memory, address));
@@ -1147,49 +1275,6 @@ module vdv_tb;
       fail("stimulus: left page did not end at the limits");
   endtask
 
-  // next base written after the page has started, then a page on time
-  task automatic test_late_base();
-    page_image first = new(41, 8, 8);
-    page_image late = new(42, 36, 36);
-    page_image third = new(43, 24, 24);
-    bit [31:0] address;
-    bit [31:0] value;
-    int worst;
-    set_watchdog(72);
-    first.truth_at(3, 0, 1);
-    first.add_blob(2, 7, 300, 305, MISSING_INK);
-    late.add_blob(32, 35, 900, 905, EXTRA_INK);
-    late.add_blob(33, 35, 2000, 2006, MISSING_INK);
-    third.truth_at(2, 0, -1);
-    third.truth_at(3, 1, -1);
-    third.add_blob(2, 8, 1200, 1205, EXTRA_INK);
-    third.add_blob(18, 23, 4000, 4005, MISSING_INK);
-    address = first.build(memory, 32'h1230_0000);
-    address = late.build(memory, address);
-    void'(third.build(memory, address));
-    start_pages(press_settings(), first, 1'b0, worst);
-    fork
-      begin
-        wait_camera(1, 1, 100);
-        arm_base(late);
-        wait_taken(late);
-        arm_base(third);
-        wait_taken(third);
-      end
-      begin
-        wait_camera(2, 1, 0);
-        reg_read(ADDR_LINE_COUNTS, value);
-        $display("late base: %0d underruns on the late page", value[15:0]);
-      end
-    join_none
-    // the late page starts with no base, and how many of its lines underrun depends on the fetch timing
-    underrun_slack_low = 2;
-    underrun_slack_high = 8;
-    drive_page(first, 0);
-    drive_page(late, 1);
-    drive_page(third, 2);
-  endtask
-
   // core reset alone in mid-page with an apply in flight
   task automatic test_core_reset();
     configuration source = press_settings();
@@ -1228,7 +1313,7 @@ module vdv_tb;
     #(3.1);
     rst_n = 1'b0;
     camera_ignored = 1'b1;
-    model.core_reset();
+    reset_model();
     #1;
     if (axi_arvalid || axi_rready || rec_valid)
       fail("core reset: axi_arvalid, axi_rready or rec_valid high 1 ns after rst_n fell");
@@ -1242,6 +1327,7 @@ module vdv_tb;
     reg_expect(ADDR_REC_COUNTS, 32'd0, "REC_COUNTS in a core reset");
     reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS in a core reset");
     reg_expect(ADDR_CUR_BASE, 32'd0, "CUR_BASE in a core reset");
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE in a core reset");
     reg_expect(ADDR_COMMAND, 32'd1, "COMMAND in a core reset");
     reg_expect(ADDR_THRESHOLDS, source.thresholds_word(), "THRESHOLDS kept in a core reset");
     repeat (20) @(posedge clk);
@@ -1339,7 +1425,17 @@ module vdv_tb;
     reg_read(ADDR_STATUS, value);
     expect_equal(value[4:2], 3'b110, "STATUS page, configured and reset bits after a fabric reset");
 
-    // restore, with a new start registration for the next page
+    // sticky bits stay clear, and NEXT_PAGE starts again from 0
+    expect_equal(value[0], 1'b0, "STATUS.NEXT_TAKEN after a fabric reset, no take since");
+    expect_equal(value[1], 1'b0, "STATUS.AXI_ERROR after a fabric reset");
+    expect_equal(value[6:5], 2'b00, "STATUS.NEXT_DISCARDED and RECORD_DROPPED after a fabric reset");
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a fabric reset");
+    fold_sticky();
+    discard_sticky = 1'b0;
+    drop_sticky = 1'b0;
+    next_page = 0;
+
+    // restore the settings. H0 goes unused, because the next page carries its registration in while TRACK is 1
     load_registers(later);
     apply_registers();
     use_settings(later);
@@ -1530,7 +1626,7 @@ module vdv_tb;
     reg_expect(ADDR_LINE_COUNTS, 32'd0, "LINE_COUNTS reset");
     reg_expect(ADDR_REC_COUNTS, 32'd0, "REC_COUNTS reset");
     reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS reset");
-    reg_expect(12'h02c, 32'd0, "unmapped 0x02c");
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE reset");
     reg_expect(ADDR_TONE0, 32'hccdd_eeff, "TONE0 reset");
     reg_expect(ADDR_TONE0 + 12'd4, 32'h8899_aabb, "TONE1 reset");
     reg_expect(ADDR_TONE0 + 12'd8, 32'h4455_6677, "TONE2 reset");
@@ -1545,6 +1641,9 @@ module vdv_tb;
     reg_expect(ADDR_REG_INIT, 32'h7f7f_ffff, "REG_INIT writable bits");
     reg_write(ADDR_TONE0 + 12'd8, 32'h5aa5_c33c);
     reg_expect(ADDR_TONE0 + 12'd8, 32'h5aa5_c33c, "TONE2 written");
+    reg_write(ADDR_NEXT_PAGE, 32'hffff_ffff);
+    reg_expect(ADDR_NEXT_PAGE, 32'h0000_00ff, "NEXT_PAGE writable bits");
+    set_next_page(0);
     reg_write(ADDR_REG_NOW, 32'hffff_ffff);
     reg_write(ADDR_LINE_COUNTS, 32'hffff_ffff);
     reg_write(ADDR_REC_COUNTS, 32'hffff_ffff);
@@ -1617,14 +1716,19 @@ module vdv_tb;
     if (!value[1])
       fail("COMMAND.NEXT_ARMED not set by a NEXT_BASE write");
     reg_expect(ADDR_NEXT_BASE, first.base, "NEXT_BASE low bits");
+    reg_expect(ADDR_NEXT_PAGE, 32'd1, "NEXT_PAGE after a NEXT_BASE write");
+    next_page = 1;
+    wait_apply_done();
+    model.arm(first.base, 0);
     wait_taken(first);
     wait_fetch_idle(400);
 
-    // the later of two base writes is armed
+    // the later of two base writes is armed once NEXT_PAGE is written back
     fork
       begin
         wait_camera(1, 4, 0);
         arm_base(wrong);
+        set_next_page(1);
         arm_base(second);
         reg_read(ADDR_COMMAND, value);
         if (!value[1])
@@ -1679,7 +1783,7 @@ module vdv_tb;
     second.noise = 0;
     second.add_blob(0, 3, 640, 650, MISSING_INK);
     second.add_blob(0, 2, 1300, 1310, EXTRA_INK);
-    second.set_line(7, LINE_NORMAL, 0, 3500);
+    second.set_line(7, LINE_NORMAL, 0, 7000);
 
     // v steps from minima at dv = -2 and dv = 2 whose line family repeats at dv = 0
     alternate = source.copy();
@@ -1693,7 +1797,7 @@ module vdv_tb;
     third.truth_at(5, 1, 0);
     third.truth_at(6, 3, 0);
     third.truth_at(7, 2, 0);
-    third.set_line(11, LINE_NORMAL, 0, 1500);
+    third.set_line(11, LINE_NORMAL, 0, 4000);
 
     // h steps from a minimum at dh = -4 that ties with the same line again at dv = 1, where the
     // tie goes to the smaller |dv| + |dh|
@@ -1712,13 +1816,11 @@ module vdv_tb;
     void'(fourth.build(memory, address));
     start_pages(source, first, 1'b0, worst);
     later.push_back(second);
-    later.push_back(third);
-    later.push_back(fourth);
     fork
       feed_pages(later);
       begin
-        apply_between_pages(1, second, alternate);
-        apply_between_pages(2, third, pairs);
+        apply_between_pages(1, second, alternate, third);
+        apply_between_pages(2, third, pairs, fourth);
       end
     join_none
     drive_page(first, 0);
@@ -1732,12 +1834,20 @@ module vdv_tb;
       fail("stimulus: the paired page did not step to h = 3");
   endtask
 
-  // new settings applied after a page's last line, before the next page starts
-  task automatic apply_between_pages(int page, page_image image, configuration next);
+  // new settings after a page's last line. TRACK is 0 while the following page's base is taken, so that the
+  // page starts at V0 and H0, and is 1 again before that page starts
+  task automatic apply_between_pages(int page, page_image image, configuration next, page_image following);
+    configuration start;
     bit [31:0] values[$];
     wait_camera(page, image.scan_lines - 1, LINE_BEATS - 1);
     repeat (400) @(posedge clk);
-    load_registers(next);
+    start = next.copy();
+    start.track = 1'b0;
+    load_registers(start);
+    use_settings(start);
+    arm_base(following);
+    wait_taken(following);
+    reg_write(ADDR_CTRL, next.ctrl_word());
     apply_and_poll(values);
     foreach (values[k])
       if (!values[k][0])
@@ -1842,6 +1952,698 @@ module vdv_tb;
       #1;
     end
     ahb_lock = 1'b0;
+  endtask
+
+  // page 1 gets no base in time, page 2's base comes during page 1 past it, and page 4's base comes in its line 2
+  task automatic test_missed_base();
+    page_image first = new(141, 8, 8);
+    page_image missed = new(142, 8, 6);
+    page_image skipped_to = new(143, 10, 8);
+    page_image fourth = new(144, 8, 8);
+    page_image late = new(145, 14, 10);
+    page_image last = new(146, 8, 6);
+    bit [31:0] address;
+    bit [31:0] value;
+    int worst;
+    int compared;
+    set_watchdog(60);
+    first.truth_at(2, 0, 1);
+    first.add_blob(3, 6, 500, 505, MISSING_INK);
+    missed.expect_base = 1'b0;
+    missed.add_blob(1, 4, 700, 705, MISSING_INK);
+    skipped_to.constant_truth(0, 1);
+    skipped_to.add_blob(1, 5, 900, 905, EXTRA_INK);
+    skipped_to.add_blob(4, 7, 3000, 3005, MISSING_INK);
+    fourth.constant_truth(0, 1);
+    fourth.truth_at(3, 0, 0);
+    fourth.add_blob(2, 6, 1500, 1505, MISSING_INK);
+    late.expect_base = 1'b0;
+    late.set_line(2, LINE_NORMAL, 0, 8000);
+    late.truth_at(4, 0, -1);
+    late.add_blob(0, 1, 2000, 2005, MISSING_INK);
+    late.add_blob(3, 7, 2500, 2505, EXTRA_INK);
+    last.constant_truth(0, -1);
+    last.add_blob(1, 4, 3900, 3905, MISSING_INK);
+    address = first.build(memory, 32'h1230_0000);
+    address = missed.build(memory, address);
+    address = skipped_to.build(memory, address);
+    address = fourth.build(memory, address);
+    address = late.build(memory, address);
+    void'(last.build(memory, address));
+    start_pages(press_settings(), first, 1'b0, worst);
+    fork
+      begin
+        wait_camera(1, 1, 300);
+        set_next_page(2);
+        arm_base(skipped_to);
+        wait_taken(skipped_to);
+        arm_base(fourth);
+        wait_taken(fourth);
+        wait_camera(4, 2, 300);
+        arm_base(late);
+        wait_taken(late);
+        arm_base(last);
+        wait_taken(last);
+      end
+    join_none
+    drive_page(first, 0);
+    drive_page(missed, 1);
+    if (model.underruns != 6)
+      fail($sformatf("stimulus: %0d underruns on the page without a base, 6 planned", model.underruns));
+    drive_page(skipped_to, 2);
+    drive_page(fourth, 3);
+    compared = model.compared_lines;
+    drive_page(late, 4);
+    if (model.underruns != 9 || model.compared_lines - compared != 7)
+      fail($sformatf("stimulus: late page with %0d underruns and %0d lines compared, 3 and 7 planned",
+                     model.underruns - 6, model.compared_lines - compared));
+    drive_page(last, 5);
+    repeat (200) @(posedge hclk);
+    reg_read(ADDR_LINE_COUNTS, value);
+    expect_equal(value[15:0], 9, "LINE_COUNTS.UNDERRUNS, 6 on the page without a base and 3 before the late take");
+    reg_expect(ADDR_CUR_BASE, last.base, "CUR_BASE after the last page");
+  endtask
+
+  // v climbs to +10 and the next page of 1,536-run lines starts there; v falls to -5 and the next page's
+  // early lines are compared
+  task automatic test_page_carry();
+    configuration source = press_settings();
+    configuration restart;
+    page_image rise = new(151, 32, 20);
+    page_image high = new(152, 22, 10);
+    page_image fall = new(153, 12, 12);
+    page_image low = new(154, 12, 12);
+    page_image later[$];
+    bit [31:0] address;
+    bit [31:0] value;
+    int worst;
+    int compared;
+    set_watchdog(64);
+    source.v_limit = 12;
+
+    // from line 18 the next base is surely taken, so the move to +11 must leave the registration alone
+    for (int n = 0; n < 18; n++)
+      rise.truth_at(n, n < 1 ? 0 : (n - 1 > 10 ? 10 : n - 1), 0);
+    rise.truth_at(18, 11, 0);
+    rise.add_blob(4, 9, 1000, 1005, MISSING_INK);
+
+    // one defect per line, each in its own tile, so every compared line shows in the records
+    high.dense = 1'b1;
+    high.band_shift = 4;
+    high.constant_truth(10, 0);
+    for (int n = 0; n < 10; n++)
+      high.add_blob(n, n, 32 * (4 * n + 2) + 1, 32 * (4 * n + 2) + 30, MISSING_INK);
+    high.set_line(9, LINE_NORMAL, 0, 5000);
+    for (int n = 0; n < 12; n++)
+      fall.truth_at(n, -(n < 1 ? 0 : (n - 1 > 5 ? 5 : n - 1)), 0);
+    fall.add_blob(8, 11, 2000, 2005, EXTRA_INK);
+    low.dense = 1'b1;
+    low.band_shift = 4;
+    low.constant_truth(-5, 0);
+    for (int n = 0; n < 12; n++)
+      low.add_blob(n, n, 32 * (4 * n + 2) + 1, 32 * (4 * n + 2) + 30, MISSING_INK);
+    address = rise.build(memory, 32'h2d00_0000);
+    address = high.build(memory, address);
+    address = fall.build(memory, address);
+    void'(low.build(memory, address));
+    start_pages(source, rise, 1'b0, worst);
+    later.push_back(high);
+    fork
+      feed_pages(later);
+      begin
+        // TRACK is 0 when the base of the third page is taken, so that page starts at V0
+        wait_camera(1, high.scan_lines - 1, LINE_BEATS - 1);
+        repeat (400) @(posedge clk);
+        restart = source.copy();
+        restart.track = 1'b0;
+        use_settings(restart);
+        load_registers(restart);
+        arm_base(fall);
+        wait_taken(fall);
+        reg_write(ADDR_CTRL, source.ctrl_word());
+        apply_registers();
+        use_settings(source);
+        if (camera_page != 1)
+          fail("stimulus: TRACK was not back at 1 before the third page");
+        arm_base(low);
+        wait_taken(low);
+      end
+    join_none
+    drive_page(rise, 0);
+    if (model.v != 10 || model.held_steps == 0)
+      fail($sformatf("stimulus: the first page ended at v = %0d with %0d held steps", model.v, model.held_steps));
+    compared = model.compared_lines;
+    drive_page(high, 1);
+    if (model.compared_lines - compared != 10)
+      fail($sformatf("stimulus: %0d lines compared at v = +10, 10 planned", model.compared_lines - compared));
+    drive_page(fall, 2);
+    if (model.v != -5)
+      fail($sformatf("stimulus: the third page ended at v = %0d", model.v));
+    compared = model.compared_lines;
+    drive_page(low, 3);
+    if (model.compared_lines - compared != 7)
+      fail($sformatf("stimulus: %0d lines compared at v = -5, 7 planned", model.compared_lines - compared));
+    repeat (200) @(posedge hclk);
+    reg_read(ADDR_LINE_COUNTS, value);
+    expect_equal(value[15:0], 0, "LINE_COUNTS.UNDERRUNS on the pages that start at v = +10 and v = -5");
+  endtask
+
+  // two writes whose address phases lie gap fabric cycles apart
+  task automatic write_pair(bit [11:0] first_address, bit [31:0] first_data, bit [11:0] second_address,
+                            bit [31:0] second_data, int gap);
+    ahb_acquire();
+    @(posedge hclk);
+    #1;
+    for (int t = 0; t <= gap + 1; t++) begin
+      ahb_hsel <= t == 0 || t == gap;
+      ahb_haddr <= t == gap ? second_address : first_address;
+      ahb_htrans <= t == 0 || t == gap ? 2'b10 : 2'b00;
+      ahb_hwrite <= t == 0 || t == gap;
+      ahb_hsize <= 3'd2;
+      if (t == 1)
+        ahb_hwdata <= first_data;
+      if (t == gap + 1)
+        ahb_hwdata <= second_data;
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("ahb: wait or error in a write pair");
+      @(posedge hclk);
+      #1;
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+  function automatic page_image short_page(int seed, int level);
+    page_image result = new(seed, 2, 2);
+    result.level_low = level;
+    result.level_high = level;
+    result.set_line(0, LINE_SHORT, 63, MIN_LINE_GAP);
+    result.set_line(1, LINE_SHORT, 63, MIN_LINE_GAP);
+    return result;
+  endfunction
+
+  // an apply written at every fabric cycle from 12 before to 40 after a NEXT_BASE write, which the core
+  // takes at once. The base must be taken once, and each page compared with its own reference
+  task automatic test_rearm();
+    configuration source = press_settings();
+    configuration toggled;
+    page_image light = short_page(171, 2);
+    page_image dark = short_page(172, 9);
+    page_image image;
+    bit [31:0] address;
+    bit [31:0] value;
+    int offsets[$];
+    int discards;
+    int reads;
+    int index;
+    int number;
+    int discards_before;
+    for (int offset = -12; offset <= 40; offset++)
+      if (offset != 0)
+        offsets.push_back(offset);
+    set_watchdog(offsets.size() + 20);
+    light.add_blob(0, 1, 36, 55, MISSING_INK);
+    dark.add_blob(0, 1, 68, 87, MISSING_INK);
+    address = light.build(memory, 32'h7a10_0000);
+    void'(dark.build(memory, address));
+    header_reads[light.base[31:3]] = 0;
+    header_reads[dark.base[31:3]] = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    use_settings(source);
+    load_registers(source);
+    apply_registers();
+    index = camera_page + 1;
+    discards = 0;
+    foreach (offsets[k]) begin
+      image = k % 2 == 0 ? light : dark;
+      toggled = settings.copy();
+      toggled.missing = settings.missing == 48 ? 47 : 48;
+      clear_status();
+      reads = header_reads[image.base[31:3]];
+      discards_before = model.discarded;
+      reg_write(ADDR_THRESHOLDS, toggled.thresholds_word());
+      number = next_page;
+      if (offsets[k] > 0)
+        write_pair(ADDR_NEXT_BASE, image.base, ADDR_COMMAND, 32'd1, offsets[k]);
+      else
+        write_pair(ADDR_COMMAND, 32'd1, ADDR_NEXT_BASE, image.base, -offsets[k]);
+      next_page = (next_page + 1) % 256;
+      wait_apply_done();
+      use_settings(toggled);
+      model.arm(image.base, number);
+      repeat (40) @(posedge hclk);
+      reg_read(ADDR_STATUS, value);
+      if (!value[0])
+        fail($sformatf("rearm offset %0d: STATUS.NEXT_TAKEN not set", offsets[k]));
+      if (value[5]) begin
+        discards++;
+        model.arm(image.base, number);
+        if (model.discarded != discards_before + 1)
+          fail("stimulus: the model did not discard a base that the core had taken");
+      end
+      reg_read(ADDR_COMMAND, value);
+      expect_equal(value[1:0], 2'b00, $sformatf("rearm offset %0d: COMMAND after the take and the apply", offsets[k]));
+      reg_expect(ADDR_CUR_BASE, image.base, $sformatf("rearm offset %0d: CUR_BASE", offsets[k]));
+      expect_equal(header_reads[image.base[31:3]] - reads, 1, $sformatf("rearm offset %0d: header reads after the take", offsets[k]));
+      repeat (1000) @(posedge clk);
+      drive_page(image, index);
+      index++;
+      repeat (300) @(posedge clk);
+      expect_equal(header_reads[image.base[31:3]] - reads, 1, $sformatf("rearm offset %0d: header reads after the page", offsets[k]));
+    end
+    $display("rearm: %0d offsets, %0d with the repeated base discarded", offsets.size(), discards);
+
+    // a second base for a page that the fetcher already has is discarded, and so is one 200 pages ahead
+    clear_status();
+    number = next_page;
+    arm_base(light);
+    wait_taken(light);
+    reads = header_reads[dark.base[31:3]];
+    discards_before = model.discarded;
+    set_next_page(number);
+    arm_base(dark);
+    check_discard(discards_before, "a second base for a page already taken");
+    expect_equal(header_reads[dark.base[31:3]] - reads, 0, "header reads of a second base for a page already taken");
+    reg_expect(ADDR_CUR_BASE, light.base, "CUR_BASE after a second base for a page already taken");
+    repeat (1000) @(posedge clk);
+    drive_page(light, index);
+    index++;
+    clear_status();
+    discards_before = model.discarded;
+    set_next_page((model.pages + 200) % 256);
+    arm_base(dark);
+    check_discard(discards_before, "a base 200 pages ahead");
+    expect_equal(header_reads[dark.base[31:3]] - reads, 0, "header reads of a base 200 pages ahead");
+    set_next_page(model.pages % 256);
+
+    // a plain apply leaves a waiting base armed
+    clear_status();
+    arm_base(light);
+    arm_base(dark);
+    toggled = settings.copy();
+    toggled.missing = settings.missing == 48 ? 47 : 48;
+    reg_write(ADDR_THRESHOLDS, toggled.thresholds_word());
+    apply_registers();
+    use_settings(toggled);
+    reg_read(ADDR_COMMAND, value);
+    if (!value[1])
+      fail("COMMAND.NEXT_ARMED clear after a plain apply while a base waits");
+    repeat (1000) @(posedge clk);
+    light.set_line(1, LINE_SHORT, 63, 1600);
+    drive_page(light, index);
+    drive_page(dark, index + 1);
+    reg_expect(ADDR_CUR_BASE, dark.base, "CUR_BASE after the waiting base");
+  endtask
+
+  task automatic check_discard(int discards_before, string what);
+    bit [31:0] value;
+    repeat (40) @(posedge hclk);
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[5], 1'b1, $sformatf("STATUS.NEXT_DISCARDED for %s", what));
+    expect_equal(value[0], 1'b0, $sformatf("STATUS.NEXT_TAKEN for %s", what));
+    if (model.discarded != discards_before + 1)
+      fail($sformatf("stimulus: the model did not discard %s", what));
+    reg_read(ADDR_COMMAND, value);
+    expect_equal(value[1], 1'b0, $sformatf("COMMAND.NEXT_ARMED for %s", what));
+  endtask
+
+  // records of a line whose tile c holds 16 pixels c above and 16 pixels c below the toned reference.
+  // Pixels whose reference position x + h falls off the line are not compared
+  function automatic int compared_pixels(int first, int count);
+    int result;
+    result = 0;
+    for (int x = first; x < first + count; x++)
+      if (x + model.h >= 0 && x + model.h < LINE_PIXELS)
+        result++;
+    return result;
+  endfunction
+
+  function automatic void step_records(int missing, int extra, bit page_bit, ref bit [31:0] records[$]);
+    int missing_count;
+    int extra_count;
+    records.delete();
+    for (int column = 0; column < TILES; column++) begin
+      missing_count = column > missing ? compared_pixels(32 * column, 16) : 0;
+      extra_count = column > extra ? compared_pixels(32 * column + 16, 16) : 0;
+      if (missing_count > 0 || extra_count > 0)
+        records.push_back({page_bit, 7'(extra_count), 7'(missing_count), 10'd0, 7'(column)});
+    end
+  endfunction
+
+  function automatic bit same_records(ref bit [31:0] records[$]);
+    if (records.size() != collected.size())
+      return 1'b0;
+    foreach (records[k])
+      if (records[k] != collected[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // 0 when the page was compared with the old thresholds, 1 with the new, -1 otherwise
+  function automatic int step_outcome(configuration old_settings, configuration new_settings);
+    bit [31:0] records[$];
+    int missing;
+    int extra;
+    step_records(old_settings.missing, old_settings.extra, 1'(model.pages), records);
+    if (same_records(records))
+      return 0;
+    step_records(new_settings.missing, new_settings.extra, 1'(model.pages), records);
+    if (same_records(records))
+      return 1;
+    missing = -1;
+    extra = -1;
+    foreach (collected[k]) begin
+      if (missing < 0 && collected[k][23:17] != 0)
+        missing = int'(collected[k][6:0]) - 1;
+      if (extra < 0 && collected[k][30:24] != 0)
+        extra = int'(collected[k][6:0]) - 1;
+    end
+    fail($sformatf("%0d records, as from MISSING %0d and EXTRA %0d, neither the old nor the new configuration%s",
+                   collected.size(), missing, extra,
+                   collected.size() == 0 ? "" : $sformatf(", first %s", describe_record(collected[0]))));
+    return -1;
+  endfunction
+
+  // the APPLY write's address phase at an hclk edge in the given quarter of the clk cycle, then hresetn
+  // asserted delay fabric cycles after the write's data phase (before it when delay is -1)
+  task automatic apply_with_fabric_reset(int delay, int phase);
+    ahb_acquire();
+    do
+      @(posedge hclk);
+    while (clk_phase_bin(4) != phase);
+    #1;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= ADDR_COMMAND;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    @(posedge hclk);
+    #1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= 32'd1;
+    if (delay < 0)
+      hresetn <= 1'b0;
+    for (int k = 0; k <= delay; k++) begin
+      @(posedge hclk);
+      #1;
+      if (k == delay)
+        hresetn <= 1'b0;
+    end
+    repeat (5) @(posedge hclk);
+    #1;
+    hresetn <= 1'b1;
+    ahb_lock = 1'b0;
+    fold_sticky();
+    discard_sticky = 1'b0;
+    drop_sticky = 1'b0;
+    next_page = 0;
+  endtask
+
+  task automatic poll_status(int position, string what);
+    bit [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      repeat (4) @(posedge hclk);
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end while (!value[position] && polls < 200);
+    if (!value[position])
+      fail($sformatf("STATUS bit %0d never set: %s", position, what));
+  endtask
+
+  // reads of three snapshot registers back to back while rst_n falls at a chosen point
+  task automatic reads_around_core_reset(real offset_ns, bit [31:0] page_counts, bit [31:0] current_base);
+    bit [11:0] addresses[3] = '{ADDR_PAGE_COUNTS, ADDR_CUR_BASE, ADDR_STATUS};
+    bit [31:0] value;
+    bit in_reset;
+    in_reset = 1'b0;
+    ahb_acquire();
+    fork
+      begin
+        repeat (6) @(posedge hclk);
+        #(offset_ns);
+        rst_n = 1'b0;
+        reset_model();
+      end
+    join_none
+    @(posedge hclk);
+    #1;
+    for (int t = 0; t <= 24; t++) begin
+      ahb_hsel <= t < 24;
+      ahb_haddr <= addresses[t % 3];
+      ahb_htrans <= t < 24 ? 2'b10 : 2'b00;
+      ahb_hwrite <= 1'b0;
+      ahb_hsize <= 3'd2;
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("ahb: wait or error in reads around a core reset");
+      value = ahb_hrdata;
+      if (t > 0)
+        case ((t - 1) % 3)
+          0: if (value != (in_reset ? 32'd0 : page_counts) && value != 0)
+               fail($sformatf("PAGE_COUNTS 0x%08h around a core reset %0.1f ns in", value, offset_ns));
+          1: if (value != (in_reset ? 32'd0 : current_base) && value != 0)
+               fail($sformatf("CUR_BASE 0x%08h around a core reset %0.1f ns in", value, offset_ns));
+          default: begin
+            if (value != 32'h8 && value != 32'h4)
+              fail($sformatf("STATUS 0x%08h around a core reset %0.1f ns in", value, offset_ns));
+            in_reset |= value[2];
+          end
+        endcase
+      @(posedge hclk);
+      #1;
+    end
+    ahb_lock = 1'b0;
+  endtask
+
+  localparam int STEP_LEVEL = 9;
+  localparam int LAST_DELAY = 12;
+  localparam int RESET_DELAYS[10] = '{-1, 2, 3, 4, 5, 6, 7, 8, 9, LAST_DELAY};
+
+  // hresetn at every core cycle around the commit of an apply that moves MISSING from 63 to 64 and EXTRA
+  // from 64 to 63, then rst_n around status snapshots
+  task automatic test_reset_commit();
+    configuration old_settings = press_settings();
+    configuration new_settings;
+    page_image steps = new(181, 2, 2);
+    page_image broken = new(182, 2, 2);
+    bit [31:0] address;
+    bit [31:0] value;
+    int outcome;
+    int previous;
+    int delay;
+    int index;
+    set_watchdog(4 * $size(RESET_DELAYS) * 3 + 30);
+    old_settings.tone[STEP_LEVEL] = 128;
+    old_settings.missing = 63;
+    old_settings.extra = 64;
+    old_settings.tile = 0;
+    new_settings = old_settings.copy();
+    new_settings.missing = 64;
+    new_settings.extra = 63;
+    steps.level_low = STEP_LEVEL;
+    steps.level_high = STEP_LEVEL;
+    steps.noise = 0;
+    for (int column = 0; column < TILES; column++) begin
+      steps.add_blob(0, 0, 32 * column, 32 * column + 15, 128 + column);
+      steps.add_blob(0, 0, 32 * column + 16, 32 * column + 31, 128 - column);
+    end
+    steps.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
+    address = steps.build(memory, 32'h9c40_0000);
+    void'(broken.build(memory, address));
+    memory.mark_error(broken.base);
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    index = camera_page + 1;
+    clear_status();
+
+    // four phases 3 ns apart and delays 20 ns apart put a reset in every core cycle around the commit
+    for (int phase = 0; phase < 4; phase++) begin
+      previous = 0;
+      foreach (RESET_DELAYS[k]) begin
+        delay = RESET_DELAYS[k];
+        load_registers(old_settings);
+        use_settings(old_settings);
+        set_next_page(model.pages % 256);
+        arm_base(steps);
+        poll_status(0, "take before the apply");
+        reg_write(ADDR_THRESHOLDS, new_settings.thresholds_word());
+        apply_with_fabric_reset(delay, phase);
+        reg_expect(ADDR_COMMAND, 32'd0, "COMMAND after a fabric reset");
+        reg_expect(ADDR_THRESHOLDS, 32'h0010_4040, "THRESHOLDS after a fabric reset");
+        reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a fabric reset");
+        repeat (40) @(posedge hclk);
+        reg_expect(ADDR_STATUS, 32'h8, "STATUS after a fabric reset");
+        repeat (800) @(posedge clk);
+        collect_records = 1'b1;
+        collected.delete();
+        drive_page(steps, index);
+        index++;
+        repeat (500) @(posedge clk);
+        outcome = step_outcome(old_settings, new_settings);
+        model.expected.delete();
+        collect_records = 1'b0;
+        $display("reset_commit: phase %0d delay %0d: %s", phase, delay,
+                 outcome == 0 ? "old" : (outcome == 1 ? "new" : "neither"));
+        if (outcome == 0 && previous == 1)
+          fail($sformatf("phase %0d delay %0d: old configuration after a later reset gave the new", phase, delay));
+        if (delay == -1 && outcome != 0)
+          fail("a reset before the APPLY write's data phase still let the apply through");
+        if (delay == LAST_DELAY && outcome != 1)
+          fail($sformatf("the apply had not committed %0d fabric cycles after the write", LAST_DELAY));
+        if (outcome >= 0)
+          previous = outcome;
+      end
+    end
+
+    // rst_n falls in 4 ns steps over 160 ns of status snapshots, which hold a take, an AXI error and a
+    // discard
+    load_registers(old_settings);
+    use_settings(old_settings);
+    apply_registers();
+    for (int step = 0; step < 40; step++) begin
+      set_next_page(model.pages % 256);
+      arm_address(broken.base);
+      set_next_page((model.pages + 255) % 256);
+      arm_address(steps.base);
+      poll_status(5, "discard of a base for a passed page");
+      poll_status(1, "header read error");
+      clear_status();
+      error_beats_cleared = 1'b1;
+      repeat (10) @(posedge hclk);
+      reg_read(ADDR_PAGE_COUNTS, value);
+      reads_around_core_reset(4.0 * step, value, broken.base);
+      #(37.0 + 1.3 * step);
+      rst_n = 1'b1;
+      do begin
+        repeat (4) @(posedge hclk);
+        reg_read(ADDR_STATUS, value);
+      end while (value[2] || !value[3]);
+      expect_equal(value, 32'h8, $sformatf("STATUS after a core reset %0d ns into the snapshots", 4 * step));
+      reg_expect(ADDR_PAGE_COUNTS, 32'd0, "PAGE_COUNTS after a core reset");
+      reg_expect(ADDR_CUR_BASE, 32'd0, "CUR_BASE after a core reset");
+      reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a core reset");
+    end
+  endtask
+
+  // losses when rec_ready stays low from the first record of a walk, every tile of which fails
+  localparam int STALL_LOSSLESS = 13;
+
+  function automatic int stall_loss(int length);
+    int lost;
+    bit [31:0] wanted;
+    lost = model.expected.size() - collected.size();
+    if (lost < 0) begin
+      fail($sformatf("stall %0d: %0d records more than the walk made", length, -lost));
+      return 0;
+    end
+    foreach (collected[k]) begin
+      wanted = k < RECORD_FIFO ? model.expected[k] : model.expected[k + lost];
+      if (collected[k] !== wanted) begin
+        fail($sformatf("stall %0d: record %0d is %s, expected %s", length, k, describe_record(collected[k]),
+                       describe_record(wanted)));
+        break;
+      end
+    end
+    return lost;
+  endfunction
+
+  task automatic test_record_stall();
+    page_image full = new(161, 2, 2);
+    page_image after = new(162, 6, 6);
+    int lengths[$] = '{0, 12, 13, 14, 16, 20};
+    int lost[$];
+    bit [31:0] address;
+    bit [31:0] value;
+    int index;
+    int lossless;
+    int dropped_before;
+    set_watchdog(3 * lengths.size() + 20);
+    full.level_low = 2;
+    full.level_high = 2;
+    for (int column = 0; column < TILES; column++)
+      full.add_blob(0, 0, 32 * column, 32 * column + 16 + column % 15, MISSING_INK);
+    full.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
+    after.add_blob(1, 4, 1000, 1005, MISSING_INK);
+    after.add_blob(2, 5, 3000, 3005, EXTRA_INK);
+    address = full.build(memory, 32'h6e20_0000);
+    void'(after.build(memory, address));
+    use_settings(press_settings());
+    load_registers(settings);
+    apply_registers();
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    index = camera_page + 1;
+
+    foreach (lengths[k]) begin
+      arm_base(full);
+      wait_taken(full);
+      repeat (1200) @(posedge clk);
+      clear_status();
+      collect_records = 1'b1;
+      collected.delete();
+      stall_length = lengths[k];
+      drive_page(full, index);
+      index++;
+      repeat (600) @(posedge clk);
+      if (stall_length != 0)
+        fail("stimulus: no record came to end the stall");
+      lost.push_back(stall_loss(lengths[k]));
+      model.expected.delete();
+      collect_records = 1'b0;
+      model.dropped += lost[k];
+      repeat (40) @(posedge hclk);
+      reg_read(ADDR_REC_COUNTS, value);
+      expect_equal(value[31:16], model.dropped, $sformatf("REC_COUNTS.DROPPED after a stall of %0d", lengths[k]));
+      reg_read(ADDR_STATUS, value);
+      expect_equal(value[6], lost[k] != 0, $sformatf("STATUS.RECORD_DROPPED after a stall of %0d", lengths[k]));
+      $display("record stall of %0d cycles from the first rec_valid: %0d records lost", lengths[k], lost[k]);
+    end
+
+    // no loss up to the lossless stall, then one more record lost for every further cycle
+    lossless = -1;
+    foreach (lengths[k])
+      if (lost[k] == 0)
+        lossless = lengths[k];
+    foreach (lengths[k])
+      if (lost[k] != (lengths[k] > lossless ? lengths[k] - lossless : 0))
+        fail($sformatf("stall of %0d lost %0d records, against %0d lossless cycles", lengths[k], lost[k], lossless));
+    $display("record stall: no loss for stalls of up to %0d cycles from the first rec_valid", lossless);
+    expect_equal(lossless, STALL_LOSSLESS, "longest stall from the first rec_valid without a loss");
+
+    // a stall over the whole walk keeps the first records that the fifo holds
+    arm_base(full);
+    wait_taken(full);
+    repeat (1200) @(posedge clk);
+    clear_status();
+    dropped_before = model.dropped;
+    ready_mode = READY_HOLD;
+    model.hold_records(1'b1);
+    drive_page(full, index);
+    index++;
+    repeat (600) @(posedge clk);
+    if (model.dropped - dropped_before != TILES - RECORD_FIFO)
+      fail($sformatf("stimulus: %0d records dropped in the held walk", model.dropped - dropped_before));
+    reg_read(ADDR_REC_COUNTS, value);
+    expect_equal(value[31:16], model.dropped, "REC_COUNTS.DROPPED after a held walk");
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[6], 1'b1, "STATUS.RECORD_DROPPED after a held walk");
+    model.hold_records(1'b0);
+    ready_mode = READY_RANDOM;
+    repeat (200) @(posedge clk);
+    if (model.expected.size() != 0)
+      fail($sformatf("%0d held records never arrived", model.expected.size()));
+
+    // the next walk comes through whole
+    clear_status();
+    arm_base(after);
+    wait_taken(after);
+    repeat (1200) @(posedge clk);
+    drive_page(after, index);
   endtask
 
 endmodule
