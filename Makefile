@@ -130,7 +130,8 @@ power-sources: $(BUILD)/5_pdn.odb
 # own stages after placement
 
 $(eval $(call fingerprint,scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(FUNC_SDC)))
-$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/clock_gates.tcl \
+  flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
@@ -169,12 +170,18 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # own netlist simulations
-.PHONY: x-after-reset scan-shift
+.PHONY: x-after-reset scan-shift check-routed
 SIM_BUILD ?= $(BUILD)/sim
 export SIM_BUILD
 
-x-after-reset: $(BUILD)/synth.v
-	NETLIST=$(BUILD)/synth.v scripts/x_after_reset.sh
+RESET_NETLIST ?= $(BUILD)/synth.v
+
+x-after-reset:
+	NETLIST=$(RESET_NETLIST) scripts/x_after_reset.sh
+
+# utilization over the l core, clock arrivals at registers and sram clock pins, and slew at the limited sram pins
+check-routed:
+	$(OPENROAD) scripts/check_routed.tcl
 
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -187,6 +194,7 @@ scan-shift:
 signoff: final
 	status=0; \
 	signoff run signoff/vdv.toml || status=1; \
-	$(MAKE) x-after-reset || status=1; \
+	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-routed || status=1; \
 	exit $$status

@@ -70,7 +70,7 @@ reason = "handshake toggles, each taken through a vdv_sync on the receiving cloc
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.cfg_held", "u_cdc.status_held"]
-reason = "held copies, stable from their toggle until its acknowledge returns, and loaded on the receiving side only after the synchronized toggle has been stable for two cycles"
+reason = "held copies, stable from their toggle until its acknowledge returns, and loaded on the receiving side only after the synchronized toggle has been stable for four cycles"
 
 # clock, reset and test pins, which carry no budget
 [[timing.port]]
@@ -180,3 +180,24 @@ name = "rotated_sram"
 build = "openroad -exit -no_splash -no_init tests/faults/rotate_sram.tcl"
 command = "make check-floorplan"
 says = "FAIL"
+
+[[fault]]
+name = "late_sram_clock"
+build = "openroad -exit -no_splash -no_init tests/faults/late_sram_clock.tcl"
+command = "make check-routed"
+says = "FAIL  u_ring.u_ram\\[0\\].u_line_ram.u_sram/clk1"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "cell_in_notch"
+build = "openroad -exit -no_splash -no_init tests/faults/cell_in_notch.tcl"
+command = "make check-routed"
+says = "FAIL  no instance in the notch"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "weak_sram_driver"
+build = "openroad -exit -no_splash -no_init tests/faults/weak_sram_driver.tcl"
+command = "make check-routed"
+says = "FAIL  switching limited pins"
+needs = ["build/flow/final.odb"]

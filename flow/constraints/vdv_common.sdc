@@ -24,6 +24,17 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
+# fabric bus reset into the core
+# hresetn also asserts the core's peer flag through a reset synchronizer on clk. Its arrival there counts the port's
+# fabric budget and the fabric tree's mean arrival, so the bound adds both to one core period and counts from the pin
+set fabric_arrival 0.0
+lassign [::clock_arrival::measure fabric_clk] fabric_name fabric_pins fabric_means
+dict for {corner mean} $fabric_means {
+  set fabric_arrival [expr {max($fabric_arrival, [sta::time_sta_ui $mean])}]
+}
+set hresetn_bound [expr {$core_period + 0.45 * $fabric_period + $fabric_arrival}]
+set_max_delay -ignore_clock_latency $hresetn_bound -from [get_ports hresetn] -to [get_clocks core_clk]
+
 # asynchronous core reset
 # rst_n is asserted at any time and released through a synchronizer on each clock, so it is bounded like a crossing
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]

@@ -1,5 +1,5 @@
-# per clock and corner: the spread of register arrivals, and how far registers on port paths sit from the mean
-proc report_port_registers {} {
+# registers on port paths, whose arrival sign-off holds near the mean of all registers
+proc port_registers {} {
   # test and reset pins carry no port budget
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -7,18 +7,27 @@ proc report_port_registers {} {
       lappend inputs $port
     }
   }
-  set port_registers {}
+  set names {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_registers [sta::get_full_name [[$path pin] instance]]
+    lappend names [sta::get_full_name [[$path pin] instance]]
   }
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-    lappend port_registers [sta::get_full_name [[[[$path path] start_path] pin] instance]]
+    lappend names [sta::get_full_name [[[[$path path] start_path] pin] instance]]
   }
-  set port_registers [lsort -unique $port_registers]
+  return [lsort -unique $names]
+}
+
+# with macros in the block, sign-off allows 3% of the period or 500 ps
+proc port_window {clock} {
+  return [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
+}
+
+# per clock and corner: the spread of register arrivals, and how far registers on port paths sit from the mean
+proc report_port_registers {} {
+  set port_registers [port_registers]
   foreach clock {core_clk fabric_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
-    set period [get_property [get_clocks $clock] period]
-    set window [expr {max(0.02 * $period, 0.3)}]
+    set window [port_window $clock]
     dict for {corner mean} $means {
       set low 1e9
       set high -1e9

@@ -1,11 +1,15 @@
 set stage_input scanned
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 read_sdc flow/constraints/vdv_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # one tree for each clock, sram clock pins included
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+place_clock_gates
+detailed_placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # the builder's latency balancing chains delay buffers onto whole branches without narrowing the spread of
@@ -30,10 +34,11 @@ foreach inst [$block getInsts] {
 }
 puts "tree delay buffers removed: $delay_buffers"
 
+source [file join [file dirname [info script]] clock_pin_buffer.tcl]
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-detailed_placement
 
 set sram_clocks 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -55,6 +60,9 @@ read_sdc flow/constraints/vdv_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_slack "after the tree"
+report_port_registers
+balance_port_registers core_clk $port_delay_buffer 3
+balance_port_registers fabric_clk $port_delay_buffer 3
 report_port_registers
 
 # setup first, then hold at both corners

@@ -52,12 +52,51 @@ set lower_group_y [expr {$core_margin_y + [snap_up $macro_edge $row_height]}]
 set upper_group_x [expr {$core_margin_x + floor(($core_right - $macro_edge - $group_width - $core_margin_x) / $site_width) * $site_width}]
 set upper_group_y [expr {$core_margin_y + floor(($core_top - $macro_edge - $group_height - $core_margin_y) / $row_height) * $row_height}]
 
-foreach {first group_x group_y} [list 0 $lower_group_x $lower_group_y 4 $upper_group_x $upper_group_y] {
+# the srams' top edges carry pins, the read port on the lower row and the write port on the upper one. The sram's
+# obstructions reach 0.62 um below that edge, and the router took a gcell that holds both pins and obstructions as
+# closed to vertical wires, which left the pins on edges 0.8 to 4.2 um into a gcell without a way out. Each row is
+# therefore moved to the nearest place where its top edge lies less than 0.62 um above a gcell boundary
+proc aligned_tops {top} {
+  global gcell_size macro_pin_edge_inset
+  set tops {}
+  for {set step -3} {$step <= 3} {incr step} {
+    lappend tops [expr {(floor($top / $gcell_size) + $step) * $gcell_size + $macro_pin_edge_inset}]
+  }
+  return $tops
+}
+
+proc row_places {group_y lowest} {
+  global pitch_y macro_height macro_channel macro_edge core_top
+  set lower_top [expr {$group_y + $macro_height}]
+  set upper_top [expr {$group_y + $pitch_y + $macro_height}]
+  set best ""
+  foreach lower [aligned_tops $lower_top] {
+    foreach upper [aligned_tops $upper_top] {
+      set lower_y [expr {round(($lower - $macro_height) * 1000) / 1000.0}]
+      set upper_y [expr {round(($upper - $macro_height) * 1000) / 1000.0}]
+      if {$lower_y - $macro_edge < $lowest || $upper_y - $lower < $macro_channel || $upper + $macro_edge > $core_top} {
+        continue
+      }
+      set moved [expr {abs($lower - $lower_top) + abs($upper - $upper_top)}]
+      if {$best eq "" || $moved < [lindex $best 0]} {
+        set best [list $moved $lower_y $upper_y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place for the sram rows of the group at $group_y with their top edges above a gcell boundary"
+  }
+  return [lrange $best 1 2]
+}
+
+set lower_group_rows [row_places $lower_group_y $core_margin_y]
+set upper_group_rows [row_places $upper_group_y [expr {$notch_height + $core_margin_y}]]
+foreach {first group_x rows} [list 0 $lower_group_x $lower_group_rows 4 $upper_group_x $upper_group_rows] {
   for {set i 0} {$i < 4} {incr i} {
     set column [expr {$i % 2}]
     set upper [expr {$i < 2}]
     set x [expr {$group_x + $column * $pitch_x}]
-    set y [expr {$group_y + $upper * $pitch_y}]
+    set y [lindex $rows [expr {$upper ? 1 : 0}]]
     set orientation [expr {$upper ? "MX" : "R0"}]
     place_macro -macro_name [lindex $srams [expr {$first + $i}]] -location [list $x $y] -orientation $orientation -exact
   }
@@ -68,20 +107,22 @@ foreach name $srams {
 }
 
 # soft blockages over the channels around each group keep general logic out
-foreach {group_x group_y} [list $lower_group_x $lower_group_y $upper_group_x $upper_group_y] {
+foreach {group_x rows} [list $lower_group_x $lower_group_rows $upper_group_x $upper_group_rows] {
+  lassign $rows group_y upper_y
   set x0 [expr {$group_x - $macro_edge}]
   set y0 [expr {$group_y - $macro_edge}]
+  set top [expr {$upper_y + $macro_height}]
   set x1 [expr {$group_x + $group_width + $macro_edge}]
-  set y1 [expr {$group_y + $group_height + $macro_edge}]
+  set y1 [expr {$top + $macro_edge}]
   set mid_x [expr {$group_x + $macro_width}]
   set mid_y [expr {$group_y + $macro_height}]
   set channels [list \
     $x0 $y0 $x1 $group_y \
-    $x0 [expr {$group_y + $group_height}] $x1 $y1 \
-    $x0 $group_y $group_x [expr {$group_y + $group_height}] \
-    [expr {$group_x + $group_width}] $group_y $x1 [expr {$group_y + $group_height}] \
-    $mid_x $group_y [expr {$group_x + $pitch_x}] [expr {$group_y + $group_height}] \
-    $group_x $mid_y [expr {$group_x + $group_width}] [expr {$group_y + $pitch_y}]]
+    $x0 $top $x1 $y1 \
+    $x0 $group_y $group_x $top \
+    [expr {$group_x + $group_width}] $group_y $x1 $top \
+    $mid_x $group_y [expr {$group_x + $pitch_x}] $top \
+    $group_x $mid_y [expr {$group_x + $group_width}] [expr {$top - $macro_height}]]
   foreach {cx0 cy0 cx1 cy1} $channels {
     set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $cx0] [ord::microns_to_dbu $cy0] \
       [ord::microns_to_dbu $cx1] [ord::microns_to_dbu $cy1]]

@@ -18,14 +18,40 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# the gcells at the srams' pin edges have no met1 or met2 capacity, so a little overflow remains there; it is
-# judged from the congestion report, and the detailed router sees the real obstructions
+# the route is kept when it overflows, so that the congestion report and the database show where, but the stage fails
+# the router writes the congestion report only when some gcell overflows, so an old one is removed first
 file mkdir $build/reports
+file delete $build/reports/congestion.rpt
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt -verbose
+set overflow_gcells 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set report [open $build/reports/congestion.rpt]
+  set overflow_gcells [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "gcells with overflow: $overflow_gcells"
+if {$overflow_gcells} {
+  write_db $build/grouted_overflow.odb
+  error "global route overflows in $overflow_gcells gcells, see reports/congestion.rpt"
+}
 estimate_parasitics -global_routing
 report_slack "at global route"
 report_port_registers
+
+# hold at the fast corner moves with the routed wires, so it is repaired once more on the global routes
+repair_timing -hold -hold_margin $hold_repair_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_connect
+file delete $build/reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+if {[file exists $build/reports/congestion_incremental.rpt]} {
+  write_db $build/grouted_overflow.odb
+  error "the incremental global route overflows, see reports/congestion_incremental.rpt"
+}
+estimate_parasitics -global_routing
+report_slack "after hold repair"
 
 # antennas, with diodes where a jumper is not enough
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -13,6 +13,8 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set macro_channel 60.0
 set macro_edge 40.0
 set macro_halo 2.0
+set gcell_size 6.9
+set macro_pin_edge_inset 0.4
 
 # sram pin drivers and read capture
 set sram_driver_master sky130_fd_sc_hd__buf_12
@@ -43,7 +45,7 @@ set max_routing_layer met4
 set scan_chains 8
 
 # placement and repair
-set place_density 0.60
+set place_density 0.45
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # scan stitching
@@ -56,6 +58,7 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # clock tree and timing repair
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set port_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set setup_repair_margin 0.10
 set hold_repair_margin 0.05
 

@@ -1,0 +1,66 @@
+# port registers on free branches of the tree and the srams on the builder's macro tree arrive well before the gated
+# majority, so each leaf net gets a buffer in front of its early port registers and sram clock pins, round by round,
+# until they lie within half the window at the slow corner
+proc balance_port_registers {clock buffer_master rounds} {
+  set block [ord::get_db_block]
+  set port_registers [port_registers]
+  set target [expr {[port_window $clock] / 2}]
+  set inserted 0
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [sta::time_sta_ui [dict get $means slow]]
+
+    # early clock pins by the net that feeds them
+    set early {}
+    dict for {pin corners} $pins {
+      if {[sta::get_full_name [$pin instance]] ni $port_registers} {
+        continue
+      }
+      set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+      if {$offset < -$target} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] [sta::get_full_name $pin]
+      }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach pin_name {clk0 clk1} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins "[$inst getName]/$pin_name"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times $clock slow]
+            && [sta::time_sta_ui [dict get $times $clock slow]] - $mean < -$target} {
+          dict lappend early [[$iterm getNet] getName] [sta::get_full_name $pin]
+        }
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+
+    dict for {net_name load_pins} $early {
+      set xs 0
+      set ys 0
+      foreach load $load_pins {
+        lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+      set count [llength $load_pins]
+      set location [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]]
+      insert_buffer -buffer_cell $buffer_master -net [get_nets $net_name] -load_pins [get_pins $load_pins] \
+        -location $location -buffer_name port_delay_${round}_$inserted -net_name port_delay_${round}_$inserted
+      incr inserted
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "port register round $round: [dict size $early] leaf nets delayed"
+  }
+  puts "port register delay buffers: $inserted"
+}
