@@ -896,35 +896,53 @@ their names in runs/.
      - -1.918 ns at 11.904 ns (TNS -47.1 ns), -2.394 ns at 11.428 ns
      - area-script trial placement
    * - placed timing, outline corners, utilization, flip-flop count and scan
-       chain lengths at ``H_OFFSETS`` 7
+       chain lengths at ``H_OFFSETS`` 7, before the review cases
      - see runs/
      - placement at ``H_OFFSETS`` 7
+   * - cells at ``H_OFFSETS`` 7 on the frozen RTL, delay script
+     - 49,075 (46,624 without buffers and ties)
+     - full pass on the frozen RTL
+   * - placed worst slack on the frozen RTL
+     - +2.354 ns at 11.904 ns, +2.092 ns at 11.428 ns, TNS 0, accumulator
+       paths +4.846 ns at 11.904 ns
+     - full pass on the frozen RTL
    * - ``line_cycles`` at 32 cycles of read latency
      - 2,064
      - testbench ``workload``
    * - ``line_cycles`` at 64 cycles of read latency
      - 2,061
      - testbench ``axi +latency=64``
-   * - testbench, all eleven runs
-     - pass, about 35 s of Verilator time
-     - sign-off function run
-   * - line and branch coverage at ``H_OFFSETS`` 7
-     - 99.4% and 99.2%
-     - sign-off function run
+   * - testbench, all twelve runs
+     - pass, about 34 s of Verilator time
+     - sign-off function run in CI on the frozen RTL
+   * - line and branch coverage
+     - 99.5% and 99.3%
+     - sign-off function run in CI on the frozen RTL
    * - mutants caught, all and control
-     - 27 of 30 and 18 of 20 at ``H_OFFSETS`` 11, 26 of 30 and 17 of 20 at
-       ``H_OFFSETS`` 7, both passing, with the survivors listed
-     - sign-off function run
+     - 27 of 30 and 18 of 20, with the survivors listed
+     - sign-off function run in CI on the frozen RTL
 
 Both ``line_cycles`` figures meet the specification's goal of 2,090. The
 70-cycle registration deadline is an assertion in the RTL, and it held in
 every testbench run.
 
-These have not been run yet, so no figure exists for them:
+RTL freeze
+----------
 
-* clock tree synthesis and its skew
-* routing, routed timing and the routed slew on the SRAM pins
+The RTL is frozen at commit ``3da8cf5``. It meets the freeze gate: placed
+timing at the slow corner has no negative slack at 11.428 ns, and the
+accumulator paths keep 4.846 ns of slack at 11.904 ns (full pass on the frozen
+RTL). Coverage runs in CI from this commit on. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The full pass on the frozen RTL routed the block with its detailed router
+capped at four passes, so its routed figures (setup +2.811 ns at ss, hold
+-0.014 ns at ff on the flow's extraction, and 0.057 ns at worst on the 144
+switching SRAM address pins) come from a layout that still has routing
+violations. These have not been run yet on the frozen RTL, so no figure
+exists for them:
+
+* the sign-off command's timing, electrical, layout, DRC and LVS checks
 * logic power at the workload and the static IR drop with the feeds at the
   met5 strap ends
-* gate-level simulation and the scan-shift simulation of the stitched netlist
-* equivalence of the stitched netlist with the RTL
+* gate-level simulation and equivalence of the stitched netlist with the RTL

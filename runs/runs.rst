@@ -76,3 +76,25 @@ of the synthesized netlist.
      - 14,051 (third pass)
      - 46,297
      - 2.72
+   * - `Clock tree and SRAM pin edges <clock-tree-and-pin-edges.rst>`_
+     - ``6ee3f20`` RTL, trials of the stages in ``55be434``
+     - clock tree, global route and three detailed passes, one stage at a time
+     - +0.056 after the tree, before repair
+     -
+     -
+     -
+     - 261 to 5 gcells
+     - 10,745 (third pass)
+     - 46,297
+     - 2.72
+   * - `Full pass on the frozen RTL <full-pass.rst>`_
+     - ``3da8cf5`` RTL, ``55be434`` and ``50aeffb`` flow
+     - GDS, detailed route capped at four passes
+     - +2.354 placed, +2.811 routed
+     - +2.092 placed
+     - 0
+     - +0.158 slow, -0.014 fast (routed)
+     - 0
+     - 1,751
+     - 49,075
+     - 2.74

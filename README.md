@@ -9,32 +9,39 @@ record for every failing tile. One instance serves a 4,096-pixel, 300 dpi,
 8-bit gray camera segment at 84 MHz, with eight 512x32 SRAMs as its line
 ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
-<img src="runs/placement-h7.png" width="480" alt="placed vdv: the L outline with four SRAMs above the notch and four to its left">
+<img src="runs/full-pass.png" width="480" alt="routed vdv: the L outline with the met5 straps over four SRAMs above the notch and four to its left">
 
-The block is **not signed off**. The front end is complete at full size and
-meets placed timing at both clocks. A first back-end pass stitched the scan
-chains, built the clock trees and routed globally, and was stopped in
-detailed routing. Routing, GDS, the full sign-off run and the 87.5 MHz ECO
-revision are open.
+The block is **not signed off**. The RTL is frozen at commit `3da8cf5`,
+after the cases of a second design review, and meets placed timing at both
+clocks. The full pass on the frozen RTL (RTL `3da8cf5`, flow `55be434` and
+`50aeffb`) went through scan stitching, both clock trees, global route
+without overflow, detailed route capped at four passes, fill, the abstract
+and GDS. It ends with 1,751 routing violations, setup met at ss, hold 14 ps
+short at ff (36 ps in total), and 12 SRAM clock pins outside the port window in the
+project's routed check. The `signoff run` on that layout, the ECO round that
+follows it and the 87.5 MHz revision are open.
 
 ## Targets and results
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | placed WNS +0.852 ns with TNS 0 and ideal clocks, and -0.619 ns at global route on the `hresetn` crossing bound alone | placement at H_OFFSETS 7 (`bd5e247`), first back-end pass (`203ce24`) |
-| core clock, ECO | 87.5 MHz (11.428 ns) | placed WNS +0.590 ns on the base netlist with ideal clocks, and no ECO yet | placement at H_OFFSETS 7 (`bd5e247`) |
-| accumulator paths at 11.904 ns | 0.5 ns of slack | 4.33 ns | placement at H_OFFSETS 7 (`bd5e247`) |
-| cells | about 36,000, `H_OFFSETS` 7 to 15 | 46,297 at 7 offsets (44,055 without buffers and ties), nearest of 7, 9 and 11 | size bracket (`292f013`) |
-| SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | placement at H_OFFSETS 7 (`bd5e247`) |
-| reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | sign-off function run (`c9ac803`) |
-| outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 45.99% | placement at H_OFFSETS 7 (`bd5e247`) |
-| pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check (`bd5e247`) |
-| signal routing | met1 to met4 | set in the flow, detailed routing not finished | |
+| core clock, base | 84.0 MHz (11.904 ns) | placed WNS +2.354 ns, TNS 0, ideal clocks; +1.647 ns after the tree; +2.811 ns routed (flow's extraction) | full pass on the frozen RTL (`3da8cf5` to `50aeffb`) |
+| core clock, ECO | 87.5 MHz (11.428 ns) | placed WNS +2.092 ns on the base netlist with ideal clocks, no ECO yet | full pass on the frozen RTL |
+| accumulator paths at 11.904 ns | 0.5 ns of slack | 4.846 ns, placed | full pass on the frozen RTL |
+| cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | full pass on the frozen RTL; size bracket (`292f013`) |
+| SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | full pass on the frozen RTL |
+| reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | testbench `workload` and `axi +latency=64` on `3da8cf5` |
+| outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | floorplan check in the full pass |
+| pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check in the full pass |
+| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 outside at ss and ff, after the tree, at global route and routed | full pass on the frozen RTL |
+| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.057 ns at ss, 32 tied off | routed check, full pass |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | 12 of 16 pins 0.52 to 0.72 ns early at ss, all inside at ff | routed check, full pass |
+| signal routing | met1 to met4 | met1 to met4, no global-route overflow; 1,751 detailed-route violations after four capped passes and an antenna pass (met1 shorts and spacing) | full pass on the frozen RTL |
 | static IR drop | 3% per rail | not run | |
-| corners | setup ss 100C 1.60 V, hold ss and ff | hold +0.178 ns at ss and +0.031 ns at ff, setup +1.518 ns at ff, at global route without extracted parasitics | first back-end pass (`203ce24`) |
+| corners | setup ss 100C 1.60 V, hold ss and ff | routed, OpenRCX parasitics in the flow: setup +2.811 ns at ss, hold +0.158 ns at ss and -0.014 ns at ff (TNS -0.036 ns); sign-off's own timing not run | full pass on the frozen RTL |
 | ECO touch | 3% of instances | not started | |
-| coverage | 90% of lines and branches | 99.4% lines, 99.2% branches | sign-off function run (`c9ac803`) |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off function run (`c9ac803`) |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | `make ci` in a clean clone (`16546bb`) |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `make ci` in a clean clone (`16546bb`) |
 
 Run records are in [runs/](runs/runs.rst). Timing figures are at
 ss_100C_1v60 with 5% derates and the SRAMs' 10%, on their typical-only
@@ -42,43 +49,57 @@ Liberty view, so SRAM arcs are estimates.
 
 ## What is closed and what is open
 
-Closed at commit `bd5e247`: specification, interface and design review
-(doc/), the reference model and the self-checking testbench (eleven runs,
-all passing), the full-size RTL, constraints for the `func`, `capture` and
-`shift` modes, the flow from synthesis through the L floorplan, power grid,
-scan flop replacement and placement, and the placed-timing and freeze gates
-at both periods. At commit `203ce24` the scan chains are stitched (seven of
-1,691 flip-flops on `core_clk`, one of 806 on `fabric_clk`), and the
-project's scan-shift simulation passes on the stitched netlist. The
-four-state check of the control outputs after reset passes on the
-synthesized netlist.
+Closed: specification, interface and design review (doc/), with the review
+cases R24 to R28 built and covered; the reference model and the
+self-checking testbench (twelve runs, all passing on `3da8cf5`); the
+full-size RTL, frozen at `3da8cf5` as the specification states;
+constraints for the `func`, `capture` and `shift` modes; the flow from
+synthesis through the L floorplan, power grid, scan, placement, clock trees
+and global route; and the placed-timing and freeze gates at both periods.
+The scan chains are stitched by placement (seven of 1,731 or 1,732
+flip-flops on `core_clk`, one of 870 on `fabric_clk`). The clock stage holds
+every port register within the sign-off window at ss and ff, and global
+route has no overflow.
 
 Open:
 
-- The clock tree spreads the core clock over 2.06 ns at ss, and 197 port
-  registers lie more than 300 ps from the mean. The clock gates' branches
-  arrive late.
-- Global route leaves an overflow of 261 at the pin edges of two SRAMs, and
-  detailed routing did not converge (14,051 violations after three passes).
-- The `hresetn` input budget and its crossing bound into the core domain
-  count the fabric clock tree twice (-0.619 ns).
-- Fill, GDS and the LEF abstract of the L on the real design.
-- A full `signoff run`, with gate-level simulation, equivalence, crossings,
-  structure, timing with parasitics at every corner, power, IR drop, DRC and
-  LVS.
-- The scan-shift and four-state runs on the final netlist, and the routed
-  slew check on the 144 SRAM address pins.
-- RTL freeze, which follows the first full pass.
+- Detailed routing is capped at four passes and leaves 1,751 violations
+  (met1 shorts and spacing in the upper-left logic quadrant) and 3 nets over
+  the antenna ratio. The fourth pass cut the count tenfold, so more passes
+  are the next step.
+- The routed check fails on 12 SRAM clock pins, 0.52 to 0.72 ns early at ss
+  (signoff/pending). The clock stage balanced them on placement estimates.
+  It also put one delay buffer in front of both clock pins of an SRAM, which
+  gives four of them a 1.26 ns slew. Each pin needs its own buffer, judged on
+  routed parasitics.
+- Hold at ff is -0.014 ns (TNS -0.036 ns) on the routed database, and 85
+  antenna diodes exceed the 0.75 ns slew limit. Both are for an ECO stage on
+  the routed database, not yet written.
+- The full `signoff run` on the routed layout with its pending list, and
+  the three faults of the routed check under the sign-off command. The
+  scan-shift run (all eight chains) and the four-state check pass on the
+  final netlist of the full pass.
+- The placement stage's change that keeps the SRAM pin drivers fixed
+  (`16546bb`) is checked by CI to placement only; the full pass ran before
+  it, and its placement has one driver 10.06 um from its pin.
 - The 87.5 MHz ECO revision.
 
-Known weaknesses: seven mutants survive the bench (a band-mask bit that only
-pages of over 1,024 lines reach, a lost reset in a status synchronizer, two
-that change one accumulator's sum only where it cannot win the argmin, a
-re-read of the centre stream at a line's first beat, an early apply-done and
-one run-FIFO entry's clock enable). The review rows R16, R17, R18 and R24 are
-only partly covered by bench runs, as doc/design_review.rst states. The
-layout picture is drawn from the DEF by KLayout and shows a white strip at
-the notch's inner edge that is not part of the layout.
+Known weaknesses: the cell count exceeds the estimate of about 36,000 at
+the lowest `H_OFFSETS` setting. Five mutants survive the bench on the
+frozen RTL: a band-mask bit that only pages of over 1,024 lines reach, two
+that change one accumulator's sum only where it cannot win the argmin (a
+level bit and a carry bit), a re-prime bit of the centre stream, and the
+automatic apply after a core reset asked while the core is still in reset,
+which the held request then carries out unchanged. None has a better test
+yet. A zero-delay RTL
+simulation cannot show a peer flag changing inside a setup window, so the
+fix for review row R26 rests on the cycle counts in the specification. The
+bench does not time the fetcher, so the page that starts at v = +10 in
+`page_carry` relies on about 150 cycles of margin in rendering its first
+needed line. Page numbers wrapping past 255 and a `NEXT_PAGE` write during
+a core reset are not covered. The layout picture is drawn from the DEF by
+KLayout and shows a white strip at the notch's inner edge that is not part
+of the layout.
 
 ## Building and testing
 
@@ -88,7 +109,9 @@ placement, `signoff run --early` on the placed database, and the floorplan
 check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
 `make route` and `make final` (each stage redone only when its inputs
 change), `make check-floorplan`, `make early`, `make image`, `make
-power-sources`, `make x-after-reset` and `make scan-shift`. Results go to `build/`, which is never committed.
+power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`
+and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
+command and the project's own checks. Results go to `build/`, which is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -100,7 +123,7 @@ sky130A kit in `$PDK_ROOT`, including `sky130_sram_macros`.
 | rtl/ | SystemVerilog, one module per file, `vdv` at the top |
 | model/, tb/ | reference model and self-checking testbench |
 | flow/ | constraints by mode, ORFS configuration, Tcl stages |
-| scripts/ | the floorplan check, the scan-shift and four-state netlist runs |
+| scripts/ | the floorplan and routed checks, the scan-shift and four-state netlist runs |
 | signoff/ | sign-off configuration, locked limits, feed points |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and records |
