@@ -187,6 +187,39 @@ switching address pins of R8 pass at 0.057 ns at worst, and the 32 ``wmask0``
 pins are tied off. The four-state check and the scan-shift run, which
 flushes a pattern through all eight chains, pass on the final netlist.
 
-Not run on this database: the sign-off command (no `signoff run` beyond the
-function and early checks), the three faults of the routed check, and power
-and IR drop.
+Sign-off timing
+---------------
+
+``signoff run signoff/vdv.toml --only timing`` on this layout (cf68d0c, all
+three modes at all three corners, parasitics extracted by the command,
+9.5 minutes)::
+
+   PASS  parasitics   3 of 3 items passed, 377 s
+   FAIL  electrical   13 of 28 items passed, 377 s
+           fail slew/func/ss_100C_1v60: 2122 pins over; worst u_ring.u_ram[5].u_line_ram.u_sram/clk0 4.505 ns (at most 0.75), ...
+           fail capacitance/func/ss_100C_1v60: 6 pins over; worst port_delay_1_2918607/X 412.9 fF (at most 181.3), ...
+   PASS  corners      15 of 15 items passed, 379 s
+   FAIL  slack        69 of 72 items passed, 380 s
+           fail hold/func/ff_n40C_1v95: -0.018722 ns (at least 0), u_ring.u_write[1].u_bus.ram_addr[5]$_DFF_P_/Q to u_ring.u_ram[6].u_line_ram.u_sram/addr0[5]; 3 of 26856 endpoints miss, by 0.03691 ns in all
+   PASS  constrained  26 of 26 items passed, 564 s
+   FAIL  clocks       21 of 24 items passed, 564 s
+           fail slew/func/tt_025C_1v80: 313.49 ps (at most 150), u_cdc.status_staged[2]$_DFF_PN0_/CLK; 388 of 12989 pins over
+   PASS  exceptions   3 of 3 items passed, 564 s
+   PASS  sdc          30 of 30 items passed, 565 s
+   figures: period_ns=11.904 setup_slack_ns=1.8318 hold_slack_ns=-0.018722 ...
+
+Setup passes everywhere with +1.832 ns, and the port registers lie inside
+their window at every corner. The three failing groups share one cause: the
+port-register and SRAM-pin delay buffers are one ``clkbuf_2`` each, whatever
+their load. On leaf nets with many port registers, and between the two
+clock pins of an SRAM, that buffer drives up to 413 fF, so the clock slew
+behind it breaks the 150 ps clock limit at tt and the 0.75 ns limit at ss.
+The 85 antenna diodes add slew misses of their own, and three SRAM address
+inputs miss hold at ff by up to 19 ps. Each miss is listed in
+signoff/pending. The next pass sizes each delay buffer for its load, puts one
+beside each SRAM clock pin, judges the balance on routed parasitics, and
+repairs hold after the antenna repair.
+
+Not run on this database: the other sign-off groups (gate-level simulation,
+equivalence, structure, crossings, layout, antennas, power and IR drop, DRC
+and LVS), and the three faults of the routed check.

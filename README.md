@@ -18,7 +18,9 @@ clocks. The full pass on the frozen RTL (RTL `3da8cf5`, flow `55be434` and
 without overflow, detailed route capped at four passes, fill, the abstract
 and GDS. It ends with 1,751 routing violations, setup met at ss, hold 14 ps
 short at ff (36 ps in total), and 12 SRAM clock pins outside the port window in the
-project's routed check. The `signoff run` on that layout, the ECO round that
+project's routed check. The sign-off command's timing groups ran on that
+layout: setup passes with +1.832 ns, and hold at ff, slew and clock slew
+fail (signoff/pending). The rest of the sign-off run, the ECO round that
 follows it and the 87.5 MHz revision are open.
 
 ## Targets and results
@@ -38,7 +40,7 @@ follows it and the 87.5 MHz revision are open.
 | clock at SRAM pins | within the port window of the registers' mean (own check) | 12 of 16 pins 0.52 to 0.72 ns early at ss, all inside at ff | routed check, full pass |
 | signal routing | met1 to met4 | met1 to met4, no global-route overflow; 1,751 detailed-route violations after four capped passes and an antenna pass (met1 shorts and spacing) | full pass on the frozen RTL |
 | static IR drop | 3% per rail | not run | |
-| corners | setup ss 100C 1.60 V, hold ss and ff | routed, OpenRCX parasitics in the flow: setup +2.811 ns at ss, hold +0.158 ns at ss and -0.014 ns at ff (TNS -0.036 ns); sign-off's own timing not run | full pass on the frozen RTL |
+| corners | setup ss 100C 1.60 V, hold ss and ff | sign-off timing on the routed layout, three modes, three corners: setup +1.832 ns, hold -0.019 ns at ff on 3 SRAM address inputs (0.037 ns in all); slew, capacitance and clock-slew misses behind the clock stage's delay buffers (signoff/pending) | `signoff run --only timing` on the full pass (`cf68d0c`) |
 | ECO touch | 3% of instances | not started | |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | `make ci` in a clean clone (`16546bb`) |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `make ci` in a clean clone (`16546bb`) |
@@ -72,11 +74,16 @@ Open:
   It also put one delay buffer in front of both clock pins of an SRAM, which
   gives four of them a 1.26 ns slew. Each pin needs its own buffer, judged on
   routed parasitics.
-- Hold at ff is -0.014 ns (TNS -0.036 ns) on the routed database, and 85
-  antenna diodes exceed the 0.75 ns slew limit. Both are for an ECO stage on
-  the routed database, not yet written.
-- The full `signoff run` on the routed layout with its pending list, and
-  the three faults of the routed check under the sign-off command. The
+- Sign-off timing on the routed layout fails hold at ff by 19 ps on three
+  SRAM address inputs, and slew, capacitance and clock slew behind the
+  clock stage's delay buffers, which are one `clkbuf_2` whatever their load
+  (2,122 slew misses at ss, 388 clock pins over 150 ps at tt). The 85 antenna
+  diodes add slew misses too. Each is in signoff/pending. The delay buffers
+  must be sized for their load, and hold repaired after the antenna repair
+  or in an ECO stage on the routed database, not yet written.
+- The other sign-off groups (gate-level simulation, equivalence, structure,
+  crossings, layout, antennas, power and IR drop, DRC and LVS) and the three
+  faults of the routed check have not run on the routed layout. The
   scan-shift run (all eight chains) and the four-state check pass on the
   final netlist of the full pass.
 - The placement stage's change that keeps the SRAM pin drivers fixed
