@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/vdv/base
 export BUILD THREADS PDK_ROOT FLOW_HOME
 
 .PHONY: all ci flow-checks signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow \
-  scan cts route final
+  scan cts route route-eco final
 all: place
 
 # stages are redone only when the content of their inputs changes
@@ -134,6 +134,8 @@ $(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl
   flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,extract,flow/scripts/extract.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,gds,flow/scripts/stream_gds.py))
 
@@ -149,6 +151,12 @@ $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
 	$(call stage,detail_route)
 
+$(BUILD)/routed.spef: $(BUILD)/routed.odb $(BUILD)/hash/extract.md5
+	EXTRACT_STAGE=routed $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_routed.log; exit 1; }
+
+$(BUILD)/route_eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hash/route_eco.md5
+	$(call stage,route_eco)
+
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(BUILD)/routed.odb $(BUILD)/hash/final.md5
 	$(call stage,final)
 
@@ -163,6 +171,8 @@ scan: $(BUILD)/scanned.odb
 cts: $(BUILD)/cts.odb
 
 route: $(BUILD)/grouted.odb $(BUILD)/routed.odb
+
+route-eco: $(BUILD)/route_eco.odb
 
 final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png
 

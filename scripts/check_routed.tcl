@@ -59,8 +59,14 @@ expect {[llength $in_notch] == 0} "no instance in the notch ([llength $in_notch]
 # parasitics of the routed wires
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
+# the extracted parasitics reach each timing corner only through a spef read for that corner; left in the session,
+# they time the clock tree 1.6 ns early at ss
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $build/check_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/check_routed.spef
+}
 
 # insertion delay and skew at the registers, and the srams' clock pins against the registers' mean
 set srams {}

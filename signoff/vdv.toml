@@ -1,6 +1,8 @@
 # the feed points follow the power grid, so a script writes them (make power-sources)
 include = ["signoff/vdv.limits.toml", "signoff/vdv_power.toml"]
 design = "design.json"
+# a 3.6 x 2.2 mm die with 49,000 cells and eight srams takes the decks and the gate-level runs past their default time
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"

@@ -64,3 +64,38 @@ proc report_slack {label} {
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
 }
+
+# each sram clock pin against the mean of its clock's registers
+proc report_sram_clocks {} {
+  foreach clock {core_clk fabric_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set window [port_window $clock]
+    dict for {corner mean} $means {
+      set offsets {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach pin_name {clk0 clk1} {
+          set pin [get_pins "[$inst getName]/$pin_name"]
+          set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+          if {[dict exists $times $clock $corner]} {
+            lappend offsets [expr {[sta::time_sta_ui [dict get $times $clock $corner]] - [sta::time_sta_ui $mean]}]
+          }
+        }
+      }
+      if {[llength $offsets] == 0} {
+        continue
+      }
+      set outside 0
+      foreach offset $offsets {
+        if {abs($offset) > $window} {
+          incr outside
+        }
+      }
+      set offsets [lsort -real $offsets]
+      puts [format "sram clocks %s %s: %d pins, %+.3f to %+.3f from the mean, %d outside %.3f" $clock $corner \
+        [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $outside $window]
+    }
+  }
+}

@@ -61,8 +61,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_slack "after the tree"
 report_port_registers
-balance_port_registers core_clk $port_delay_buffer 3
-balance_port_registers fabric_clk $port_delay_buffer 3
+balance_port_registers core_clk 3
+balance_port_registers fabric_clk 3
 report_port_registers
 
 # setup first, then hold at both corners

@@ -3,9 +3,6 @@ source [file join [file dirname [info script]] open.tcl]
 
 file mkdir $build/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-# the router stops after iteration 3 (four passes), so that a run ends within the hour with a database and a
-# report of what is left, although more passes would still remove violations
-set detail_route_iterations 3
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $detail_route_iterations \
   -save_guide_updates -verbose 1
 

@@ -30,8 +30,15 @@ close $lef_file
 # routed timing on extracted parasitics
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
+# the extracted parasitics reach each timing corner only through a spef read for that corner; left in the session,
+# they time the clock tree 1.6 ns early at ss
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
 report_slack "routed"
 report_port_registers
+report_sram_clocks
 report_check_types -max_slew -max_capacitance -max_fanout -violators

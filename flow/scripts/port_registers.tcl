@@ -1,7 +1,17 @@
 # port registers on free branches of the tree and the srams on the builder's macro tree arrive well before the gated
-# majority, so each leaf net gets a buffer in front of its early port registers and sram clock pins, round by round,
-# until they lie within half the window at the slow corner
-proc balance_port_registers {clock buffer_master rounds} {
+# majority, so each leaf net gets a buffer in front of its early port registers, and each early sram clock pin one
+# beside the pin, round by round, until they lie within half the window at the slow corner
+# a buffer sized for its load keeps the clock slew limit; one shared by both clock pins of an sram once ran a wire
+# around the macro and gave 4.5 ns of slew
+proc delay_buffer_master {loads} {
+  foreach {master most_loads} $::port_delay_buffers {
+    if {$most_loads eq "" || $loads <= $most_loads} {
+      return $master
+    }
+  }
+}
+
+proc balance_port_registers {clock rounds} {
   set block [ord::get_db_block]
   set port_registers [port_registers]
   set target [expr {[port_window $clock] / 2}]
@@ -23,6 +33,8 @@ proc balance_port_registers {clock buffer_master rounds} {
         dict lappend early [[$iterm getNet] getName] [sta::get_full_name $pin]
       }
     }
+
+    # sram clock pins, each on its own
     foreach inst [[ord::get_db_block] getInsts] {
       if {![[$inst getMaster] isBlock]} {
         continue
@@ -36,7 +48,7 @@ proc balance_port_registers {clock buffer_master rounds} {
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {[dict exists $times $clock slow]
             && [sta::time_sta_ui [dict get $times $clock slow]] - $mean < -$target} {
-          dict lappend early [[$iterm getNet] getName] [sta::get_full_name $pin]
+          dict lappend early "[[$iterm getNet] getName] [sta::get_full_name $pin]" [sta::get_full_name $pin]
         }
       }
     }
@@ -44,7 +56,8 @@ proc balance_port_registers {clock buffer_master rounds} {
       break
     }
 
-    dict for {net_name load_pins} $early {
+    dict for {group load_pins} $early {
+      set net_name [lindex $group 0]
       set xs 0
       set ys 0
       foreach load $load_pins {
@@ -54,7 +67,7 @@ proc balance_port_registers {clock buffer_master rounds} {
       }
       set count [llength $load_pins]
       set location [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]]
-      insert_buffer -buffer_cell $buffer_master -net [get_nets $net_name] -load_pins [get_pins $load_pins] \
+      insert_buffer -buffer_cell [delay_buffer_master $count] -net [get_nets $net_name] -load_pins [get_pins $load_pins] \
         -location $location -buffer_name port_delay_${round}_$inserted -net_name port_delay_${round}_$inserted
       incr inserted
     }

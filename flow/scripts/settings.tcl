@@ -58,7 +58,8 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # clock tree and timing repair
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set port_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# delay buffers for early port registers and sram clock pins, each up to a count of loads
+set port_delay_buffers {sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 16 sky130_fd_sc_hd__clkbuf_8 {}}
 set setup_repair_margin 0.10
 set hold_repair_margin 0.05
 
@@ -66,6 +67,8 @@ set hold_repair_margin 0.05
 set clock_min_routing_layer met3
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 10
+# a converging route ends well before this count, which only stops a stalled one
+set detail_route_iterations 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
