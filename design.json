@@ -46,7 +46,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -63,14 +63,14 @@
       "+test=workload",
       "+test=drift",
       "+test=limits",
-      "+test=missed_base",
+      "+test=missed_base +then=late_band",
       "+test=core_reset",
       "+test=fabric_reset +then=reset_commit",
       "+test=axi +latency=64",
       "+test=records +then=record_stall",
       "+test=camera",
       "+test=regs +then=rearm",
-      "+test=exact",
+      "+test=exact +then=ready_edge",
       "+test=page_carry"
     ]
   },

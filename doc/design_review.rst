@@ -9,8 +9,8 @@ the failing case, its severity, the fix now in the specification or in
 the testbench run or flow run that covers it. Rows R25 to R28, and the new
 form of R24, come from a second review of the plan, which worked cases
 through the page sequencing, the crossings and the record port after the
-first layout pass. Testbench runs are named by their
-plusargs (``+test=`` and, where given, ``+latency=``), and flow runs by their
+first layout pass. Testbench runs are named by their plusargs (``+test=``
+and, where given, ``+latency=`` and ``+then=``), and flow runs by their
 records in runs/.
 
 .. list-table::
@@ -55,9 +55,10 @@ records in runs/.
      - Armed bit on the next base, ``NEXT_TAKEN`` status bit and a stated
        deadline. With no armed base the fetcher waits and the lines count as
        underruns, and after a core reset only a base armed after it is taken.
-     - ``missed_base``: the next base written during the page it serves, with
-       the underruns bounded and the next page exact. ``core_reset``: a base
-       armed before the reset is not used
+     - ``missed_base +then=late_band``: the next base written during the page
+       it serves, with the underruns bounded and the next page exact, and a
+       late base that the fetcher seeks into at line 1,024 of a 2,048-line
+       band. ``core_reset``: a base armed before the reset is not used
    * - R4
      - Reference positions off the line or page were read as level 0. A gray
        tint across the segment edge at h = +3 raises 96 false extra-ink flags
@@ -153,7 +154,10 @@ records in runs/.
      - The deadline is an immediate assertion in the tracker, checked in
        every testbench run.
      - The assertion, in every testbench run. ``drift``: a vertical and a
-       horizontal step on every line at the minimum gap
+       horizontal step on every line at the minimum gap. ``exact
+       +then=ready_edge``: a page's first line started in each cycle around
+       the one in which its reference becomes ready, so that its first reads
+       are issued at its first beat
    * - R13
      - The straps that feed the block are the chip's own grid, so a drop
        outside the block adds to the block's 3%.
@@ -203,9 +207,9 @@ records in runs/.
        cycle. ``COMMAND.NEXT_ARMED`` also reads 1 while that copy is in
        flight or the core's valid flag shows set.
      - ``regs``: ``NEXT_BASE`` written twice within a page, and only the
-       later base taken. ``missed_base``: a late next base, with the next
-       page exact. ``regs +then=rearm``: an apply at every offset around a
-       take
+       later base taken. ``missed_base +then=late_band``: a late next base,
+       with the next page exact. ``regs +then=rearm``: an apply at every
+       offset around a take
    * - R17
      - The apply that carries base C commits in the cycle in which the
        fetcher takes base B. If the take's clear wins, C is lost, the
@@ -249,8 +253,8 @@ records in runs/.
      - medium
      - The walk latches the tile row and page bit at its start.
      - ``records``: defects in columns 83 to 113 of a page's last tile row,
-       with the next page at the minimum gap. ``exact``: defects in the
-       first tile row of a second back-to-back page
+       with the next page at the minimum gap. ``exact +then=ready_edge``:
+       defects in the first tile row of a second back-to-back page
    * - R21
      - The camera input rejects a line whose ``cam_sol`` comes fewer than 86
        cycles after the previous line's last beat and does not advance the
@@ -279,8 +283,8 @@ records in runs/.
      - None in the design. The interface now states that the beat at which a
        new threshold or tone table takes effect is not defined, and that
        software applies such changes between pages.
-     - ``exact``, which applies new thresholds and tone tables between
-       pages
+     - ``exact +then=ready_edge``, which applies new thresholds and tone
+       tables between pages
    * - R23
      - ``REG_INIT`` holds V0 = 12 with ``V_LIMIT`` = 8. The registration
        is held within the limits after each step but set to V0 at the page
@@ -312,9 +316,9 @@ records in runs/.
        number. The core takes a base for the page in progress or the next
        one, holds one for a later page and discards one for a page that has
        passed, so a missed base costs its own page only.
-     - ``missed_base``: a page without a base, whose lines count as
-       underruns while the next page is compared with its own reference, then
-       a late base taken for its page
+     - ``missed_base +then=late_band``: a page without a base, whose lines
+       count as underruns while the next page is compared with its own
+       reference, then a late base taken for its page
    * - R26
      - The peer-in-reset flag asserts asynchronously into the commit enables
        and the handshake state. A fabric reset just before a commit edge can

@@ -81,6 +81,7 @@ package vdv_stimulus;
     int tint_right = 0;
     int tint_level = 5;
     int blank_line = -1000000;
+    int first_printed = -1000000;
     int noise = 5;
     int v_true[$];
     int h_true[$];
@@ -124,7 +125,7 @@ package vdv_stimulus;
 
     function int world(int line, int pixel);
       int segment;
-      if (line == blank_line)
+      if (line == blank_line || line < first_printed)
         return 0;
       if (tint_right > 0 && pixel >= LINE_PIXELS - tint_right)
         return tint_level;
@@ -151,11 +152,13 @@ package vdv_stimulus;
       return pattern - 8 * floor_div(pattern, 8);
     endfunction
 
-    // lines of a family share one pattern; alternating lines are retouched in four runs, so their sums differ a little
+    // lines of a family share one pattern; alternating lines are retouched in four runs, so their sums differ a
+    // little. Family 3 repeats one line down the whole page
     function int pattern_of(int line);
       case (family)
         1: return 4096 + line - 2 * floor_div(line, 2);
         2: return 4096 + floor_div(line, 2);
+        3: return 4096;
         default: return line;
       endcase
     endfunction
@@ -1125,6 +1128,8 @@ module vdv_tb;
       "rearm": test_rearm();
       "reset_commit": test_reset_commit();
       "record_stall": test_record_stall();
+      "late_band": test_late_band();
+      "ready_edge": test_ready_edge();
       default: fail($sformatf("unknown test %s", name));
     endcase
     check_notes();
@@ -1752,10 +1757,12 @@ module vdv_tb;
     configuration source = press_settings();
     configuration alternate;
     configuration pairs;
+    configuration ties;
     page_image first = new(111, 16, 16);
     page_image second = new(112, 8, 8);
     page_image third = new(113, 12, 12);
     page_image fourth = new(114, 8, 8);
+    page_image fifth = new(115, 10, 6);
     page_image later[$];
     bit [31:0] address;
     int worst;
@@ -1809,11 +1816,23 @@ module vdv_tb;
     fourth.constant_truth(0, 4);
     fourth.truth_at(2, 0, 0);
     fourth.truth_at(3, 0, 3);
+    fourth.set_line(7, LINE_NORMAL, 0, 10000);
+
+    // one line repeated down the page, so every dv ties at the minimum and the tie goes to dv = 0. The
+    // minimum lies at dh = -2 on lines 0 and 2, where a centre sum off by one count loses the tie and moves v
+    ties = pairs.copy();
+    ties.v0 = 2;
+    ties.h0 = 0;
+    fifth.family = 3;
+    fifth.noise = 0;
+    fifth.constant_truth(2, -2);
+    fifth.truth_at(2, 2, -4);
 
     address = first.build(memory, 32'h5150_0000);
     address = second.build(memory, address);
     address = third.build(memory, address);
-    void'(fourth.build(memory, address));
+    address = fourth.build(memory, address);
+    void'(fifth.build(memory, address));
     start_pages(source, first, 1'b0, worst);
     later.push_back(second);
     fork
@@ -1821,6 +1840,7 @@ module vdv_tb;
       begin
         apply_between_pages(1, second, alternate, third);
         apply_between_pages(2, third, pairs, fourth);
+        apply_between_pages(3, fourth, ties, fifth);
       end
     join_none
     drive_page(first, 0);
@@ -1832,6 +1852,10 @@ module vdv_tb;
     drive_page(fourth, 3);
     if (model.v != 0 || model.h != 3)
       fail("stimulus: the paired page did not step to h = 3");
+    steps_before = model.horizontal_steps;
+    drive_page(fifth, 4);
+    if (model.v != 2 || model.h != -4 || model.horizontal_steps - steps_before != 4)
+      fail("stimulus: the repeated page did not step to h = -4 with v held");
   endtask
 
   // new settings after a page's last line. TRACK is 0 while the following page's base is taken, so that the
@@ -2517,6 +2541,8 @@ module vdv_tb;
       repeat (10) @(posedge hclk);
       reg_read(ADDR_PAGE_COUNTS, value);
       reads_around_core_reset(4.0 * step, value, broken.base);
+      // no apply is pending, and the fresh copy is asked for only when the core leaves reset
+      reg_expect(ADDR_COMMAND, 32'd0, "COMMAND in a core reset with no apply pending");
       #(37.0 + 1.3 * step);
       rst_n = 1'b1;
       do begin
@@ -2644,6 +2670,147 @@ module vdv_tb;
     wait_taken(after);
     repeat (1200) @(posedge clk);
     drive_page(after, index);
+  endtask
+
+  // a late base for a page of 1,032 lines in one band of 2,048, taken in scan line 898 at v = +127, so that
+  // the fetcher seeks to line 1,024 of the band. Short lines at the minimum gap carry the scan there
+  localparam int TAKE_LINE = 898;
+
+  task automatic test_late_band();
+    configuration source = press_settings();
+    page_image deep = new(192, 1032, TAKE_LINE + 4);
+    int index;
+    int compared;
+    int underruns;
+    set_watchdog(60);
+    source.track = 1'b0;
+    source.v0 = 127;
+    source.v_limit = 127;
+    deep.band_shift = 11;
+    deep.expect_base = 1'b0;
+    // no runs below the seek target, so a seek that lands short of it shows in the records
+    deep.first_printed = TAKE_LINE + 126;
+    deep.constant_truth(127, 0);
+    for (int n = 0; n < TAKE_LINE; n++)
+      deep.set_line(n, LINE_SHORT, 0, MIN_LINE_GAP);
+    deep.set_line(TAKE_LINE, LINE_NORMAL, 0, 3000);
+    deep.add_blob(TAKE_LINE + 2, TAKE_LINE + 3, 2200, 2205, MISSING_INK);
+    void'(deep.build(memory, 32'h3a70_0000));
+    use_settings(source);
+    load_registers(source);
+    apply_registers();
+    index = camera_page + 1;
+    fork
+      begin
+        wait_camera(index, TAKE_LINE, 300);
+        arm_base(deep);
+        wait_taken(deep);
+      end
+    join_none
+    compared = model.compared_lines;
+    underruns = model.underruns;
+    drive_page(deep, index);
+    if (model.compared_lines - compared != 3 || model.underruns - underruns != TAKE_LINE + 1)
+      fail($sformatf("stimulus: %0d lines compared and %0d underruns on the deep page, 3 and %0d planned",
+                     model.compared_lines - compared, model.underruns - underruns, TAKE_LINE + 1));
+  endtask
+
+  // one page at a time, started a given number of cycles after the first run read of its only reference line.
+  // The first scan line must be an underrun or be compared exactly, its first pixels included
+  task automatic ready_edge_trial(page_image image, int delay, ref int index, output bit compared);
+    bit [31:0] value;
+    int underruns;
+    longint start;
+    reg_read(ADDR_LINE_COUNTS, value);
+    underruns = int'(value[15:0]);
+    collect_records = 1'b1;
+    collected.delete();
+    measure_line_cycles(image);
+    arm_base(image);
+    while (measured_lines == 0)
+      @(posedge clk);
+    measuring = 1'b0;
+    start = measure_cycle[0] + longint'(delay);
+    while (cycle < start)
+      @(posedge clk);
+    drive_page(image, index);
+    index++;
+    repeat (400) @(posedge clk);
+    wait_taken(image);
+    repeat (40) @(posedge hclk);
+    reg_read(ADDR_LINE_COUNTS, value);
+    compared = int'(value[15:0]) == underruns;
+    if (!compared) begin
+      expect_equal(int'(value[15:0]) - underruns, 1, $sformatf("ready edge %0d: underruns of the first line", delay));
+      model.underruns++;
+      model.expected.delete();
+    end
+    if (collected.size() != model.expected.size())
+      fail($sformatf("ready edge %0d: %0d records for a line %s, expected %0d%s", delay, collected.size(),
+                     compared ? "compared" : "not compared", model.expected.size(),
+                     collected.size() == 0 ? "" : $sformatf(", first %s", describe_record(collected[0]))));
+    else
+      foreach (collected[k])
+        if (collected[k] !== model.expected[k])
+          fail($sformatf("ready edge %0d: record %s, expected %s", delay, describe_record(collected[k]),
+                         describe_record(model.expected[k])));
+    model.expected.delete();
+    collect_records = 1'b0;
+  endtask
+
+  task automatic test_ready_edge();
+    configuration source = press_settings();
+    page_image image = new(193, 1, 2);
+    bit outcome[int];
+    bit compared;
+    int early;
+    int late;
+    int middle;
+    int index;
+    set_watchdog(40);
+    source.track = 1'b0;
+    source.tile = 0;
+    image.family = 3;
+    image.set_line(0, LINE_SHORT, 63, MIN_LINE_GAP);
+    image.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
+    image.add_blob(0, 0, 0, 15, MISSING_INK);
+    void'(image.build(memory, 32'h1e60_0000));
+    use_settings(source);
+    load_registers(source);
+    apply_registers();
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    index = camera_page + 1;
+
+    // the edge, found by halving. The runs arrive after the read latency, and the line then takes 512 to
+    // 512 + R cycles, so the scan is surely early at 512 and surely late at 2,048
+    early = 512;
+    late = 2048;
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      ready_edge_trial(image, middle, index, compared);
+      outcome[middle] = compared;
+      if (compared)
+        late = middle;
+      else
+        early = middle;
+    end
+
+    // on the first three compared delays the reference is ready too late for the reads before the line, which
+    // are then issued at its first beat
+    for (int delay = late; delay <= late + 2; delay++)
+      if (!outcome.exists(delay)) begin
+        ready_edge_trial(image, delay, index, compared);
+        outcome[delay] = compared;
+      end
+    if (!outcome.exists(early) || outcome[early] || !outcome.exists(late))
+      fail($sformatf("ready edge: no underrun and compared pair found between %0d and %0d", early, late));
+    foreach (outcome[delay])
+      if (outcome[delay] != (delay >= late))
+        fail($sformatf("ready edge: delay %0d %s, while the edge lies at %0d", delay,
+                       outcome[delay] ? "compared" : "not compared", late));
+    $display("ready edge: first line compared from %0d cycles after the first run read, %0d trials", late,
+             outcome.size());
   endtask
 
 endmodule
