@@ -61,12 +61,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_slack "after the tree"
 report_port_registers
-balance_port_registers core_clk 3
-balance_port_registers fabric_clk 3
+advance_port_registers core_clk
+advance_port_registers fabric_clk
+balance_port_registers core_clk $port_balance_rounds
+balance_port_registers fabric_clk $port_balance_rounds
 report_port_registers
 
 # setup first, then hold at both corners
-repair_design
+# routed nets came out up to 2.6 times the slew estimated here, so repair leaves a margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 detailed_placement

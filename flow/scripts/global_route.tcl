@@ -39,7 +39,8 @@ estimate_parasitics -global_routing
 report_slack "at global route"
 report_port_registers
 
-# hold at the fast corner moves with the routed wires, so it is repaired once more on the global routes
+# slew and hold at the fast corner move with the routed wires, so both are repaired once more on the global routes
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -77,3 +77,32 @@ proc balance_port_registers {clock rounds} {
   }
   puts "port register delay buffers: $inserted"
 }
+
+# late port registers sit deep on gated branches; the leaf buffer's input carries the same gated clock one buffer
+# earlier, so a register moves up only where a clock buffer drives its leaf
+proc advance_port_registers {clock} {
+  set port_registers [port_registers]
+  set target [expr {[port_window $clock] / 2}]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set moved 0
+  dict for {pin corners} $pins {
+    set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    if {$offset <= $target || [sta::get_full_name [$pin instance]] ni $port_registers} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$leaf_driver getMaster] getName]]} {
+      puts [format "port register %s %+.3f late, behind %s, left in place" [sta::get_full_name $pin] $offset \
+        [[$leaf_driver getMaster] getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$leaf_driver findITerm A] getNet]
+    incr moved
+    puts [format "port register %s %+.3f late, moved up one level" [sta::get_full_name $pin] $offset]
+  }
+  estimate_parasitics -placement
+  puts "late port registers moved up: $moved"
+}

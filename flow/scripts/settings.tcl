@@ -60,6 +60,9 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # delay buffers for early port registers and sram clock pins, each up to a count of loads
 set port_delay_buffers {sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 16 sky130_fd_sc_hd__clkbuf_8 {}}
+set port_balance_rounds 8
+set repair_slew_margin 50
+set repair_cap_margin 20
 set setup_repair_margin 0.10
 set hold_repair_margin 0.05
 
