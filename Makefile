@@ -103,7 +103,8 @@ place: $(BUILD)/placed.odb $(BUILD)/reports/timing_11.904.rpt $(BUILD)/reports/t
 
 image: $(BUILD)/placed.png
 
-check-floorplan: $(BUILD)/placed.odb
+# the check reads the placed database as it stands, so that a planted fault is not rebuilt away
+check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD)/placed.odb

@@ -913,14 +913,15 @@ their names in runs/.
      - 2,061
      - testbench ``axi +latency=64``
    * - testbench, all twelve runs
-     - pass, about 34 s of Verilator time
-     - sign-off function run in CI on the frozen RTL
+     - pass, 35 s of Verilator time when run alone, 50 s on the loaded
+       build machine
+     - the bench alone, and the complete sign-off run of the converged route
    * - line and branch coverage
-     - 99.5% and 99.3%
-     - sign-off function run in CI on the frozen RTL
+     - at least 90% of each (the coverage check passes)
+     - complete sign-off run of the converged route
    * - mutants caught, all and control
-     - 27 of 30 and 18 of 20, with the survivors listed
-     - sign-off function run in CI on the frozen RTL
+     - 30 of 30 and 20 of 20
+     - complete sign-off run of the converged route
 
 Both ``line_cycles`` figures meet the specification's goal of 2,090. The
 70-cycle registration deadline is an assertion in the RTL, and it held in
@@ -935,14 +936,31 @@ accumulator paths keep 4.846 ns of slack at 11.904 ns (full pass on the frozen
 RTL). Coverage runs in CI from this commit on. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-The full pass on the frozen RTL routed the block with its detailed router
-capped at four passes, so its routed figures (setup +2.811 ns at ss, hold
--0.014 ns at ff on the flow's extraction, and 0.057 ns at worst on the 144
-switching SRAM address pins) come from a layout that still has routing
-violations. These have not been run yet on the frozen RTL, so no figure
-exists for them:
+The converged route took the frozen RTL to a layout with no detailed-route
+violation, and the sign-off command ran on it. Its measured figures are:
 
-* the sign-off command's timing, electrical, layout, DRC and LVS checks
-* logic power at the workload and the static IR drop with the feeds at the
-  met5 strap ends
-* gate-level simulation and equivalence of the stitched netlist with the RTL
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - setup and hold, three modes, three corners
+     - +0.461 ns setup at ss (``rec_ready`` input), +0.055 ns hold at ff
+     - sign-off run of the converged route
+   * - static IR drop at tt, fed at the met5 strap ends
+     - 0.36% on VPWR, 0.33% on VGND
+     - sign-off run of the converged route
+   * - DRC, LVS, routing, equivalence, gate-level simulation
+     - pass
+     - sign-off run of the converged route
+   * - slew at ss
+     - 1,524 pins over 0.75 ns, worst 1.923 ns
+     - sign-off run of the converged route
+   * - switching SRAM address pins at ss
+     - 0.088 ns at worst
+     - routed check of the converged route
+
+Slew, clock slew, one late port register, four antenna nets and eight early
+SRAM clock pins remain open on that layout. They are listed with their
+figures in the sign-off configuration's pending list.

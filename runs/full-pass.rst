@@ -121,7 +121,9 @@ with 3 nets still over the antenna ratio::
 
 Fill, the abstract cut to the L and the GDS followed (picture below).
 Timing on parasitics from OpenRCX with the flow's rules, both corners in one
-session::
+session (these routed figures are wrong: the record *Converged route* found
+that the extraction, timed in the session, reads the clock tree about 1.6
+ns early at ss)::
 
    routed slow: setup wns 2.811 tns 0.000, hold wns 0.158 tns 0.000
    routed fast: setup wns 4.846 tns 0.000, hold wns -0.014 tns -0.036

@@ -98,3 +98,25 @@ of the synthesized netlist.
      - 1,751
      - 49,075
      - 2.74
+   * - `Converged route <converged-route.rst>`_
+     - ``3da8cf5`` RTL, ``d26e8e2`` flow
+     - GDS and a complete sign-off run
+     - +2.192 placed, +1.063 routed, +0.461 sign-off
+     - +1.931 placed
+     - 0
+     - +0.237 slow, +0.044 fast (routed); +0.305 and +0.055 sign-off
+     - 0
+     - 0
+     - 49,075
+     - 2.74
+   * - `Converged route <converged-route.rst>`_, clock and repair fixes
+     - ``3da8cf5`` RTL, ``e8d5966`` flow
+     - first detailed route, in a second build folder
+     - +0.784 at global route
+     -
+     - 0
+     - +0.226 slow, +0.050 fast (global route)
+     - 0
+     - 0 before the antenna round
+     - 49,075
+     - 2.74

@@ -182,6 +182,7 @@ name = "rotated_sram"
 build = "openroad -exit -no_splash -no_init tests/faults/rotate_sram.tcl"
 command = "make check-floorplan"
 says = "FAIL"
+needs = ["build/flow/placed.odb", "build/flow/1_synth.odb"]
 
 [[fault]]
 name = "late_sram_clock"
