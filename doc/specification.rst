@@ -917,8 +917,8 @@ their names in runs/.
        build machine
      - the bench alone, and the complete sign-off run of the converged route
    * - line and branch coverage
-     - at least 90% of each (the coverage check passes)
-     - complete sign-off run of the converged route
+     - 99.9% and 99.7%
+     - sign-off function run in CI, ``e8d5966``
    * - mutants caught, all and control
      - 30 of 30 and 20 of 20
      - complete sign-off run of the converged route

@@ -116,7 +116,8 @@ run. The gate-level runs ended after 82 minutes and DRC after 99.
    * - lock, design, size, structure, equivalence, crossings
      - pass
    * - bench, gate-level simulation, coverage, mutants
-     - pass; coverage 3 of 3 items; mutants 30 of 30 and 20 of 20 in control
+     - pass; coverage 3 of 3 items (99.9% of lines and 99.7% of branches in
+       ``make ci`` on ``e8d5966``, with the same bench); mutants 30 of 30 and 20 of 20 in control
    * - placement, grid, macros, routing, LVS
      - pass; routing has 0 markers
    * - slack, corners, sdc, exceptions, constrained

@@ -49,8 +49,8 @@ stage on the routed database and the 87.5 MHz revision are open.
 | static IR drop | 3% per rail | 0.36% on VPWR, 0.33% on VGND (static, tt) | sign-off run of the converged route |
 | corners | setup ss 100C 1.60 V, hold ss and ff | sign-off timing, three modes, three corners: setup met (+0.461 ns), hold met (+0.055 ns at ff); slew, capacitance and clock-slew misses (signoff/pending) | sign-off run of the converged route |
 | ECO touch | 3% of instances | not started | |
-| coverage | 90% of lines and branches | at least 90% of each (the coverage check passes, 3 of 3 items) | sign-off run of the converged route |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of the converged route |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | `make ci` in a clean clone (`e8d5966`) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of the converged route; `make ci` in a clean clone (`e8d5966`) |
 
 Run records are in [runs/](runs/runs.rst). Timing figures are at
 ss_100C_1v60 with 5% derates and the SRAMs' 10%, on their typical-only
