@@ -123,7 +123,9 @@ fix for review row R26 rests on the cycle counts in the specification. The
 bench does not time the fetcher, so the page that starts at v = +10 in
 `page_carry` relies on about 150 cycles of margin in rendering its first
 needed line. Page numbers wrapping past 255 and a `NEXT_PAGE` write during
-a core reset are not covered. The bench's twelve runs take 35 s alone and
+a core reset are not covered. `build/flow/synth.sdc` holds the checkout's
+absolute path, so make redoes synthesis and every later stage in a copy of
+the project. The bench's twelve runs take 35 s alone and
 50 s on the loaded build machine, against the command's 40 s budget. The
 layout picture is drawn from the DEF by KLayout and shows a white strip at
 the notch's inner edge that is not part of the layout.
