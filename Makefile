@@ -204,7 +204,7 @@ scan-shift:
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/vdv.toml || status=1; \
+	signoff run signoff/vdv.toml --record || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-routed || status=1; \

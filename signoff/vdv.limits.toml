@@ -1,8 +1,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 36,000 cells; the size check allows 1.5 times this figure,
-# which puts the ceiling at 72,000, twice the planned size
+# the requirements estimate 36,000 cells; the first synthesis gave 46,297 at
+# the lowest sizing setting, and the size check allows 1.5 times this figure,
+# so the ceiling of 72,000 stays twice the estimate and 1.5 times the design
 cells = 48000
 
 [limits]
@@ -108,3 +109,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_line_cycles"
 max = 2090
+
+# outline fixed at RTL freeze: 3,585.24 x 2,241.28 um bounding box of the L,
+# which holds the frozen RTL at 46% utilization of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 8036000
