@@ -31,7 +31,7 @@ FORCE:
 
 STAGE_COMMON := flow/scripts/settings.tcl flow/scripts/open.tcl
 FUNC_SDC := flow/constraints/vdv_func.sdc flow/constraints/vdv_common.sdc flow/constraints/vdv_interfaces.sdc
-$(eval $(call fingerprint,synth,$(RTL) flow/config.mk))
+$(eval $(call fingerprint,synth,$(RTL) flow/config.mk flow/synth.sdc))
 $(eval $(call fingerprint,floorplan,flow/scripts/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,scan,flow/scripts/scan.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,sram_io,flow/scripts/sram_io.tcl $(STAGE_COMMON)))
@@ -53,16 +53,13 @@ $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
 # synthesis through orfs
-# orfs copies the sdc elsewhere, so it gets one line that sources the real one
-$(BUILD)/synth.sdc: FORCE
-	@mkdir -p $(@D)
-	@echo "source $(abspath flow/constraints/vdv_func.sdc)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# orfs copies the sdc elsewhere, so flow/synth.sdc finds the real one through the environment
+export VDV_FUNC_SDC := $(abspath flow/constraints/vdv_func.sdc)
 
-$(ORFS_RESULTS)/1_synth.odb: $(BUILD)/hash/synth.md5 $(BUILD)/synth.sdc $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+$(ORFS_RESULTS)/1_synth.odb: $(BUILD)/hash/synth.md5 $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 	rm -rf $(BUILD)/orfs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
-	  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(BUILD)/synth.sdc) \
+	  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath flow/synth.sdc) \
 	  VIEWS=$(abspath $(VIEWS)) synth
 
 $(BUILD)/1_synth.odb $(BUILD)/synth.v: $(ORFS_RESULTS)/1_synth.odb

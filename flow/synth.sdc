@@ -1,0 +1,1 @@
+source $::env(VDV_FUNC_SDC)
