@@ -71,6 +71,7 @@ report_port_registers
 # routed nets came out up to 2.6 times the slew estimated here, so repair leaves a margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_repair_margin -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,7 @@ report_port_registers
 
 # slew and hold at the fast corner move with the routed wires, so both are repaired once more on the global routes
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_repair_margin -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -86,6 +86,7 @@ proc advance_port_registers {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [sta::time_sta_ui [dict get $means slow]]
   set moved 0
+  set groups {}
   dict for {pin corners} $pins {
     set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
     if {$offset <= $target || [sta::get_full_name [$pin instance]] ni $port_registers} {
@@ -98,11 +99,45 @@ proc advance_port_registers {clock} {
         [[$leaf_driver getMaster] getName]]
       continue
     }
-    $iterm disconnect
-    $iterm connect [[$leaf_driver findITerm A] getNet]
-    incr moved
+    dict lappend groups [$leaf_driver getName] [list $iterm [sta::get_full_name $pin]]
     puts [format "port register %s %+.3f late, moved up one level" [sta::get_full_name $pin] $offset]
   }
+
+  # near registers join the parent net, far ones share a buffer of their own beside them
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::port_advance_reach]
+  set far {}
+  set buffered 0
+  dict for {leaf_name members} $groups {
+    set parent_net [[[$block findInst $leaf_name] findITerm A] getNet]
+    lassign [[$parent_net getFirstOutput] getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set load_pins {}
+    foreach member $members {
+      lassign $member iterm pin_name
+      lappend load_pins $pin_name
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $parent_net
+      incr moved
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list [$parent_net getName] $load_pins [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
   estimate_parasitics -placement
-  puts "late port registers moved up: $moved"
+  foreach group $far {
+    lassign $group net_name load_pins x y
+    insert_buffer -buffer_cell $::cts_root_buffer -net [get_nets $net_name] -load_pins [get_pins $load_pins] \
+      -location [list $x $y] -buffer_name port_leaf_$buffered -net_name port_leaf_$buffered
+    incr buffered
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "late port registers moved up: $moved, under $buffered buffers of their own"
 }

@@ -58,13 +58,20 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # clock tree and timing repair
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# a late port register moves up to its leaf buffer's input net, and takes a buffer of its own there when that
+# net's driver is further away than this, since the trunk's far end broke the clock pin slew limit
+set port_advance_reach 150
 # delay buffers for early port registers and sram clock pins, each up to a count of loads
-set port_delay_buffers {sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 16 sky130_fd_sc_hd__clkbuf_8 {}}
+# a clkbuf_4 with 12 registers gave 160 ps at tt against the 150 ps clock pin limit, so the counts leave a margin
+set port_delay_buffers {sky130_fd_sc_hd__clkbuf_2 3 sky130_fd_sc_hd__clkbuf_4 7 sky130_fd_sc_hd__clkbuf_8 14 sky130_fd_sc_hd__clkbuf_16 {}}
 set port_balance_rounds 8
 set repair_slew_margin 50
 set repair_cap_margin 20
 set setup_repair_margin 0.10
 set hold_repair_margin 0.05
+# hold repair first keeps this much setup slack, so that an input's hold delay goes to the short paths' registers
+# and not onto the port's net, where it cost the rec_ready paths 1.6 ns at ss
+set hold_setup_margin 1.5
 
 # global and detailed routing
 set clock_min_routing_layer met3
