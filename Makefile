@@ -197,10 +197,75 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 scan-shift:
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh
 
-# the whole sign-off: the layout rebuilt to gds, the sign-off command, and the project's own netlist runs
+# hand-off views of one revision, from its final database and mode constraints, which the eco revision names itself
+# (make handoff HANDOFF_NAME=vdv_eco HANDOFF_FROM=build/eco HANDOFF_FUNC_SDC=...)
+.PHONY: handoff
+HANDOFF_NAME ?= vdv
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_NAME)
+HANDOFF_FUNC_SDC ?= flow/constraints/vdv_func.sdc
+HANDOFF_CAPTURE_SDC ?= flow/constraints/vdv_capture.sdc
+HANDOFF_SHIFT_SDC ?= flow/constraints/vdv_shift.sdc
+HANDOFF_CHAINS ?= $(HANDOFF_FROM)/scan_chains.txt
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func capture shift
+export HANDOFF_NAME HANDOFF_FROM HANDOFF_DIR
+
+HANDOFF_DB := $(HANDOFF_FROM)/final.odb $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib flow/scripts/settings.tcl
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/vdv_%.spef)
+HANDOFF_CONSTRAINTS := flow/constraints/vdv_common.sdc flow/constraints/vdv_interfaces.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,vdv.gds vdv.lef vdv.v vdv_pg.v pin_order.txt scan_chains.txt) \
+  $(HANDOFF_SPEF) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/vdv_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/vdv_%.sdc)
+handoff_run = @mkdir -p $(HANDOFF_DIR)/logs && $(2) $(OPENROAD) $(1) > $(HANDOFF_DIR)/logs/$(3).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_DIR)/logs/$(3).log; exit 1; }
+
+$(HANDOFF_DIR)/vdv.gds: $(HANDOFF_FROM)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/vdv.lef $(HANDOFF_DIR)/vdv.v $(HANDOFF_DIR)/vdv_pg.v &: $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl
+	$(call handoff_run,flow/scripts/handoff_abstract.tcl,,abstract)
+
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DB) flow/scripts/pin_order.tcl
+	$(call handoff_run,flow/scripts/pin_order.tcl,,pin_order)
+
+$(HANDOFF_DIR)/vdv_%.spef: $(HANDOFF_DB) flow/scripts/handoff_spef.tcl
+	$(call handoff_run,flow/scripts/handoff_spef.tcl,HANDOFF_CORNER=$*,spef_$*)
+
+define handoff_mode
+$(HANDOFF_DIR)/vdv_$(1).sdc $(HANDOFF_DIR)/vdv_$(1)_ports.rpt &: $(2) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SPEF) flow/scripts/handoff_mode.tcl
+	$$(call handoff_run,flow/scripts/handoff_mode.tcl,HANDOFF_MODE=$(1) HANDOFF_SDC=$(2),mode_$(1))
+endef
+$(eval $(call handoff_mode,func,$(HANDOFF_FUNC_SDC)))
+$(eval $(call handoff_mode,capture,$(HANDOFF_CAPTURE_SDC)))
+$(eval $(call handoff_mode,shift,$(HANDOFF_SHIFT_SDC)))
+
+$(HANDOFF_DIR)/vdv_%.lib: $(HANDOFF_DIR)/vdv_%.spef $(HANDOFF_DIR)/vdv_func.sdc flow/scripts/handoff_model.tcl
+	$(call handoff_run,flow/scripts/handoff_model.tcl,HANDOFF_CORNER=$*,model_$*)
+
+# each view read back: the abstract and models against the database, the netlists linked, the models timed in a top level
+$(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/check_handoff_netlist.tcl \
+  scripts/check_handoff_model.tcl
+	$(OPENROAD) scripts/check_handoff.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	NETLIST=$(HANDOFF_DIR)/vdv.v $(OPENROAD) scripts/check_handoff_netlist.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	NETLIST=$(HANDOFF_DIR)/vdv_pg.v SUPPLY_PINS=1 $(OPENROAD) scripts/check_handoff_netlist.tcl >> $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	$(OPENROAD) scripts/check_handoff_model.tcl >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	grep -E '^(pass|FAIL) ' $@.new
+	mv $@.new $@
+
+handoff: $(HANDOFF_DIR)/checks.log
+
+# the whole sign-off: the layout rebuilt to gds, the hand-off views, the sign-off command, and the project's own
+# netlist runs
 .PHONY: signoff
 signoff: final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/vdv.toml --record || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
