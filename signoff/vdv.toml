@@ -176,6 +176,11 @@ what = "unread_input"
 names = ["axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
 reason = "bits 31:28 of the second run record in each beat are reserved and ignored"
 
+# the pin order handed to chip integration is the one that the final database gives (make handoff)
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/handoff/vdv/pin_order.txt"
+
 # the floorplan check must reject a macro in the wrong orientation
 [[fault]]
 name = "rotated_sram"
