@@ -8,6 +8,13 @@ chip holds two instances, one for each camera segment. Port behaviour and the
 register map are given in *Interface of the variable-data print verifier*,
 and the internal design in *Variable-data print verifier specification*.
 
+The block comes in two revisions with the same RTL, outline, pins, macros,
+power grid and clock tree: the base at 84 MHz (``vdv``) and the ECO revision
+at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run, which
+built the views of the base from the routed layout of flow ``e8d5966`` (RTL
+``3da8cf5``), unless another run is named. The views of the ECO revision are
+not yet built, so none of its figures is measured yet.
+
 Clocks and resets
 -----------------
 
@@ -33,7 +40,40 @@ Clocks and resets
 The two clocks are asynchronous to each other, and the chip needs no phase
 relation between them. ``clk`` enters on the notch edge beside the camera
 pins, so the camera receiver and the block's first registers share the core
-clock near that corner.
+clock near that corner. The block's own clock trees take the time below from
+each clock pin to the registers. The chip's tree must deliver ``clk`` and
+``hclk`` to the block's pins ahead of the chip's own registers by the mean of
+that delay, because the port budgets count from the mean arrival at the
+block's registers (see `Port timing`_).
+
+.. list-table:: Clock insertion delay, rising edge, in ns
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, earliest to latest register
+     - ``clk``, mean
+     - ``hclk``, earliest to latest register
+     - ``hclk``, mean
+   * - ss_100C_1v60
+     - 3.044 to 4.561
+     - 3.973
+     - 1.655 to 2.359
+     - 2.367
+   * - tt_025C_1v80
+     - 1.680 to 2.533
+     - 2.207
+     - 0.940 to 1.306
+     - 1.324
+   * - ff_n40C_1v95
+     - 1.102 to 1.656
+     - 1.455
+     - 0.631 to 0.870
+     - 0.885
+
+The earliest and latest figures are the models' clock tree paths. The means
+are those that the functional constraints measured in the hand-off run, and
+they include the delay of the ``sky130_fd_sc_hd__buf_2`` that the constraints
+put on each clock pin, which the models leave out.
 
 ``rst_n`` may assert and release at any time. It is synchronized to ``clk``
 inside the block. The AXI4 interconnect must be reset by the same ``rst_n``,
@@ -41,16 +81,47 @@ because the block drops every outstanding burst at a core reset and would take
 a late response as the answer to a new read. ``hresetn`` is used without a
 synchronizer, so the system must release it on an ``hclk`` edge, as AHB-Lite
 requires, within the 45% input budget. Either reset may come alone while the
-other domain keeps running. During a core reset ``axi_arvalid``,
-``axi_rready`` and ``rec_valid`` are low and camera beats are ignored. During a
-fabric reset ``ahb_hreadyout`` is high with an OKAY response.
+other domain keeps running.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - in its own domain
+     - in the other domain
+   * - ``rst_n`` alone
+     - the ring, fetcher, tracker, counters, record FIFO and the core's
+       configuration return to reset. ``axi_arvalid``, ``axi_rready`` and
+       ``rec_valid`` are low and camera beats are ignored. Outstanding
+       bursts are dropped, and the interconnect is reset with the block
+     - the registers keep their values and stay accessible.
+       ``STATUS.CORE_RESET`` reads 1, an armed next base is cleared and a
+       base written meanwhile is not armed. When the core leaves reset it
+       takes a fresh copy of the configuration and starts no page before
+       that copy has arrived
+   * - ``hresetn`` alone
+     - the registers return to their reset values and a pending apply is
+       dropped. ``ahb_hreadyout`` is high with an OKAY response. A transfer whose
+       address phase falls in the first ``hclk`` cycle after the release is
+       carried out
+     - the core keeps its configuration, its armed base and its pages, and
+       no apply reaches it during the reset. Software writes every
+       configuration register again before the next ``NEXT_BASE`` or
+       ``COMMAND.APPLY``, or the reset values replace the running
+       configuration
+
+The exact cycle counts of both handshakes around a reset are given in
+*Variable-data print verifier specification*, section Reset of one domain
+alone.
 
 Port timing
 -----------
 
 Each budget is the share of the period that the chip may use outside the
-block. Minimum external delays are 0. The block is signed off with
-``sky130_fd_sc_hd__buf_2`` driving every input and 15 fF on every output.
+block, counted from the mean clock arrival at the block's registers. Minimum
+external delays are 0. The block is timed with ``sky130_fd_sc_hd__buf_2``
+driving every input and 15 fF on every output, with 5% derates on cells and
+nets and the uncertainty of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +158,58 @@ block. Minimum external delays are 0. The block is signed off with
      - 16 ns
 
 ``test_mode`` and ``scan_en`` are static in each mode and carry no budget.
+The slack that the block leaves inside each budget, in the functional mode
+with the extracted parasitics of each corner, is below. The ``hresetn`` paths
+into the core are counted with the AHB-Lite inputs. The ECO revision's port
+slack is not yet measured.
+
+.. list-table:: Port slack in the functional mode, base revision, hand-off run, in ns
+   :header-rows: 1
+
+   * - ports
+     - setup, ss_100C_1v60
+     - hold, ss_100C_1v60
+     - hold, ff_n40C_1v95
+   * - ``cam_*`` inputs
+     - +4.073
+     - +0.936
+     - +0.218
+   * - ``axi_*`` inputs
+     - +0.954
+     - +1.445
+     - +0.367
+   * - ``axi_*`` outputs
+     - +3.782
+     - +0.870
+     - +0.302
+   * - ``rec_ready``
+     - +0.671
+     - +1.811
+     - +0.473
+   * - ``rec_valid``, ``rec_data``
+     - +4.718
+     - +0.814
+     - +0.227
+   * - ``ahb_*`` inputs, ``hresetn``
+     - +6.035
+     - +0.904
+     - +0.318
+   * - ``ahb_*`` outputs
+     - +4.109
+     - +1.133
+     - +0.350
+   * - ``scan_in``
+     - +3.710
+     - +0.813
+     - +0.176
+   * - ``scan_out``
+     - +3.964
+     - +1.698
+     - +0.555
+
+The scan ports are timed against their 40% share of their clock's functional
+period here, and against 40% of the 40 ns shift period in ``vdv_shift_ports.rpt``.
+No port path passes through an SRAM in any mode.
 
 AXI4 signals that are not ports
 -------------------------------
@@ -139,71 +262,6 @@ FIFO holds 16, and a record that finds it full is dropped and counted in
 record, and one that stalls loses none as long as ``rec_ready`` is low for no
 more than 16 cycles of a walk.
 
-Power
------
-
-The block's grid has met1 rails, met4 vertical straps and met5 horizontal
-straps over the whole block, SRAMs included. The met5 straps are the chip grid
-where it crosses the block, so the block's power and ground pins are the met5
-straps, and the chip connects to them at both ends of each strap on the block
-boundary. The lower straps end on the notch edge, so the chip grid must reach
-that edge as well. No signal of the block uses met5, and the chip may not
-route signals over the block on met1 to met4.
-
-The block is signed off for a static IR drop of 3% of 1.8 V (54 mV) on each
-rail, measured from the strap ends inward, with each SRAM taken as 6 mW. It
-assumes nominal supply at the strap ends, so the chip must budget its own drop
-to the block boundary separately, and the two drops add. The drop inside the
-block was estimated at about 12 mV. The sign-off run of the converged route
-measured 6.5 mV on VPWR and 6.0 mV on VGND at tt (0.36% and 0.33%), at
-143.6 mW for the workload run. The ECO
-revision is checked again at its own activity.
-
-Placement
----------
-
-The block is an L, a 1.6:1 rectangle of about 3,560 x 2,225 um less its
-lower-right quarter, and its LEF abstract has the same polygon outline. The
-notch, about 1,780 x 1,112 um, holds the camera receiver. The camera pins and
-``clk`` are on the notch's inner vertical edge near its top end, so the
-receiver's output registers belong against that edge. The AXI4 pins are on the
-top edge above the fetcher, and the AHB-Lite, record, scan, ``test_mode``,
-``hclk`` and both reset pins are on the left edge. The pin order is fixed by
-the block's pin placement and is given in the hand-off LEF.
-
-Scan
-----
-
-The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-with no chain crossing a clock domain. The chain lengths are set when the
-chains are stitched during placement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clocks
-   * - functional
-     - 0
-     - 0
-     - ``clk`` and ``hclk`` at their functional frequencies
-   * - capture
-     - 1
-     - 0
-     - both at 25 MHz or slower
-   * - shift
-     - 1
-     - 1
-     - both at 25 MHz
-
-With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
-and ``hresetn`` drive the block's resets directly and the tester holds them
-high except to test them. Every clock gate is open while ``scan_en`` is 1, so
-gated banks shift with the rest. In functional use ``test_mode`` and
-``scan_en`` are tied to 0.
-
 Software sequence
 -----------------
 
@@ -244,3 +302,279 @@ image, and a ``NEXT_BASE`` write requests an apply by itself, so software must
 write every configuration register again before it writes ``NEXT_BASE`` or
 ``COMMAND.APPLY``. Otherwise the reset values, including ``CTRL.ENABLE`` at
 0, replace the running configuration.
+
+Power
+-----
+
+The block's grid has met1 rails, met4 vertical straps and met5 horizontal
+straps over the whole block, SRAMs included. The met5 straps are the chip grid
+where it crosses the block, so the block's supply pins are those straps: 81
+on VPWR and 82 on VGND, each 1.6 um wide. The two nets alternate, with the
+straps of each net 27.2 um apart. The
+chip connects to each strap at both of its ends on the block boundary. The
+lower straps end on the notch's inner vertical edge, so the chip grid must
+reach that edge as well.
+
+The static IR-drop limit of the specification, 3% of 1.8 V (54 mV) per rail,
+is the block's own share. It is measured inside the block with the supply
+fed at both ends of every met5 strap and nominal voltage there, with each
+SRAM taken as 6 mW. The chip's drop up to the strap ends is outside that
+share and adds to it, so the chip must budget it separately.
+
+.. list-table:: Static IR drop inside the block
+   :header-rows: 1
+
+   * - layout
+     - VPWR
+     - VGND
+     - power
+     - run
+   * - flow ``d26e8e2``
+     - 6.5 mV (0.36%)
+     - 6.0 mV (0.33%)
+     - 143.6 mW at the workload, tt
+     - sign-off run of the converged route
+   * - flow ``e8d5966`` (these views)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     -
+   * - ECO revision
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     -
+
+Routing over the block
+----------------------
+
+The chip may route signals over the block on met5 only, in the 12 um gaps
+between the supply straps. The abstract obstructs li1 to met4 over the whole L and
+leaves met5 free apart from the strap pins. Nothing of the block lies in
+the notch on any layer.
+
+Pins and the notch
+------------------
+
+The block is an L, a rectangle of 3,585.24 x 2,241.28 um less its lower-right
+quarter, the notch of 1,792.62 x 1,120.64 um, which holds the camera receiver.
+The kit's technology LEF has no overlap layer, so the abstract can state the
+L only through its obstructions, and its ``SIZE`` is the bounding box. A tool
+that takes the macro's footprint from ``SIZE`` sees the notch as covered, so
+the chip floorplan must place the receiver in the notch explicitly.
+
+The AHB-Lite, record, scan, ``test_mode``, ``hclk`` and both reset pins are on
+the left edge (141 pins), and the AXI4 pins are on the top edge above the
+fetcher (111). The camera pins and ``clk`` are on the notch's inner vertical
+edge near its top end (22), so the receiver's output registers belong
+against that edge. The pin order below is generated from the final database
+by flow/scripts/pin_order.tcl, and sign-off holds the committed copy equal to
+the rebuilt one. Edges are named ``left``, ``top``, ``right``, ``notch_top``
+(the notch's horizontal edge), ``notch_side`` (its inner vertical edge) and
+``bottom``. Pins are numbered along each edge from its lower or left end, and
+the position is the centre of the pin along the edge, in um. Both revisions
+have this pin order.
+
+.. include:: pin_order.txt
+   :literal:
+
+Scan and test modes
+-------------------
+
+The block has full scan in 8 chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
+with no chain crossing a clock domain. Chains 0 to 6 are on ``clk`` with
+1,731 or 1,732 flip-flops each, and chain 7 is on ``hclk`` with 870.
+``scan_chains.txt`` lists them in chain order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` and ``hclk`` at their functional frequencies
+   * - capture
+     - 1
+     - 0
+     - both at 25 MHz or slower
+   * - shift
+     - 1
+     - 1
+     - both at 25 MHz
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
+and ``hresetn`` drive the block's resets directly and the tester holds them
+high except to test them. Every clock gate is open while ``scan_en`` is 1, so
+gated banks shift with the rest. In functional use ``test_mode`` and
+``scan_en`` are tied to 0.
+
+SRAM timing
+-----------
+
+The SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) have a typical timing view
+only (1.8 V, 25 C). The block times them at ss and ff with that view and a
+10% derate, so every figure of the paths into and out of the SRAMs at those
+corners is an estimate, and so is the block's internal timing closure that
+rests on them. The models' arcs do not pass through an SRAM, but the internal
+margin that they assume does. The same holds for the ECO revision.
+
+Timing models
+-------------
+
+The arcs of the models start or end at the clock pins, so each includes the
+block's clock insertion delay. A setup arc is the time after the clock edge
+at the pin by which an input must have settled, and a hold arc the time after
+it for which the input must stay. The chip's own tree, which delivers the
+pin early, takes the difference up. The figures below are the hand-off run's
+model check, with each model instantiated in a top level.
+
+.. list-table:: Some arcs of the models, in ns
+   :header-rows: 1
+
+   * - arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``cam_valid`` setup to ``clk``
+     - -1.287
+     - -0.861
+     - -0.618
+   * - ``rec_ready`` setup to ``clk``
+     - 1.045
+     - 0.303
+     - 0.118
+   * - ``rec_ready`` hold to ``clk``
+     - 1.516
+     - 1.013
+     - 0.697
+   * - ``clk`` to ``axi_arvalid``
+     - 5.316
+     - 2.886
+     - 1.905
+   * - ``hclk`` to ``ahb_hreadyout``
+     - 3.348
+     - 1.810
+     - 1.193
+
+Choosing a revision
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - core clock
+     - press speed
+     - state
+   * - ``vdv`` (base)
+     - 84.0 MHz (11.904 ns)
+     - 200 m/min, 2,134 cycles per line
+     - routed, not signed off
+   * - ``vdv_eco``
+     - 87.5 MHz (11.428 ns)
+     - 208 m/min, 2,137 cycles per line
+     - not yet built
+
+The 208 m/min speed grade awaits its customer's qualification, so the base
+is the choice unless the chip must run the press at 208 m/min. The ECO revision only
+resizes, adds or moves cells of the base (at most 3% of its instances), and
+each round is proved equivalent to the frozen RTL, so both revisions have the
+same abstract, pin order and supply pins, and the chip floorplan serves
+either. Changing revision replaces the GDS, netlists, parasitics, timing
+models and the functional constraints, after which the chip is timed again at
+87.5 MHz with the budgets in the last column of `Port timing`_ and rechecked
+for IR drop at the ECO revision's activity.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of one revision into
+build/handoff/NAME from the revision's final database and mode constraints,
+and ``make signoff`` builds those of the base. The ECO revision names its own
+database and functional constraints::
+
+   make handoff HANDOFF_NAME=vdv_eco HANDOFF_FROM=build/eco HANDOFF_FUNC_SDC=FILE
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``vdv.gds``
+     - the layout, with the kit's cell and SRAM layouts
+   * - ``vdv.lef``
+     - abstract with the signal pins, the met5 supply straps as pins, and
+       obstructions over the L
+   * - ``vdv_ss_100C_1v60.lib``, ``vdv_tt_025C_1v80.lib``,
+       ``vdv_ff_n40C_1v95.lib``
+     - timing models, one per corner
+   * - ``vdv.v``, ``vdv_pg.v``
+     - netlist without supply pins (fill and tap cells left out) and with
+       them (every cell)
+   * - ``vdv_ss_100C_1v60.spef``, ``vdv_tt_025C_1v80.spef``,
+       ``vdv_ff_n40C_1v95.spef``
+     - parasitics extracted at each corner
+   * - ``vdv_func.sdc``, ``vdv_capture.sdc``, ``vdv_shift.sdc``
+     - constraints of each mode, as read on the final layout
+   * - ``vdv_func_ports.rpt`` and the same for each mode
+     - port slack of each interface at each corner
+   * - ``scan_chains.txt``
+     - the scan chains, each flip-flop in chain order
+   * - ``pin_order.txt``
+     - the pin order, equal to the one in `Pins and the notch`_
+
+The parasitics are extracted with the kit's rule file for each corner:
+maximum RC at ss, nominal at tt and minimum at ff. Each of those files holds a
+single extraction model, as does the platform's rule file that the flow uses
+for its own single SPEF. The mode constraints are the project's files, read on
+the final layout with these parasitics and written out again. Each port delay
+in them therefore names the register whose clock arrival lies nearest the
+mean of its clock, and the files need no script of the project.
+
+Each timing model is written in an OpenROAD session that holds its corner
+alone. In a trial with the slow and fast corners loaded together, the fast
+model took the slow clock-to-output delays (``hclk`` to ``ahb_hreadyout``
+3.342 ns instead of 1.187 ns at 0.5 fF), which would hide hold misses at the
+chip level. The model is made from the functional
+constraints without their driving cells, since ``write_timing_model`` would
+add the driving cell's delay to every arc. Port delays, loads and derates are
+set aside by the tool, so the chip applies its own. The supply ports are
+``pg_pin`` entries, and the area is the footprint of the L (6,026,645 um2).
+The functional mode holds ``scan_en`` and ``test_mode`` at 0, so these two
+pins have no arcs. Neither do the inputs that the design leaves unread
+(``ahb_htrans[0]``, ``axi_rresp[0]``, ``axi_rdata[63:60]``) and the constant
+outputs ``axi_araddr[2:0]``. Test-mode timing comes from the netlist with the
+capture and shift constraints.
+
+``make handoff`` reads every view back and fails when one disagrees with the
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+     - hand-off run
+   * - abstract
+     - pins equal the database's ports in name, direction, layer and shape.
+       Every met5 strap of each supply net is a pin shape. The obstruction
+       on li1 to met4 is the L, and nothing is obstructed on met5. Every
+       signal pin that reaches a cell has an antenna area
+     - 274 pins, 81 VPWR and 82 VGND straps, all passed. The six unread
+       inputs reach no cell
+   * - timing models
+     - each reads back with the database's ports and the two supply pins
+     - 274 pins at each corner, passed
+   * - timing models in a top level
+     - one instance timed at the three corners, clock to output longer at
+       each slower corner
+     - passed (see `Timing models`_)
+   * - netlists
+     - each links against the kit's cells and the SRAM, and the one with
+       supply pins connects every supply pin
+     - 63,904 instances without supply pins, 487,598 with them, 8 SRAMs
+       in each, and all 1,854,142 supply pins connected, passed

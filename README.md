@@ -138,9 +138,11 @@ placement, `signoff run --early` on the placed database, and the floorplan
 check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
 `make route` and `make final` (each stage redone only when its inputs
 change), `make route-eco` (the routed ECO stage, not yet converging), `make check-floorplan`, `make early`, `make image`, `make
-power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`
-and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
-command and the project's own checks. Results go to `build/`, which is never committed.
+power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`,
+`make handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
+of one revision, read back and checked, in build/handoff/) and `make
+signoff`, which rebuilds the layout to GDS, builds the hand-off views and
+runs the sign-off command and the project's own checks. Results go to `build/`, which is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
