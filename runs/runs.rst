@@ -120,3 +120,6 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+
+The hand-off views of the base revision and the checks that read them back
+are recorded in `Hand-off views <handoff-views.rst>`_.
