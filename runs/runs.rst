@@ -120,3 +120,14 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+   * - `ECO analysis at 11.428 ns <eco-analysis.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` flow, no ECO
+     - routed base, timed at the ECO period
+     -
+     - +0.413 (sign-off parasitics), +0.509 (flow's), +0.417 sign-off
+     - 0
+     - +0.247 slow, +0.042 fast (sign-off parasitics)
+     -
+     -
+     - 63,904 without fill and taps
+     - 2.74
