@@ -206,3 +206,69 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-routed || status=1; \
 	exit $$status
+
+# eco revision: timing rounds on the base's routed database, each in a folder of its own
+# a round copies its start, runs the routed eco stage with its edits and the base's final stage for fill and netlist,
+# extracts each corner with the kit's rules, times every mode at every corner and counts the touched instances against
+# the base
+.PHONY: eco eco-round-1 eco-round-2 eco-equiv-1 eco-equiv-2
+ECO := build/eco
+ROUTE_ECO_SCRIPT ?= flow/scripts/route_eco.tcl
+ECO_MODES := func capture shift
+ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_SDC := flow/constraints/vdv_eco_func.sdc flow/constraints/vdv_capture.sdc flow/constraints/vdv_shift.sdc $(FUNC_SDC)
+eco_log = { tail -n 40 $(1); exit 1; }
+
+# the count fails when it passes the limit or finds a clock-tree cell changed
+touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
+  TOUCH_BASE=$(BUILD)/final.odb TOUCH_ROUND=$(ECO)/round-$(1)/final.odb TOUCH_LIST=$(ECO)/round-$(1)/touched.txt \
+  $(OPENROAD) eco/touch_count.tcl > $(ECO)/round-$(1)/logs/touch_count.log 2>&1; \
+  status=$$?; grep '^touch count' $(ECO)/round-$(1)/logs/touch_count.log; \
+  test $$status -eq 0 || { grep -q '^touch count' $(ECO)/round-$(1)/logs/touch_count.log || \
+  tail -n 20 $(ECO)/round-$(1)/logs/touch_count.log; exit 1; }
+
+define eco_round
+$(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def &: $(2)/final.odb $(3) \
+  $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/constraints/vdv_eco_func.sdc
+	rm -rf $(ECO)/round-$(1)
+	mkdir -p $(ECO)/round-$(1)/logs
+	ln -s $(abspath $(VIEWS)) $(ECO)/round-$(1)/views
+	cp $(2)/final.odb $(ECO)/round-$(1)/start.odb
+	cp $(2)/final.spef $(ECO)/round-$(1)/start.spef
+	BUILD=$(ECO)/round-$(1) ROUTE_ECO_INPUT=$(ECO)/round-$(1)/start.odb ROUTE_ECO_SPEF=$(ECO)/round-$(1)/start.spef \
+	  ROUTE_ECO_EDITS=$(3) ROUTE_ECO_OUTPUT=$(ECO)/round-$(1)/routed.odb \
+	  $(OPENROAD) $(ROUTE_ECO_SCRIPT) > $(ECO)/round-$(1)/logs/route_eco.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/route_eco.log)
+	BUILD=$(ECO)/round-$(1) $(OPENROAD) flow/scripts/final.tcl > $(ECO)/round-$(1)/logs/final.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/final.log)
+
+$(ECO)/round-$(1)/parasitics/%.spef: $(ECO)/round-$(1)/final.odb eco/extract.tcl
+	mkdir -p $$(@D)
+	ECO_DATABASE=$(ECO)/round-$(1)/final.odb ECO_CORNER=$$* ECO_SPEF=$$@ \
+	  $(OPENROAD) eco/extract.tcl > $(ECO)/round-$(1)/logs/extract_$$*.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/extract_$$*.log)
+
+$(ECO)/round-$(1)/timing/%.txt: $(ECO)/round-$(1)/final.odb $(foreach corner,$(ECO_CORNERS),$(ECO)/round-$(1)/parasitics/$(corner).spef) \
+  eco/timing.tcl $(ECO_SDC)
+	ECO_DATABASE=$(ECO)/round-$(1)/final.odb ECO_SPEF='$(ECO)/round-$(1)/parasitics/{corner}.spef' ECO_MODE=$$* \
+	  ECO_REPORT=$(ECO)/round-$(1)/timing/$$* $(OPENROAD) eco/timing.tcl > $(ECO)/round-$(1)/logs/timing_$$*.log 2>&1 \
+	  || $$(call eco_log,$(ECO)/round-$(1)/logs/timing_$$*.log)
+
+$(ECO)/round-$(1)/touch.txt: $(ECO)/round-$(1)/final.odb $(BUILD)/final.odb eco/touch_count.tcl
+	$$(call touch_count,$(1))
+	grep '^touch count' $(ECO)/round-$(1)/logs/touch_count.log > $$@
+
+eco-round-$(1): $(foreach mode,$(ECO_MODES),$(ECO)/round-$(1)/timing/$(mode).txt) $(ECO)/round-$(1)/touch.txt
+	@grep -h -e 'setup:' -e 'hold:' $(foreach mode,$(ECO_MODES),$(ECO)/round-$(1)/timing/$(mode).txt)
+
+eco-equiv-$(1): $(ECO)/round-$(1)/final.odb
+	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(1) -j $(THREADS) --only equiv,rtl --out $(ECO)/round-$(1)/signoff-equiv
+endef
+
+$(eval $(call eco_round,1,$(BUILD),eco/timing_repair.tcl))
+$(eval $(call eco_round,2,$(ECO)/round-1,eco/timing_repair.tcl))
+
+eco: eco-round-1
+
+# the count on a round's database as it stands, so that a planted fault is not rebuilt away
+ECO_ROUND ?= 1
+.PHONY: eco-touch-count
+eco-touch-count:
+	$(call touch_count,$(ECO_ROUND))
