@@ -964,3 +964,55 @@ violation, and the sign-off command ran on it. Its measured figures are:
 Slew, clock slew, one late port register, four antenna nets and eight early
 SRAM clock pins remain open on that layout. They are listed with their
 figures in the sign-off configuration's pending list.
+
+ECO revision
+------------
+
+The 87.5 MHz revision is made by timing ECO rounds on the base's final
+database, the routed layout with its fill. RTL, floorplan, pins, macros, power
+grid and clock tree stay as the base has them. A round may resize, add or move
+cells, never a cell of the clock tree, and every round starts from the
+previous round's database. Its functional constraints are the base's with a
+core period of 11.428 ns. The setup uncertainty stays at 0.357 ns and every
+port keeps its share of the period (see Timing budgets). The capture and shift
+modes are unchanged.
+
+A round runs the routed ECO stage with the round's edits, places fill, writes
+its database and netlist, extracts parasitics, times every mode at every
+corner and counts the touched instances. Each round's netlist is proved
+equivalent to the synthesized netlist and to the frozen RTL by the sign-off
+command's equivalence checks.
+
+Touch count
+~~~~~~~~~~~
+
+The specification limits the ECO to 3% of the instances. The count compares
+the ECO's database with the base's final database by instance name. Fill cells
+(``sky130_fd_sc_hd__fill_*``) and well taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``)
+are left out on both sides. Fill is removed and placed again around every
+change, so its count would follow the rows that a round crosses and not the
+logic that it changes, and fill makes up 77% of the base's instances, which
+would raise the limit almost sevenfold. The taps belong to the frozen
+floorplan and never change. Every other instance counts, including clock-tree
+cells, antenna diodes and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - instance
+   * - added
+     - its name is not in the base
+   * - removed
+     - a base instance whose name is missing
+   * - resized
+     - same name, another master
+   * - moved
+     - same name and master, another location or orientation
+
+Each touched instance counts once, and a resized instance that also moved
+counts as resized. The count is always taken against the base, so rounds add
+up. The base has 487,598 instances, of which 375,577 are fill and 48,117 are
+taps, which leaves 63,904 and a limit of 1,917 touched instances. A round fails
+its count when it passes the limit or when any instance that drives a clock
+net, in the base or in the round, is touched.

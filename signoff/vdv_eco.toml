@@ -36,3 +36,18 @@ max = 11.428
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1917
+
+# the touch count must reject a round over its limit, and a round that moves one clock-tree cell
+[[fault]]
+name = "eco_moved_cells"
+build = "openroad -exit -no_splash -no_init tests/faults/eco_moved_cells.tcl"
+command = "make eco-touch-count"
+says = "touch count: 2556 touched, 4.00% of the base"
+needs = ["build/flow/final.odb", "build/eco/round-1/final.odb"]
+
+[[fault]]
+name = "eco_clock_buffer"
+build = "openroad -exit -no_splash -no_init tests/faults/eco_clock_buffer.tcl"
+command = "make eco-touch-count"
+says = "touch count: 1 clock-tree cells touched"
+needs = ["build/flow/final.odb", "build/eco/round-1/final.odb"]
