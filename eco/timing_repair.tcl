@@ -7,8 +7,8 @@ foreach corner {slow fast} {
 }
 
 # the clock tree is frozen
-# every cell on a clock net is kept, registers and clock gates included, because moving or resizing a sink would
-# route its leaf net again
+# its nets and the cells that drive them are kept, and no sequential cell may change size, because a resized sink is
+# moved by legalization and its leaf net routed again
 set block [ord::get_db_block]
 set kept_nets {}
 set kept_cells {}
@@ -19,13 +19,26 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend kept_nets $net
   foreach iterm [$net getITerms] {
-    dict set kept_cells [[$iterm getInst] getName] [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      dict set kept_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
   }
 }
 dict for {name inst} $kept_cells {
   $inst setDoNotTouch 1
 }
-puts "eco edits: [llength $kept_nets] clock nets and [dict size $kept_cells] cells on them kept"
+set fixed_sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    set usable [expr {[lsearch [lmap pattern $dont_use_cells {string match $pattern $name}] 1] < 0}]
+    if {[$master isSequential] && $usable} {
+      lappend fixed_sizes $name
+    }
+  }
+}
+set_dont_use [get_lib_cells [lmap name $fixed_sizes {string cat */ $name}]]
+puts "eco edits: [llength $kept_nets] clock nets and [dict size $kept_cells] drivers kept, [llength $fixed_sizes] sequential cells not resized"
 
 # fill is placed again after the round, so legalization finds room
 remove_fillers
@@ -38,6 +51,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 
 # the flags go, so that the round's database differs from its start only by the repairs
+unset_dont_use [get_lib_cells [lmap name $fixed_sizes {string cat */ $name}]]
 dict for {name inst} $kept_cells {
   $inst setDoNotTouch 0
 }
