@@ -81,7 +81,10 @@ Not in reach of a round
 The sign-off electrical check fails at 11.428 ns exactly as on the base: 33
 pins over the 0.75 ns slew limit at ss and 19 at tt, all on the leaf buffer
 inputs and antenna diodes of the ``clk`` tree (worst
-``clkbuf_leaf_27_clk/A``, 1.397 ns at ss). They are clock-tree nets, which
-the ECO must leave as they are, so these misses stay with the base. The
-sign-off command's clock, constraint and power checks were not part of this
-run, and the frozen check cannot run with the base as its own start.
+``clkbuf_leaf_27_clk/A``, 1.397 ns at ss). The clock check fails on clock slew at tt, 93
+of 12,989 clock pins over 150 ps (worst 297 ps at
+``u_cdc.status_held[33]``). Both are clock-tree nets, which the ECO must
+leave as they are, so these misses stay with the base. The constraint checks
+(sdc, constrained, exceptions) pass, and the period goal of 11.428 ns is met.
+The frozen check cannot run with the base as its own start, and the power
+checks were not part of this run.

@@ -131,3 +131,14 @@ of the synthesized netlist.
      -
      - 63,904 without fill and taps
      - 2.74
+   * - `First ECO round <eco-round-1.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` base, ECO stage copy with the environment interface
+     - round 1 to fill, netlist and per-corner parasitics
+     -
+     - +0.420 sign-off, +0.413 own timing
+     - 0
+     - +0.247 slow, +0.051 fast (sign-off)
+     -
+     - 0
+     - 63,916 without fill and taps (12 added)
+     - 2.74

@@ -27,15 +27,19 @@ failed any more. `hresetn` is now declared correctly, the row is removed,
 and every other miss is in signoff/pending with its figure. The flow of
 `e8d5966` moves the fixes for the clock misses and the slew ahead of
 routing. It is routed to GDS in a build folder of its own, where the
-routed check passes, but the sign-off command has not run on it. The ECO
-stage on the routed database and the 87.5 MHz revision are open.
+routed check passes, but the sign-off command has not run on it. That
+layout already meets 11.428 ns at sign-off (+0.417 ns), and the 87.5 MHz
+revision is built on it as ECO rounds (`make eco-round-1`). The first round
+added 12 hold buffers, and its netlist passed the sign-off command's
+equivalence, RTL and frozen checks. The revision has had no complete sign-off
+run.
 
 ## Targets and results
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
 | core clock, base | 84.0 MHz (11.904 ns) | placed WNS +2.192 ns, TNS 0, ideal clocks; +1.549 ns after the tree; sign-off setup +0.461 ns on the routed layout (func, ss, `rec_ready` input) | converged route (`d26e8e2`); its sign-off run |
-| core clock, ECO | 87.5 MHz (11.428 ns) | placed WNS +1.931 ns on the base netlist with ideal clocks, no ECO yet | converged route |
+| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +0.417 ns on the base's routed layout (func, ss, `rec_ready` input), no failing endpoint at ss or ff; +0.413 ns after round 1 (own timing, kit extraction) | ECO analysis (`e8d5966` layout); first ECO round |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | converged route |
@@ -48,7 +52,7 @@ stage on the routed database and the 87.5 MHz revision are open.
 | signal routing | met1 to met4 | met1 to met4, no global-route overflow, 0 detailed-route violations (sign-off routing passes); 4 nets over the antenna ratio | converged route and its sign-off run |
 | static IR drop | 3% per rail | 0.36% on VPWR, 0.33% on VGND (static, tt) | sign-off run of the converged route |
 | corners | setup ss 100C 1.60 V, hold ss and ff | sign-off timing, three modes, three corners: setup met (+0.461 ns), hold met (+0.055 ns at ff); slew, capacitance and clock-slew misses (signoff/pending) | sign-off run of the converged route |
-| ECO touch | 3% of instances | not started | |
+| ECO touch | 3% of instances | 12 of 63,904 instances (fill and taps left out), limit 1,917 | first ECO round |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | `make ci` in a clean clone (`e8d5966`) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of the converged route; `make ci` in a clean clone (`e8d5966`) |
 
@@ -114,7 +118,10 @@ Open:
   the routed check passes in full. Its slew report still has 33 pins over
   0.75 ns at ss, led by leaf clock buffers on a clock net with antenna
   diodes. The sign-off command has not run on it.
-- The 87.5 MHz ECO revision.
+- The 87.5 MHz ECO revision: its rounds run on a copy of the routed ECO
+  stage that takes its input, parasitics, edits and output from the
+  environment, since `flow/scripts/route_eco.tcl` does not yet. Its clock-tree
+  slew misses are the base's, and the freeze keeps a round from them.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
 the lowest `H_OFFSETS` setting. A zero-delay RTL
@@ -138,8 +145,10 @@ placement, `signoff run --early` on the placed database, and the floorplan
 check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
 `make route` and `make final` (each stage redone only when its inputs
 change), `make route-eco` (the routed ECO stage, not yet converging), `make check-floorplan`, `make early`, `make image`, `make
-power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`
-and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
+power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`,
+`make eco-round-N` (an ECO round of the 87.5 MHz revision into build/eco/),
+`make eco-equiv-N` (the sign-off equivalence checks on a round),
+`make eco-touch-count` and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
 command and the project's own checks. Results go to `build/`, which is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
