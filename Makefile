@@ -211,7 +211,7 @@ signoff: final
 # a round copies its start, runs the routed eco stage with its edits and the base's final stage for fill and netlist,
 # extracts each corner with the kit's rules, times every mode at every corner and counts the touched instances against
 # the base
-.PHONY: eco eco-round-1 eco-round-2 eco-equiv-1 eco-equiv-2
+.PHONY: eco eco-round-1 eco-round-2 eco-equiv-1 eco-equiv-2 eco-gds-1 eco-gds-2
 ECO := build/eco
 ROUTE_ECO_SCRIPT ?= flow/scripts/route_eco.tcl
 ECO_MODES := func capture shift
@@ -257,6 +257,12 @@ $(ECO)/round-$(1)/touch.txt: $(ECO)/round-$(1)/final.odb $(BUILD)/final.odb eco/
 
 eco-round-$(1): $(foreach mode,$(ECO_MODES),$(ECO)/round-$(1)/timing/$(mode).txt) $(ECO)/round-$(1)/touch.txt
 	@grep -h -e 'setup:' -e 'hold:' $(foreach mode,$(ECO_MODES),$(ECO)/round-$(1)/timing/$(mode).txt)
+
+$(ECO)/round-$(1)/final.gds: $(ECO)/round-$(1)/final.def $(VIEWS)/$(SRAM).lef flow/scripts/stream_gds.py
+	BUILD=$(ECO)/round-$(1) klayout -b -r flow/scripts/stream_gds.py > $(ECO)/round-$(1)/logs/stream_gds.log 2>&1 \
+	  || $$(call eco_log,$(ECO)/round-$(1)/logs/stream_gds.log)
+
+eco-gds-$(1): $(ECO)/round-$(1)/final.gds
 
 eco-equiv-$(1): $(ECO)/round-$(1)/final.odb
 	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(1) -j $(THREADS) --only equiv,rtl --out $(ECO)/round-$(1)/signoff-equiv

@@ -101,7 +101,8 @@ Not run or open
 
 The sign-off command ran its equiv, rtl, frozen, goals, timing and faults
 checks on this round, and no complete run. The goals on the line rate and
-the outline had no figure in those runs. The round's GDS was not streamed.
+the outline had no figure in those runs. The round's GDS was streamed
+(``make eco-gds-1``, 0 errors), but DRC and LVS have not run on it.
 The electrical and clock-slew misses of the base are on clock-tree nets and
 stay as they were (ECO analysis). Until route_eco.tcl takes the environment
 interface, ``make eco-round-1`` without ``ROUTE_ECO_SCRIPT`` runs the stage
