@@ -39,7 +39,7 @@ run.
 | target | specified | measured | run (commit) |
 |---|---|---|---|
 | core clock, base | 84.0 MHz (11.904 ns) | placed WNS +2.192 ns, TNS 0, ideal clocks; +1.549 ns after the tree; sign-off setup +0.461 ns on the routed layout (func, ss, `rec_ready` input) | converged route (`d26e8e2`); its sign-off run |
-| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +0.417 ns on the base's routed layout (func, ss, `rec_ready` input), no failing endpoint at ss or ff; +0.413 ns after round 1 (own timing, kit extraction) | ECO analysis (`e8d5966` layout); first ECO round |
+| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +0.417 ns on the base's routed layout (func, ss, `rec_ready` input), no failing endpoint at ss or ff; +0.420 ns setup and +0.051 ns hold at sign-off after round 1 | ECO analysis (`e8d5966` layout); first ECO round |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | converged route |
