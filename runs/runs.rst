@@ -120,6 +120,28 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+   * - `ECO analysis at 11.428 ns <eco-analysis.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` flow, no ECO
+     - routed base, timed at the ECO period
+     -
+     - +0.413 (sign-off parasitics), +0.509 (flow's), +0.417 sign-off
+     - 0
+     - +0.247 slow, +0.042 fast (sign-off parasitics)
+     -
+     -
+     - 63,904 without fill and taps
+     - 2.74
+   * - `First ECO round <eco-round-1.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` base, ECO stage copy with the environment interface
+     - round 1 to fill, netlist and per-corner parasitics
+     -
+     - +0.420 sign-off, +0.413 own timing
+     - 0
+     - +0.247 slow, +0.051 fast (sign-off)
+     -
+     - 0
+     - 63,916 without fill and taps (12 added)
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.
