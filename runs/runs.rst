@@ -120,6 +120,17 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+   * - `Closure baseline <closure-baseline.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` flow, ``0aade98`` project
+     - GDS and a complete make signoff
+     - +1.263 routed, +0.679 sign-off
+     -
+     - 0
+     - +0.268 slow, +0.027 fast (routed); +0.247 and +0.042 sign-off
+     - 0
+     - 0
+     - 49,067
+     - 2.74
    * - `ECO analysis at 11.428 ns <eco-analysis.rst>`_
      - ``3da8cf5`` RTL, ``e8d5966`` flow, no ECO
      - routed base, timed at the ECO period

@@ -76,7 +76,8 @@ set hold_setup_margin 1.5
 # global and detailed routing
 set clock_min_routing_layer met3
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-set congestion_iterations 10
+# ten passes left one gcell of a channel full of long-wire buffers one track over capacity
+set congestion_iterations 30
 # a converging route ends well before this count, which only stops a stalled one
 set detail_route_iterations 30
 set antenna_diode sky130_fd_sc_hd__diode_2
