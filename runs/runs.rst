@@ -131,6 +131,17 @@ of the synthesized netlist.
      - 0
      - 49,067
      - 2.74
+   * - `Hold repair with a setup margin <closure-hold-margin.rst>`_
+     - ``3da8cf5`` RTL, ``454dfa1`` flow
+     - GDS, sign-off timing and antenna checks
+     - +1.870 at global route, +2.221 routed, +1.588 sign-off
+     -
+     - 0
+     - +0.123 ss, -0.102 tt, +0.019 ff (sign-off)
+     - 0
+     - 0, 3 antenna nets
+     - 49,067
+     - 2.74
    * - `ECO analysis at 11.428 ns <eco-analysis.rst>`_
      - ``3da8cf5`` RTL, ``e8d5966`` flow, no ECO
      - routed base, timed at the ECO period
