@@ -9,36 +9,45 @@ record for every failing tile. One instance serves a 4,096-pixel, 300 dpi,
 8-bit gray camera segment at 84 MHz, with eight 512x32 SRAMs as its line
 ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
-<img src="runs/converged-route.png" width="480" alt="routed vdv: the L outline with the met5 straps over four SRAMs above the notch and four to its left">
+<img src="runs/closure-hold-margin.png" width="480" alt="routed vdv: the L outline with the met5 straps over four SRAMs above the notch and four to its left">
 
-The block is **not signed off**. The RTL is frozen at commit `3da8cf5`,
-after the cases of a second design review. The converged route (RTL
-`3da8cf5`, flow `d26e8e2`) took it from synthesis to GDS with no
-detailed-route violation, and the complete sign-off run on that layout
-ended in SIGNOFF FAIL with 24 checks passed. DRC, LVS, routing,
-equivalence, crossings, setup and hold in all three modes at all three
-corners, power and IR drop pass, as do the bench, gate-level simulation,
-coverage and mutants. Antennas (4 nets), slew (1,524 pins at ss, most on
-long nets with antenna diodes), one capacitance pin, clock slew at tt (82
-pins), one late port register and the declaration of `hresetn` fail. So do
-the three faults of the routed check, which cannot pass their clean copy
-while that check fails, and the slack check, on a pending row that nothing
-failed any more. `hresetn` is now declared correctly, the row is removed,
-and every other miss is in signoff/pending with its figure. The flow of
-`e8d5966` moves the fixes for the clock misses and the slew ahead of
-routing. It is routed to GDS in a build folder of its own, where the
-routed check passes, but the sign-off command has not run on it. That
-layout already meets 11.428 ns at sign-off (+0.417 ns), and the 87.5 MHz
-revision is built on it as ECO rounds (`make eco-round-1`). The first round
-added 12 hold buffers, and its netlist passed the sign-off command's
-equivalence, RTL and frozen checks. The revision has had no complete sign-off
-run.
+The block is **not signed off**. The RTL is frozen at commit `3da8cf5`.
+
+The last complete sign-off run is the closure baseline: one `make signoff`
+on the layout of flow `e8d5966` (project commit `0aade98`), recorded in
+[runs/closure-baseline.rst](runs/closure-baseline.rst) and runs/signoff.csv.
+It ended in SIGNOFF FAIL with 26 checks passed, among them DRC, LVS,
+routing, antennas, equivalence, crossings, setup and hold in all three modes
+at all three corners (setup +0.679 ns, hold +0.042 ns), power (145.8 mW), IR
+drop (0.36%), the bench, gate-level simulation, coverage and mutants. The
+scan-shift run, the four-state check and the routed check passed on it.
+It missed 33 slew limits at ss and 19 at tt, all on the `clk` tree, and 93
+clock pins over 150 ps at tt, and one fault of the routed check was too weak
+to be caught (now ten buffers in place of three).
+
+The flow as committed (`454dfa1` and later) differs from the baseline from
+the clock stage on. Hold repair keeps 1.5 ns of setup slack in its first
+pass, and the port delay buffers are sized for clock-pin slew. On its
+layout the sign-off command's timing group and antenna check ran, and
+nothing else
+([runs/closure-hold-margin.rst](runs/closure-hold-margin.rst)). Setup rose to
++1.588 ns and the clock pins over 150 ps at tt fell from 93 to 2. But the
+`clk` tree's level-1 net, which reaches 14 leaf buffers over 2.3 mm, routed
+slower there. SRAMs 4 to 7 are clocked up to 1.26 ns late, four SRAM inputs
+miss hold at tt by up to 0.102 ns, and 34 slew limits at ss are missed
+(worst 2.8 ns). Every miss is listed in signoff/pending.
+
+The 87.5 MHz revision is built as ECO rounds on the base's routed database
+(`make eco-round-1`). On the baseline layout the first round added 12 hold
+buffers and passed the sign-off command's equivalence, RTL and frozen
+checks, with +0.420 ns of setup at 11.428 ns. Neither revision has had a
+complete sign-off run since, and release 1.0 is not declared.
 
 ## Targets and results
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | placed WNS +2.192 ns, TNS 0, ideal clocks; +1.549 ns after the tree; sign-off setup +0.461 ns on the routed layout (func, ss, `rec_ready` input) | converged route (`d26e8e2`); its sign-off run |
+| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +0.679 ns (func, ss, `rec_ready` input), hold +0.042 ns at ff; with hold repair keeping a setup margin, +1.588 ns setup and -0.102 ns hold at tt (SRAM 4 inputs) | closure baseline (`e8d5966`, complete run); hold-margin run (`454dfa1`, timing group only) |
 | core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +0.417 ns on the base's routed layout (func, ss, `rec_ready` input), no failing endpoint at ss or ff; +0.420 ns setup and +0.051 ns hold at sign-off after round 1 | ECO analysis (`e8d5966` layout); first ECO round |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
@@ -46,12 +55,12 @@ run.
 | reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | testbench `workload` and `axi +latency=64` on `3da8cf5` |
 | outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | floorplan check in the full pass |
 | pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check in the full pass |
-| port registers | within 3% of the period or 500 ps of the mean (with macros) | sign-off: 1 of 175 over at ss, 0.735 ns late (`u_compare.u_tiles.g_ring[7].entry[139]`); with `e8d5966`, 0 over routed (flow's reading, worst +0.350 ns) | sign-off run of the converged route; routed flow run of `e8d5966` |
-| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.088 ns at ss, 32 tied off | routed check, converged route |
-| clock at SRAM pins | within the port window of the registers' mean (own check) | 8 of 16 pins 0.52 to 0.71 ns early at ss, all inside at ff; with `e8d5966`, all 16 inside (-0.321 to +0.117 ns) | routed check, converged route and `e8d5966` |
-| signal routing | met1 to met4 | met1 to met4, no global-route overflow, 0 detailed-route violations (sign-off routing passes); 4 nets over the antenna ratio | converged route and its sign-off run |
-| static IR drop | 3% per rail | 0.36% on VPWR, 0.33% on VGND (static, tt) | sign-off run of the converged route |
-| corners | setup ss 100C 1.60 V, hold ss and ff | sign-off timing, three modes, three corners: setup met (+0.461 ns), hold met (+0.055 ns at ff); slew, capacitance and clock-slew misses (signoff/pending) | sign-off run of the converged route |
+| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 175 over at every corner, worst 0.417 ns at ss; 0.367 ns on the hold-margin layout | closure baseline; hold-margin run |
+| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.067 ns at ss, 32 tied off | routed check, closure baseline |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners on the baseline (-0.321 to +0.117 ns); 8 of 16 late by 0.76 to 1.26 ns at ss on the hold-margin layout | routed check, closure baseline and hold-margin run |
+| signal routing | met1 to met4 | met1 to met4, no global-route overflow, 0 detailed-route violations, 0 nets over the antenna ratio (sign-off routing and antenna pass); 3 antenna nets on the hold-margin layout | closure baseline; hold-margin run |
+| static IR drop | 3% per rail | 0.36% on VPWR, 0.34% on VGND (static, tt) | closure baseline |
+| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners: setup +0.679 ns, hold +0.042 ns (ff); slew misses at ss and tt and clock-slew misses at tt (signoff/pending) | closure baseline |
 | ECO touch | 3% of instances | 12 of 63,904 instances (fill and taps left out), limit 1,917 | first ECO round |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | `make ci` in a clean clone (`e8d5966`) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of the converged route; `make ci` in a clean clone (`e8d5966`) |
@@ -78,50 +87,28 @@ pass on the final netlist.
 
 Open:
 
-- Slew: 1,524 pins over the 0.75 ns limit at ss, 101 at tt and 13 at ff,
-  worst 1.923 ns on antenna diodes of one net, and one driver at 243.4 fF
-  against 198.7. The routed database had them, since repair ran on
-  placement estimates with no margin. `e8d5966` repairs with a 50% slew
-  margin after the tree and on the global routes, not yet routed to
-  sign-off.
-- Clocks: one port register 0.735 ns after the mean at ss, and 82 clock
-  pins over 150 ps of slew at tt (worst 308 ps at
-  `u_track.delay_data[230]`). The routed check fails on 8 SRAM clock pins,
-  0.52 to 0.71 ns early at ss. `e8d5966` moves late port registers up one
-  level of the tree and balances the SRAM pins in up to eight rounds (0
-  outside after the tree); the clock slew is not yet analysed.
-- Antennas: 4 nets over the ratio after one repair round (worst
-  SRAM 6 `csb1` on met3). More rounds, or a diode beside the SRAM pin, are
-  next.
-- `hresetn` was declared a synchronous reset in design.json, while the
-  fabric registers take it asynchronously (released in step with `hclk`, as
-  the architecture has it). With the declaration corrected, the sign-off rtl
-  check passes (`signoff run --only rtl`, `13ff3bc`); the complete run
-  still showed the old declaration.
-- Setup keeps only +0.461 ns at sign-off on the `rec_ready` input into the
-  record FIFO, which hold repair on the global routes delayed by about 1.2
-  ns. The 87.5 MHz revision needs about 0.5 ns more.
-- An ECO stage on the routed database (`make route-eco`) does not converge
-  yet: after two DRT-1231 stops, the router held 3,255 violations for 22
-  passes.
-- Faults: the three faults of the routed check cannot pass their clean
-  copy while the routed check fails on this layout (pending). The rotated
-  SRAM fault failed in its build, because copies of a project over 3 GB
-  leave out large built files. It now names the placed and synthesized
-  databases it needs, and `make check-floorplan` no longer rebuilds the
-  placement, which in a copy of the project would have undone the planted
-  rotation. With both, the fault is caught
-  (`signoff run --only faults`, 1 of 4 items passed).
-- The flow of `e8d5966` (build folder of its own, same placement): routed
-  setup +1.263 ns, hold +0.268 ns at ss and +0.027 ns at ff, 0 port
-  registers and 0 SRAM clock pins outside the window, no antenna net, and
-  the routed check passes in full. Its slew report still has 33 pins over
-  0.75 ns at ss, led by leaf clock buffers on a clock net with antenna
-  diodes. The sign-off command has not run on it.
-- The 87.5 MHz ECO revision: its rounds run on a copy of the routed ECO
-  stage that takes its input, parasitics, edits and output from the
-  environment, since `flow/scripts/route_eco.tcl` does not yet. Its clock-tree
-  slew misses are the base's, and the freeze keeps a round from them.
+- The `clk` tree. It clocks the SRAMs and the clock gates, and the tree
+  builder forms its macro clusters up to 1,366 um across, so each level-1
+  net reaches 14 leaf buffers over 2.3 to 2.5 mm. These nets hold every
+  slew miss of both layouts (worst 1.397 ns on the baseline, 2.808 ns on the
+  hold-margin layout), and on the hold-margin layout they put SRAMs 4 to 7
+  up to 1.26 ns late, with four hold misses at the SRAM inputs at tt and the
+  routed check failing. Buffering every branch at 250 um with small macro
+  clusters was rejected after the tree (latency +1.0 ns, 51 late port
+  registers).
+- Clock-pin slew at tt: 2 pins over 150 ps on the hold-margin layout, worst
+  292 ps at `u_track.delay_data[230]`, which the tree builder hung on a
+  level-2 net.
+- Antennas: 3 nets over the ratio on the hold-margin layout after one repair
+  round on the routed database.
+- The routed ECO stage (`make route-eco`) is being rebuilt as rounds with
+  locked legalization. It is not in the committed flow, and the electrical
+  repair on extracted parasitics waits for it.
+- The three faults of the routed check cannot pass their clean copy while
+  the routed check fails (pending).
+- The 87.5 MHz revision: one ECO round on the baseline layout, no complete
+  sign-off run. Its clock-tree misses are the base's.
+- Release 1.0.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
 the lowest `H_OFFSETS` setting. A zero-delay RTL
@@ -130,12 +117,16 @@ fix for review row R26 rests on the cycle counts in the specification. The
 bench does not time the fetcher, so the page that starts at v = +10 in
 `page_carry` relies on about 150 cycles of margin in rendering its first
 needed line. Page numbers wrapping past 255 and a `NEXT_PAGE` write during
-a core reset are not covered. `build/flow/synth.sdc` holds the checkout's
-absolute path, so make redoes synthesis and every later stage in a copy of
-the project. The bench's twelve runs take 35 s alone and
+a core reset are not covered. The bench's twelve runs take 35 s alone and
 50 s on the loaded build machine, against the command's 40 s budget. The
 layout picture is drawn from the DEF by KLayout and shows a white strip at
-the notch's inner edge that is not part of the layout.
+the notch's inner edge that is not part of the layout. The flow's global
+route, final and routed-ECO reports read the SDC before the parasitics, so
+their port budgets count from clock arrivals on bare wires. On the baseline
+layout that read port paths about 0.49 ns better than the sign-off command
+(ECO analysis). The flow's own extraction uses the platform's nominal rules,
+where the sign-off command uses the kit's maximum and minimum RC, so routed
+setup in the flow reads 0.6 to 0.9 ns above the sign-off figure.
 
 ## Building and testing
 
