@@ -535,14 +535,56 @@ module vdv_tb;
       fail($sformatf("ahb: error response at 0x%03h took %0d cycles", address, cycles));
   endtask
 
+  // plain transfers are queued to one process, so that the bus cycle is compiled once and not at every call
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] data;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  bit [31:0] ahb_answer_data[int];
+  bit ahb_answer_error[int];
+  int ahb_posted = 0;
+  int ahb_answered = 0;
+  event ahb_post_event;
+  event ahb_answer_event;
+
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size,
                               input bit [31:0] data, output bit [31:0] rdata, output bit error);
-    ahb_acquire();
-    @(posedge hclk);
-    #1;
-    ahb_cycle(write, address, size, data, rdata, error);
-    ahb_lock = 1'b0;
+    int ticket;
+    ticket = ahb_posted;
+    ahb_posted++;
+    ahb_requests.push_back('{write, address, size, data});
+    ->ahb_post_event;
+    while (ahb_answered <= ticket)
+      @(ahb_answer_event);
+    rdata = ahb_answer_data[ticket];
+    error = ahb_answer_error[ticket];
+    ahb_answer_data.delete(ticket);
+    ahb_answer_error.delete(ticket);
   endtask
+
+  initial begin
+    ahb_request_t request;
+    bit [31:0] rdata;
+    bit error;
+    forever begin
+      while (ahb_requests.size() == 0)
+        @(ahb_post_event);
+      request = ahb_requests.pop_front();
+      ahb_acquire();
+      @(posedge hclk);
+      #1;
+      ahb_cycle(request.write, request.address, request.size, request.data, rdata, error);
+      ahb_lock = 1'b0;
+      ahb_answer_data[ahb_answered] = rdata;
+      ahb_answer_error[ahb_answered] = error;
+      ahb_answered++;
+      ->ahb_answer_event;
+    end
+  end
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data);
     bit [31:0] rdata;
@@ -968,7 +1010,40 @@ module vdv_tb;
     end
   endtask
 
+  // pages are driven by one process, for the same reason as the bus transfers
+  page_image camera_pages[$];
+  int camera_indexes[$];
+  int camera_posted = 0;
+  int camera_finished = 0;
+  event camera_post_event;
+  event camera_finish_event;
+
   task automatic drive_page(page_image image, int index);
+    int ticket;
+    ticket = camera_posted;
+    camera_posted++;
+    camera_pages.push_back(image);
+    camera_indexes.push_back(index);
+    ->camera_post_event;
+    while (camera_finished <= ticket)
+      @(camera_finish_event);
+  endtask
+
+  initial begin
+    page_image image;
+    int index;
+    forever begin
+      while (camera_pages.size() == 0)
+        @(camera_post_event);
+      image = camera_pages.pop_front();
+      index = camera_indexes.pop_front();
+      scan_page(image, index);
+      camera_finished++;
+      ->camera_finish_event;
+    end
+  end
+
+  task automatic scan_page(page_image image, int index);
     line_plan_t plan;
     bit sop;
     bit eop;
@@ -1095,8 +1170,8 @@ module vdv_tb;
       if (!error_reads.exists(word))
         fail($sformatf("error beat at 0x%08h never read", {word[28:0], 3'b000}));
 
-    $display("summary: test %s, %0d pages, %0d lines compared, %0d tracked, %0d/%0d steps, %0d held, %0d records, %0d dropped, %0d underruns, %0d errors, %0d taken, %0d discarded, %0d REG_NOW samples, %0d stray beats",
-             test_name, model.pages, model.compared_lines, model.tracked_lines, model.vertical_steps,
+    $display("summary: test %s, %0d cycles, %0d pages, %0d lines compared, %0d tracked, %0d/%0d steps, %0d held, %0d records, %0d dropped, %0d underruns, %0d errors, %0d taken, %0d discarded, %0d REG_NOW samples, %0d stray beats",
+             test_name, cycle, model.pages, model.compared_lines, model.tracked_lines, model.vertical_steps,
              model.horizontal_steps, model.held_steps, model.records_made, model.dropped, model.underruns,
              model.line_errors, model.taken, model.discarded, samples, stray_beats);
     if (failures == 0)
@@ -1111,7 +1186,9 @@ module vdv_tb;
 
   task automatic run_case(string name);
     int failures_before;
+    longint start;
     failures_before = failures;
+    start = cycle;
     case (name)
       "workload": test_workload();
       "drift": test_drift();
@@ -1134,17 +1211,19 @@ module vdv_tb;
     endcase
     check_notes();
     if (failures == failures_before)
-      $display("CASE %s PASS", name);
+      $display("CASE %s PASS in %0d cycles", name, cycle - start);
     else
-      $display("CASE %s FAIL with %0d failures", name, failures - failures_before);
+      $display("CASE %s FAIL with %0d failures in %0d cycles", name, failures - failures_before, cycle - start);
   endtask
 
   initial begin
+    string names[$];
     start_bench();
-    void'($value$plusargs("then=%s", then_name));
-    run_case(test_name);
-    if (then_name != "")
-      run_case(then_name);
+    names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name))
+      names.push_back(then_name);
+    foreach (names[k])
+      run_case(names[k]);
     finish_run();
   end
 
