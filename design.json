@@ -64,7 +64,7 @@
       "+test=drift",
       "+test=limits",
       "+test=missed_base +then=late_band",
-      "+test=core_reset",
+      "+test=core_reset +then=page_wrap",
       "+test=fabric_reset +then=reset_commit",
       "+test=axi +latency=64",
       "+test=records +then=record_stall",

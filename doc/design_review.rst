@@ -57,7 +57,7 @@ records in runs/.
        underruns, and after a core reset only a base armed after it is taken.
      - ``missed_base +then=late_band``: the next base written during the page
        it serves, with the underruns bounded and the next page exact, and a
-       late base that the fetcher seeks into at line 1,024 of a 2,048-line
+       late base that the fetcher seeks into at line 512 of a 2,048-line
        band. ``core_reset``: a base armed before the reset is not used
    * - R4
      - Reference positions off the line or page were read as level 0. A gray
@@ -304,7 +304,9 @@ records in runs/.
        of that page's base to the end of the page in progress. The fetcher
        renders the next page from line max(0, v - 2).
      - ``page_carry``: a page that starts at v = +10 and one after a page
-       that ends at v = -5, with 1,536-run lines
+       that ends at v = -5, with 1,536-run lines. The first compared line of
+       the page at v = +10 is ready by the render bound 100 cycles before the
+       page's first beat, against the specification's 48
    * - R25
      - Software misses the base of page k+1 and writes page k+2's base
        during page k+1 to catch up. With a one-bit page tag the fetcher takes

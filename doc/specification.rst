@@ -507,6 +507,10 @@ reset can arrive after it. When a core reset ends, the registers request a
 fresh copy of the configuration, without an armed base, and the core accepts
 no page until that copy has been committed. The arm bit in the fabric is held
 clear while the core is in reset, so a base written then is not armed.
+``NEXT_PAGE`` returns to 0 with a core reset and ignores writes until
+``STATUS.CORE_RESET`` reads 0 again, because pages are numbered from 0 after
+the reset. A page number written during the reset is lost, so software that
+skips pages writes ``NEXT_PAGE`` only once it has seen the core running.
 
 Configuration apply
 ~~~~~~~~~~~~~~~~~~~
@@ -796,6 +800,22 @@ to consume them, so the new burst's data may arrive up to about 80 cycles after
 it is issued. Five outstanding bursts of 8 beats are the same 40 beats, so they
 sustain half a beat per cycle at a latency of 80 cycles. The goal of 64 cycles
 leaves 16 cycles for the fetcher's issue delay and the changes of line.
+
+A page that starts at a large v is the tightest case for the ring. Its first
+scan line compares reference line v, which is rendered in the slot that the
+old page's last scan line frees when it becomes the next scan line. The new
+page's first beat comes at the earliest 87 + 2,047 + 87 = 2,221 cycles after
+the last beat of the old page's second-to-last line, while a 1,536-run line
+needs the freeing, the read latency and up to 2,048 cycles of rendering. At
+the nominal read latency that line must be ready at least 48 cycles before
+the page's first beat: 32 cycles for the read latency of up to 64 cycles for
+which the rate holds, and 16 for the renderer's change of line and the ready
+flag, which the bound of 512 + R leaves out. The testbench's ``page_carry``
+run times this margin at the AXI4 port and reports the least one as ``FIGURE
+page_start_margin N``. It takes a line as ready 512 + R cycles after its
+index entry and first run have arrived, later where a run arrives too late
+for that, and no earlier than 512 + R cycles after the line rendered before
+it on the page.
 
 The testbench's workload run reports the rate as ``FIGURE line_cycles N``,
 measured at the AXI4 port as the longest interval between the first run-record

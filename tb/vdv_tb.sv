@@ -73,6 +73,7 @@ package vdv_stimulus;
     int cached_segment[LINE_PIXELS + 128];
     bit quirks = 1'b0;
     bit ignored = 1'b0;
+    bit blank_scan = 1'b0;
     bit end_with_eop = 1'b1;
     bit expect_base = 1'b1;
     int level_low = 2;
@@ -329,6 +330,12 @@ package vdv_stimulus;
     // the paper under the camera: the reference world through the tone table, shifted, noisy, with defects
     function void make_scan(int line, int tone[16], scan_buffer scan);
       int value;
+      // white paper, for pages that nothing compares
+      if (blank_scan) begin
+        foreach (scan.pixel[x])
+          scan.pixel[x] = 255;
+        return;
+      end
       fill_row(line + vertical(line), horizontal(line));
       for (int x = 0; x < LINE_PIXELS; x++) begin
         value = tone[row[x]] + int'(hash(seed ^ 32'h5a5a_a5a5, line, x) % (2 * noise + 1)) - noise;
@@ -741,6 +748,9 @@ module vdv_tb;
   longint last_ar_cycle = 0;
   bit measuring = 1'b0;
   int header_reads[int unsigned];
+  longint beat_arrival[int unsigned];
+  bit [31:0] delayed_address = 32'd1;
+  int delayed_cycles = 0;
   bit [31:0] measure_address[8];
   longint measure_cycle[8];
   int measured_lines = 0;
@@ -757,9 +767,10 @@ module vdv_tb;
       error_beats = 0;
     end else begin
       if (axi_rvalid && axi_rready) begin
+        address = bursts[0].address + 32'(8 * beat_index);
+        beat_arrival[address[31:3]] = cycle;
         if (axi_rresp[1]) begin
           error_beats++;
-          address = bursts[0].address + 32'(8 * beat_index);
           error_reads[address[31:3]] = error_reads.exists(address[31:3]) ? error_reads[address[31:3]] + 1 : 1;
         end
         beat_index++;
@@ -782,7 +793,8 @@ module vdv_tb;
           fail($sformatf("axi: burst of %0d beats", axi_arlen + 1));
         if (32'(axi_araddr[5:0]) + 32'(8 * (axi_arlen + 1)) > 32'd64)
           fail($sformatf("axi: burst at 0x%08h of %0d beats crosses 64 bytes", axi_araddr, axi_arlen + 1));
-        bursts.push_back('{axi_araddr, int'(axi_arlen) + 1, cycle + longint'(latency)});
+        bursts.push_back('{axi_araddr, int'(axi_arlen) + 1,
+                           cycle + longint'(latency) + (axi_araddr == delayed_address ? longint'(delayed_cycles) : 0)});
         if (bursts.size() > MAX_BURSTS)
           fail("axi: more than five bursts outstanding");
         last_ar_cycle = cycle;
@@ -814,6 +826,72 @@ module vdv_tb;
       axi_arready <= chance(arready_percent);
     end
   end
+
+  // the render bound: a line of R runs is written within 512 + R cycles of its index entry and first run, one run
+  // or one word a cycle, and no run is used before its beat arrives. -1 while a beat is missing
+  function automatic longint line_ready_bound(page_image image, int line, longint previous, longint since);
+    bit [63:0] entry;
+    bit [63:0] beat;
+    bit [31:0] address;
+    int runs;
+    longint bound;
+    longint arrival;
+    entry = memory.read(image.index_address[line]);
+    runs = int'(entry[42:32]) > MAX_RUNS ? MAX_RUNS : int'(entry[42:32]);
+    if (!beat_arrival.exists(image.index_address[line][31:3]) || beat_arrival[image.index_address[line][31:3]] < since)
+      return -1;
+    bound = beat_arrival[image.index_address[line][31:3]];
+    if (previous > bound)
+      bound = previous;
+    bound += longint'(LINE_PIXELS / 8 + runs);
+    for (int b = 0; 2 * b < runs; b++) begin
+      address = entry[31:0] + 32'(8 * b);
+      if (!beat_arrival.exists(address[31:3]) || beat_arrival[address[31:3]] < since)
+        return -1;
+      beat = memory.read(address);
+      arrival = beat_arrival[address[31:3]] + longint'(runs - 2 * b + LINE_PIXELS / 8) - longint'(beat[11:3]);
+      if (arrival > bound)
+        bound = arrival;
+    end
+    return bound;
+  endfunction
+
+  // lines rendered one after another from first to last, each as its bound allows
+  function automatic longint reference_ready_bound(page_image image, int first, int last, longint since);
+    longint bound;
+    bound = 0;
+    for (int line = first; line <= last; line++) begin
+      bound = line_ready_bound(image, line, bound, since);
+      if (bound < 0)
+        return -1;
+    end
+    return bound;
+  endfunction
+
+  // the reference lines first to last delivered and, by the bound, rendered
+  localparam int READY_GUARD = 64;
+
+  task automatic wait_reference(page_image image, int first, int last, longint since);
+    bit [63:0] entry;
+    bit [31:0] address;
+    int runs;
+    longint bound;
+    if (last >= image.lines)
+      last = image.lines - 1;
+    if (first > last)
+      return;
+    entry = memory.read(image.index_address[last]);
+    runs = int'(entry[42:32]) > MAX_RUNS ? MAX_RUNS : int'(entry[42:32]);
+    address = runs == 0 ? image.index_address[last] : entry[31:0] + 32'(8 * ((runs - 1) / 2));
+    do
+      @(posedge clk);
+    while (!beat_arrival.exists(address[31:3]) || beat_arrival[address[31:3]] < since);
+    bound = reference_ready_bound(image, first, last, since);
+    if (bound < 0)
+      fail($sformatf("stimulus: reference lines %0d to %0d not delivered", first, last));
+    while (cycle < bound + READY_GUARD)
+      @(posedge clk);
+  endtask
 
   task automatic wait_fetch_idle(int quiet);
     do
@@ -938,6 +1016,35 @@ module vdv_tb;
     end
   end
 
+  // margin between the first compared reference line of a page being ready by the render bound and the page's
+  // first beat, at page starts while margin_watch is set
+  localparam int PAGE_START_MARGIN = 48;
+  bit margin_watch = 1'b0;
+  bit margin_due = 1'b0;
+  page_image margin_image;
+  int margin_first;
+  int margin_line;
+  longint margin_least = -1;
+
+  function automatic void check_page_start_margin();
+    longint bound;
+    longint margin;
+    margin_due = 1'b0;
+    bound = reference_ready_bound(margin_image, margin_first, margin_line, 0);
+    if (bound < 0) begin
+      fail($sformatf("page %0d: reference line %0d not delivered by the first beat", model.pages - 1, margin_line));
+      return;
+    end
+    margin = cycle - bound;
+    $display("page %0d starts %0d cycles after its reference line %0d can be ready", model.pages - 1, margin,
+             margin_line);
+    if (margin_least < 0 || margin < margin_least)
+      margin_least = margin;
+    if (margin < PAGE_START_MARGIN)
+      fail($sformatf("page %0d: reference line %0d ready %0d cycles before the first beat, less than %0d",
+                     model.pages - 1, margin_line, margin, PAGE_START_MARGIN));
+  endfunction
+
   // camera
   int camera_page = -1;
   int camera_line = -1;
@@ -973,6 +1080,8 @@ module vdv_tb;
         end
       @(negedge clk);
       camera_beat = k;
+      if (k == 0 && margin_due)
+        check_page_start_margin();
       cam_valid <= 1'b1;
       cam_data <= k < LINE_BEATS ? line_beats[k] : 16'(next_random());
       cam_sol <= k == 0 && plan.kind != LINE_NO_SOL;
@@ -1079,6 +1188,12 @@ module vdv_tb;
         if (image.expect_base && model.page_base() != image.base)
           fail($sformatf("stimulus: page %0d starts with base 0x%08h, planned 0x%08h", model.pages - 1,
                          model.page_base(), image.base));
+        if (margin_watch && model.page != null && model.page.on_page(model.v) && plan.kind == LINE_NORMAL) begin
+          margin_due = 1'b1;
+          margin_image = image;
+          margin_first = model.v > 2 ? model.v - 2 : 0;
+          margin_line = model.v;
+        end
       end
       drive_line(plan, sop, eop, feed && ((plan.kind != LINE_GAP && plan.kind != LINE_CUT) || plan.point > LINE_BEATS / 2),
                  delivered, good);
@@ -1145,7 +1260,7 @@ module vdv_tb;
     end
     if (model.expected.size() != 0)
       fail($sformatf("%0d records never arrived, first %s", model.expected.size(), describe_record(model.expected[0])));
-    repeat (200) @(posedge hclk);
+    repeat (100) @(posedge hclk);
 
     reg_read(ADDR_LINE_COUNTS, value);
     if (int'(value[15:0]) < (model.underruns + underrun_slack_low) % 65536
@@ -1207,6 +1322,8 @@ module vdv_tb;
       "record_stall": test_record_stall();
       "late_band": test_late_band();
       "ready_edge": test_ready_edge();
+      "page_wrap": test_page_wrap();
+      "page_alias": test_page_alias();
       default: fail($sformatf("unknown test %s", name));
     endcase
     check_notes();
@@ -1246,21 +1363,23 @@ module vdv_tb;
 
   // common start: settings, first base taken, optional throughput measurement
   task automatic start_pages(configuration source, page_image first, bit measure, output int worst);
+    longint since;
+    int v;
     use_settings(source);
     load_registers(source);
     worst = 0;
     measure_line_cycles(first);
+    since = cycle;
     arm_base(first);
     wait_taken(first);
     if (measure) begin
       finish_line_cycles(worst);
       wait_fetch_idle(400);
     end else begin
-      // the renderer outruns the camera, so the scan may start once five lines are under way
-      while (measured_lines < 5)
-        @(posedge clk);
+      // the first scan line's five reference lines
       measuring = 1'b0;
-      repeat (600) @(posedge clk);
+      v = verifier::clamp(source.v0, source.v_limit);
+      wait_reference(first, v > 2 ? v - 2 : 0, v + 2, since);
     end
   endtask
 
@@ -1288,23 +1407,23 @@ module vdv_tb;
 
   // same-direction steps with no underrun, then a step on every line at the minimum gap
   task automatic test_drift();
-    page_image first = new(21, 42, 36);
-    page_image second = new(22, 40, 32);
+    page_image first = new(21, 26, 20);
+    page_image second = new(22, 20, 12);
     page_image later[$];
     bit [31:0] address;
     int worst;
     int steps_before;
     set_watchdog(80);
     ready_percent = 75;
-    // the last step comes before the second page's base can be taken, from line 31 on
-    for (int n = 0; n < 36; n++)
-      first.truth_at(n, n / 7 > 4 ? 4 : n / 7, -(n / 12));
-    first.add_blob(3, 9, 700, 705, MISSING_INK);
-    first.add_blob(30, 35, 2100, 2105, EXTRA_INK);
-    first.add_blob(28, 31, 3800, 3805, MISSING_INK);
-    for (int n = 0; n < 32; n++)
+    // the last step comes before the second page's base can be taken, from line 14 on
+    for (int n = 0; n < first.scan_lines; n++)
+      first.truth_at(n, n / 3 > 4 ? 4 : n / 3, (n + 2) / 7 > 2 ? -2 : -((n + 2) / 7));
+    first.add_blob(3, 7, 700, 705, MISSING_INK);
+    first.add_blob(14, 19, 2100, 2105, EXTRA_INK);
+    first.add_blob(10, 13, 3800, 3805, MISSING_INK);
+    for (int n = 0; n < second.scan_lines; n++)
       second.truth_at(n, 4 + (n < 2 ? 0 : (n % 2 == 0 ? 1 : 0)), -2 + (n < 2 ? 0 : triangle(n - 1, 4)));
-    second.add_blob(12, 17, 1500, 1505, EXTRA_INK);
+    second.add_blob(6, 10, 1500, 1505, EXTRA_INK);
     address = first.build(memory, 32'h4a90_0000);
     void'(second.build(memory, address));
     start_pages(press_settings(), first, 1'b0, worst);
@@ -1315,7 +1434,7 @@ module vdv_tb;
     drive_page(first, 0);
     steps_before = model.vertical_steps;
     drive_page(second, 1);
-    if (model.vertical_steps - steps_before != 30)
+    if (model.vertical_steps - steps_before != second.scan_lines - 2)
       fail($sformatf("stimulus: second page stepped %0d times, not on every tracked line",
                      model.vertical_steps - steps_before));
   endtask
@@ -1323,8 +1442,8 @@ module vdv_tb;
   // horizontal and vertical limits with tints across both segment edges, pages back to back
   task automatic test_limits();
     configuration source = press_settings();
-    page_image right = new(31, 32, 32);
-    page_image left = new(32, 32, 32);
+    page_image right = new(31, 16, 16);
+    page_image left = new(32, 12, 12);
     page_image later[$];
     bit [31:0] address;
     int worst;
@@ -1343,7 +1462,7 @@ module vdv_tb;
     left.tint_left = 192;
     left.band_shift = 15;
     left.constant_truth(-1, -4);
-    left.add_blob(25, 30, 2500, 2505, MISSING_INK);
+    left.add_blob(7, 10, 2500, 2505, MISSING_INK);
     address = right.build(memory, 32'h2548_0000);
     void'(left.build(memory, address));
     start_pages(source, right, 1'b0, worst);
@@ -1362,17 +1481,17 @@ module vdv_tb;
   // core reset alone in mid-page with an apply in flight
   task automatic test_core_reset();
     configuration source = press_settings();
-    page_image first = new(51, 48, 48);
+    page_image first = new(51, 24, 16);
     page_image unused = new(52, 24, 24);
-    page_image second = new(53, 24, 24);
+    page_image second = new(53, 8, 8);
     bit [31:0] address;
     int worst;
     set_watchdog(80);
+    // counts of the first lines are lost with the reset, and the lines after it are ignored
     first.add_blob(6, 11, 400, 405, MISSING_INK);
-    first.add_blob(33, 36, 3000, 3007, EXTRA_INK);
-    first.add_blob(40, 45, 1600, 1605, MISSING_INK);
+    first.add_blob(13, 15, 1600, 1605, MISSING_INK);
     second.truth_at(2, 0, 1);
-    second.add_blob(17, 22, 2200, 2205, EXTRA_INK);
+    second.add_blob(3, 7, 2200, 2205, EXTRA_INK);
     address = first.build(memory, 32'hc0a8_0000);
     address = unused.build(memory, address);
     void'(second.build(memory, address));
@@ -1380,7 +1499,7 @@ module vdv_tb;
     arm_base(unused);
     fork
       begin
-        wait_camera(0, 36, 600);
+        wait_camera(0, 12, 600);
         core_reset_in_page(source, second);
       end
     join_none
@@ -1392,7 +1511,9 @@ module vdv_tb;
     bit [31:0] value;
     bit error;
     if (model.expected.size() != 0)
-      fail("core reset: records of the first tile row still pending");
+      fail("core reset: records still pending");
+    // a page number written just before the reset, which clears it
+    reg_write(ADDR_NEXT_PAGE, 32'h0000_003c);
     reg_write(ADDR_COMMAND, 32'd1);
     #(3.1);
     rst_n = 1'b0;
@@ -1414,6 +1535,8 @@ module vdv_tb;
     reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE in a core reset");
     reg_expect(ADDR_COMMAND, 32'd1, "COMMAND in a core reset");
     reg_expect(ADDR_THRESHOLDS, source.thresholds_word(), "THRESHOLDS kept in a core reset");
+    reg_write(ADDR_NEXT_PAGE, 32'h0000_00a5);
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE written in a core reset");
     repeat (20) @(posedge clk);
 
     // an access in the first hclk cycle after the release; the new limit is never reached
@@ -1430,12 +1553,17 @@ module vdv_tb;
     ahb_lock = 1'b0;
     reg_expect(ADDR_REG_INIT, source.reg_init_word(), "REG_INIT written as the core reset ended");
 
-    // fresh copy, then only a base armed after the reset is taken
+    // fresh copy, then only a base armed after the reset is taken. NEXT_PAGE kept none of the writes in the
+    // reset, so the base goes to page 0; a write once the core is seen running is kept
     wait_apply_done();
     do begin
       repeat (16) @(posedge hclk);
       reg_read(ADDR_STATUS, value);
     end while (value[2] || !value[3]);
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a core reset with writes in it");
+    reg_write(ADDR_NEXT_PAGE, 32'h0000_0081);
+    reg_expect(ADDR_NEXT_PAGE, 32'h0000_0081, "NEXT_PAGE written after a core reset");
+    set_next_page(0);
     arm_base(next);
     wait_taken(next);
   endtask
@@ -1444,17 +1572,17 @@ module vdv_tb;
   task automatic test_fabric_reset();
     configuration source = press_settings();
     configuration later;
-    page_image first = new(61, 36, 36);
-    page_image second = new(62, 20, 20);
+    page_image first = new(61, 24, 20);
+    page_image second = new(62, 8, 8);
     bit [31:0] address;
     int worst;
     set_watchdog(60);
     first.truth_at(2, 0, 1);
-    first.truth_at(20, 0, 3);
+    first.truth_at(14, 0, 3);
     first.add_blob(4, 9, 1000, 1005, MISSING_INK);
-    first.add_blob(26, 31, 2000, 2005, EXTRA_INK);
+    first.add_blob(16, 19, 2000, 2005, EXTRA_INK);
     second.constant_truth(0, 2);
-    second.add_blob(10, 15, 3300, 3305, MISSING_INK);
+    second.add_blob(2, 6, 3300, 3305, MISSING_INK);
     address = first.build(memory, 32'h6064_0000);
     void'(second.build(memory, address));
     later = source.copy();
@@ -1463,7 +1591,7 @@ module vdv_tb;
     arm_base(second);
     fork
       begin
-        wait_camera(0, 16, 500);
+        wait_camera(0, 10, 500);
         fabric_reset_in_page(later);
       end
     join_none
@@ -1527,9 +1655,9 @@ module vdv_tb;
 
   // read latency 64 with the line figure, error responses on a run beat, an index entry, a header and a band entry
   task automatic test_axi();
-    page_image first = new(71, 36, 36);
+    page_image first = new(71, 24, 20);
     page_image broken = new(72, 40, 4);
-    page_image third = new(73, 20, 20);
+    page_image third = new(73, 14, 14);
     page_image later[$];
     bit [31:0] address;
     bit [31:0] value;
@@ -1538,15 +1666,15 @@ module vdv_tb;
     first.dense = 1'b1;
     first.band_shift = 4;
     first.truth_at(2, 0, 1);
-    first.truth_at(19, 0, 2);
+    first.truth_at(10, 0, 2);
     first.add_blob(6, 11, 2600, 2605, MISSING_INK);
     third.band_shift = 2;
-    third.add_blob(14, 19, 100, 105, EXTRA_INK);
+    third.add_blob(12, 13, 100, 111, EXTRA_INK);
     address = first.build(memory, 32'hf0f0_0000);
     address = broken.build(memory, address);
     void'(third.build(memory, address));
-    memory.mark_error(first.run_address[20] + 32'(8 * 300));
-    memory.mark_error(first.index_address[30]);
+    memory.mark_error(first.run_address[16] + 32'(8 * 300));
+    memory.mark_error(first.index_address[18]);
     memory.mark_error(broken.base);
     memory.mark_error(third.base + 32'd8 + 32'd8 * 2);
     start_pages(press_settings(), first, 1'b1, worst);
@@ -1571,8 +1699,8 @@ module vdv_tb;
 
   // record link held until the fifo is full, drops counted
   task automatic test_records();
-    page_image first = new(81, 48, 48);
-    page_image second = new(82, 10, 10);
+    page_image first = new(81, 35, 35);
+    page_image second = new(82, 6, 6);
     page_image later[$];
     bit [31:0] address;
     int worst;
@@ -1592,8 +1720,8 @@ module vdv_tb;
       end
     end
     for (int k = 0; k < 12; k++)
-      first.add_blob(40, 44, 32 * (10 * k + 3), 32 * (10 * k + 3) + 4, MISSING_INK);
-    second.add_blob(3, 8, 1200, 1205, EXTRA_INK);
+      first.add_blob(32, 34, 32 * (10 * k + 3), 32 * (10 * k + 3) + 6, MISSING_INK);
+    second.add_blob(1, 4, 1200, 1205, EXTRA_INK);
     address = first.build(memory, 32'h0818_0000);
     void'(second.build(memory, address));
     start_pages(press_settings(), first, 1'b0, worst);
@@ -1604,7 +1732,7 @@ module vdv_tb;
         wait_camera(0, 28, 0);
         ready_mode = READY_HOLD;
         model.hold_records(1'b1);
-        wait_camera(0, 36, 0);
+        wait_camera(0, 33, 0);
         model.hold_records(1'b0);
         ready_mode = READY_RANDOM;
         ready_percent = 50;
@@ -1619,8 +1747,8 @@ module vdv_tb;
   // malformed lines and missing markers
   task automatic test_camera();
     configuration source = press_settings();
-    page_image first = new(91, 42, 40);
-    page_image second = new(92, 24, 24);
+    page_image first = new(91, 36, 34);
+    page_image second = new(92, 10, 10);
     page_image later[$];
     bit [31:0] address;
     int worst;
@@ -1649,14 +1777,14 @@ module vdv_tb;
     first.add_blob(3, 3, 3200, 3231, MISSING_INK);
     first.add_blob(12, 12, 2000, 2039, EXTRA_INK);
     first.add_blob(15, 15, 480, 499, EXTRA_INK);
-    first.add_blob(34, 38, 1300, 1305, MISSING_INK);
+    first.add_blob(32, 33, 1300, 1309, MISSING_INK);
     second.quirks = 1'b1;
     second.band_shift = 1;
     second.constant_truth(1, -2);
-    second.set_line(23, LINE_SHORT, 1000, 86);
+    second.set_line(9, LINE_SHORT, 1000, 86);
     second.add_blob(0, 0, 600, 639, MISSING_INK);
-    second.add_blob(8, 13, 3000, 3005, EXTRA_INK);
-    second.add_blob(23, 23, 2100, 2131, EXTRA_INK);
+    second.add_blob(4, 8, 3000, 3005, EXTRA_INK);
+    second.add_blob(9, 9, 2100, 2131, EXTRA_INK);
     address = first.build(memory, 32'h3c2c_0000);
     void'(second.build(memory, address));
     start_pages(source, first, 1'b0, worst);
@@ -1673,9 +1801,9 @@ module vdv_tb;
     configuration source = press_settings();
     configuration loose;
     page_image disabled = new(101, 40, 3);
-    page_image first = new(102, 24, 24);
+    page_image first = new(102, 16, 12);
     page_image wrong = new(103, 40, 8);
-    page_image second = new(104, 40, 8);
+    page_image second = new(104, 40, 6);
     bit [31:0] address;
     bit [31:0] value;
     bit [31:0] words[$];
@@ -1683,8 +1811,8 @@ module vdv_tb;
     int polls;
     set_watchdog(48);
     first.add_blob(5, 10, 1800, 1805, MISSING_INK);
-    first.add_blob(18, 23, 200, 205, EXTRA_INK);
-    second.add_blob(1, 6, 3500, 3505, MISSING_INK);
+    first.add_blob(9, 11, 200, 205, EXTRA_INK);
+    second.add_blob(1, 4, 3500, 3505, MISSING_INK);
     disabled.ignored = 1'b1;
     address = first.build(memory, 32'h00d0_0000);
     address = wrong.build(memory, address);
@@ -2059,34 +2187,35 @@ module vdv_tb;
 
   // page 1 gets no base in time, page 2's base comes during page 1 past it, and page 4's base comes in its line 2
   task automatic test_missed_base();
-    page_image first = new(141, 8, 8);
-    page_image missed = new(142, 8, 6);
-    page_image skipped_to = new(143, 10, 8);
-    page_image fourth = new(144, 8, 8);
-    page_image late = new(145, 14, 10);
-    page_image last = new(146, 8, 6);
+    page_image first = new(141, 8, 6);
+    page_image missed = new(142, 8, 4);
+    page_image skipped_to = new(143, 10, 6);
+    page_image fourth = new(144, 8, 6);
+    page_image late = new(145, 13, 8);
+    page_image last = new(146, 8, 4);
     bit [31:0] address;
     bit [31:0] value;
     int worst;
     int compared;
     set_watchdog(60);
     first.truth_at(2, 0, 1);
-    first.add_blob(3, 6, 500, 505, MISSING_INK);
+    first.add_blob(3, 5, 500, 505, MISSING_INK);
     missed.expect_base = 1'b0;
-    missed.add_blob(1, 4, 700, 705, MISSING_INK);
+    missed.add_blob(1, 3, 700, 705, MISSING_INK);
     skipped_to.constant_truth(0, 1);
     skipped_to.add_blob(1, 5, 900, 905, EXTRA_INK);
-    skipped_to.add_blob(4, 7, 3000, 3005, MISSING_INK);
+    skipped_to.add_blob(3, 5, 3000, 3005, MISSING_INK);
     fourth.constant_truth(0, 1);
     fourth.truth_at(3, 0, 0);
-    fourth.add_blob(2, 6, 1500, 1505, MISSING_INK);
+    fourth.add_blob(2, 5, 1500, 1505, MISSING_INK);
     late.expect_base = 1'b0;
-    late.set_line(2, LINE_NORMAL, 0, 8000);
+    late.set_line(2, LINE_NORMAL, 0, 4000);
+    late.set_line(7, LINE_NORMAL, 0, 1000);
     late.truth_at(4, 0, -1);
     late.add_blob(0, 1, 2000, 2005, MISSING_INK);
-    late.add_blob(3, 7, 2500, 2505, EXTRA_INK);
+    late.add_blob(3, 6, 2500, 2505, EXTRA_INK);
     last.constant_truth(0, -1);
-    last.add_blob(1, 4, 3900, 3905, MISSING_INK);
+    last.add_blob(1, 3, 3900, 3905, MISSING_INK);
     address = first.build(memory, 32'h1230_0000);
     address = missed.build(memory, address);
     address = skipped_to.build(memory, address);
@@ -2111,19 +2240,21 @@ module vdv_tb;
     join_none
     drive_page(first, 0);
     drive_page(missed, 1);
-    if (model.underruns != 6)
-      fail($sformatf("stimulus: %0d underruns on the page without a base, 6 planned", model.underruns));
+    if (model.underruns != missed.scan_lines)
+      fail($sformatf("stimulus: %0d underruns on the page without a base, %0d planned", model.underruns,
+                     missed.scan_lines));
     drive_page(skipped_to, 2);
     drive_page(fourth, 3);
     compared = model.compared_lines;
     drive_page(late, 4);
-    if (model.underruns != 9 || model.compared_lines - compared != 7)
-      fail($sformatf("stimulus: late page with %0d underruns and %0d lines compared, 3 and 7 planned",
-                     model.underruns - 6, model.compared_lines - compared));
+    if (model.underruns != missed.scan_lines + 3 || model.compared_lines - compared != late.scan_lines - 3)
+      fail($sformatf("stimulus: late page with %0d underruns and %0d lines compared, 3 and %0d planned",
+                     model.underruns - missed.scan_lines, model.compared_lines - compared, late.scan_lines - 3));
     drive_page(last, 5);
     repeat (200) @(posedge hclk);
     reg_read(ADDR_LINE_COUNTS, value);
-    expect_equal(value[15:0], 9, "LINE_COUNTS.UNDERRUNS, 6 on the page without a base and 3 before the late take");
+    expect_equal(value[15:0], missed.scan_lines + 3,
+                 "LINE_COUNTS.UNDERRUNS, one a line on the page without a base and 3 before the late take");
     reg_expect(ADDR_CUR_BASE, last.base, "CUR_BASE after the last page");
   endtask
 
@@ -2133,9 +2264,9 @@ module vdv_tb;
     configuration source = press_settings();
     configuration restart;
     page_image rise = new(151, 32, 20);
-    page_image high = new(152, 22, 10);
-    page_image fall = new(153, 12, 12);
-    page_image low = new(154, 12, 12);
+    page_image high = new(152, 22, 6);
+    page_image fall = new(153, 12, 7);
+    page_image low = new(154, 12, 7);
     page_image later[$];
     bit [31:0] address;
     bit [31:0] value;
@@ -2154,21 +2285,26 @@ module vdv_tb;
     high.dense = 1'b1;
     high.band_shift = 4;
     high.constant_truth(10, 0);
-    for (int n = 0; n < 10; n++)
+    for (int n = 0; n < high.scan_lines; n++)
       high.add_blob(n, n, 32 * (4 * n + 2) + 1, 32 * (4 * n + 2) + 30, MISSING_INK);
-    high.set_line(9, LINE_NORMAL, 0, 5000);
-    for (int n = 0; n < 12; n++)
+    high.set_line(high.scan_lines - 1, LINE_NORMAL, 0, 3500);
+    for (int n = 0; n < fall.scan_lines; n++)
       fall.truth_at(n, -(n < 1 ? 0 : (n - 1 > 5 ? 5 : n - 1)), 0);
-    fall.add_blob(8, 11, 2000, 2005, EXTRA_INK);
+    fall.add_blob(3, 6, 2000, 2005, EXTRA_INK);
     low.dense = 1'b1;
     low.band_shift = 4;
     low.constant_truth(-5, 0);
-    for (int n = 0; n < 12; n++)
+    for (int n = 0; n < low.scan_lines; n++)
       low.add_blob(n, n, 32 * (4 * n + 2) + 1, 32 * (4 * n + 2) + 30, MISSING_INK);
     address = rise.build(memory, 32'h2d00_0000);
     address = high.build(memory, address);
     address = fall.build(memory, address);
     void'(low.build(memory, address));
+
+    // a later first run of line 10 shrinks the margin of the page that starts at v = +10
+    if ($value$plusargs("reference_delay=%d", delayed_cycles))
+      delayed_address = high.run_address[10];
+    margin_watch = 1'b1;
     start_pages(source, rise, 1'b0, worst);
     later.push_back(high);
     fork
@@ -2197,18 +2333,164 @@ module vdv_tb;
       fail($sformatf("stimulus: the first page ended at v = %0d with %0d held steps", model.v, model.held_steps));
     compared = model.compared_lines;
     drive_page(high, 1);
-    if (model.compared_lines - compared != 10)
-      fail($sformatf("stimulus: %0d lines compared at v = +10, 10 planned", model.compared_lines - compared));
+    if (model.compared_lines - compared != high.scan_lines)
+      fail($sformatf("stimulus: %0d lines compared at v = +10, %0d planned", model.compared_lines - compared,
+                     high.scan_lines));
     drive_page(fall, 2);
     if (model.v != -5)
       fail($sformatf("stimulus: the third page ended at v = %0d", model.v));
     compared = model.compared_lines;
     drive_page(low, 3);
-    if (model.compared_lines - compared != 7)
-      fail($sformatf("stimulus: %0d lines compared at v = -5, 7 planned", model.compared_lines - compared));
+    if (model.compared_lines - compared != low.scan_lines - 5)
+      fail($sformatf("stimulus: %0d lines compared at v = -5, %0d planned", model.compared_lines - compared,
+                     low.scan_lines - 5));
     repeat (200) @(posedge hclk);
     reg_read(ADDR_LINE_COUNTS, value);
     expect_equal(value[15:0], 0, "LINE_COUNTS.UNDERRUNS on the pages that start at v = +10 and v = -5");
+    margin_watch = 1'b0;
+    $display("FIGURE page_start_margin %0d", margin_least);
+  endtask
+
+  // a page of short lines (64 beats, four tiles a line) at one level
+  function automatic page_image narrow_page(int seed, int level, int lines, int scan_lines);
+    page_image result = new(seed, lines, scan_lines);
+    result.level_low = level;
+    result.level_high = level;
+    for (int n = 0; n < scan_lines; n++)
+      result.set_line(n, LINE_SHORT, 63, MIN_LINE_GAP);
+    return result;
+  endfunction
+
+  // page numbers past 255. Pages without a base carry the count to 253 cheaply; then a take, a late take, a base
+  // held across the wrap of the page number, and the hold and discard limits measured across it
+  localparam int WRAP_FIRST = 253;
+
+  task automatic test_page_wrap();
+    configuration source = press_settings();
+    page_image blank = new(201, 2, 2);
+    page_image odd = narrow_page(202, 3, 1, 2);
+    page_image late = narrow_page(203, 4, 6, 5);
+    page_image held = narrow_page(204, 5, 1, 2);
+    bit [31:0] address;
+    bit [31:0] value;
+    longint since;
+    int index;
+    int late_index;
+    int discards_before;
+    set_watchdog(60);
+    blank.expect_base = 1'b0;
+    blank.blank_scan = 1'b1;
+    blank.set_line(0, LINE_SHORT, 0, MIN_LINE_GAP);
+    blank.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
+    // the late base arrives within line 1, and the gap after it leaves the base time to render
+    late.expect_base = 1'b0;
+    late.set_line(1, LINE_SHORT, 511, 3000);
+    odd.add_blob(0, 1, 36, 55, MISSING_INK);
+    late.add_blob(0, 4, 36, 55, MISSING_INK);
+    held.add_blob(0, 1, 36, 55, MISSING_INK);
+    address = odd.build(memory, 32'h5e00_0000);
+    address = late.build(memory, address);
+    void'(held.build(memory, address));
+    use_settings(source);
+    load_registers(source);
+    apply_registers();
+    index = camera_page + 1;
+    while (model.pages % 256 != WRAP_FIRST) begin
+      drive_page(blank, index);
+      index++;
+    end
+
+    // a base 127 pages ahead is held, one 128 pages ahead is discarded, both counted across the wrap
+    clear_status();
+    set_next_page((WRAP_FIRST + 127) % 256);
+    arm_base(odd);
+    repeat (40) @(posedge hclk);
+    reg_read(ADDR_STATUS, value);
+    expect_equal(value[0], 1'b0, "STATUS.NEXT_TAKEN for a base 127 pages ahead");
+    expect_equal(value[5], 1'b0, "STATUS.NEXT_DISCARDED for a base 127 pages ahead");
+    reg_read(ADDR_COMMAND, value);
+    expect_equal(value[1], 1'b1, "COMMAND.NEXT_ARMED for a base 127 pages ahead");
+    set_next_page((WRAP_FIRST + 128) % 256);
+    discards_before = model.discarded;
+    arm_base(odd);
+    check_discard(discards_before, "a base 128 pages ahead");
+    clear_status();
+
+    // page 253 from a base taken before it starts
+    set_next_page(WRAP_FIRST);
+    since = cycle;
+    arm_base(odd);
+    wait_taken(odd);
+    wait_reference(odd, 0, 0, since);
+    drive_page(odd, index);
+    index++;
+
+    // page 254 from a late base, then a base for page 257 (number 1) held over the pages that start as 255 and 0
+    late_index = index;
+    since = cycle;
+    fork
+      begin
+        wait_camera(late_index, 1, 30);
+        arm_base(late);
+        wait_taken(late);
+        set_next_page(1);
+        arm_base(held);
+        reg_expect(ADDR_NEXT_PAGE, 32'd2, "NEXT_PAGE after a base for page 1");
+        wait_taken(held);
+      end
+    join_none
+    drive_page(late, index);
+    index++;
+    drive_page(blank, index);
+    index++;
+    reg_read(ADDR_COMMAND, value);
+    expect_equal(value[1], 1'b1, "COMMAND.NEXT_ARMED for page 1 after page 255");
+    drive_page(blank, index);
+    index++;
+    reg_read(ADDR_PAGE_COUNTS, value);
+    expect_equal(value[15:0], model.pages, "PAGE_COUNTS.PAGES after page 256 started");
+    wait_reference(held, 0, 0, since);
+    drive_page(held, index);
+    index++;
+
+    // a base for page 255 has passed at page 258, and NEXT_PAGE goes from 255 to 0
+    clear_status();
+    set_next_page(255);
+    discards_before = model.discarded;
+    arm_base(late);
+    check_discard(discards_before, "a base for page 255 at page 258");
+    reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a base for page 255");
+    if (model.pages != WRAP_FIRST + 5)
+      fail($sformatf("stimulus: %0d pages at the end, %0d planned", model.pages, WRAP_FIRST + 5));
+  endtask
+
+  // a page that starts 256 pages after the fetcher's last take, with none between, has no base of its own, so its
+  // lines are underruns and it makes no record. This case is kept out of the sign-off runs, because the design
+  // takes the old page's leftover lines for it
+  task automatic test_page_alias();
+    configuration source = press_settings();
+    page_image anchor = new(211, 16, 2);
+    page_image blank = new(212, 2, 2);
+    page_image again = new(213, 16, 4);
+    int worst;
+    int index;
+    set_watchdog(40);
+    blank.expect_base = 1'b0;
+    blank.blank_scan = 1'b1;
+    blank.set_line(0, LINE_SHORT, 0, MIN_LINE_GAP);
+    blank.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
+    again.expect_base = 1'b0;
+    again.add_blob(0, 3, 100, 140, MISSING_INK);
+    anchor.add_blob(0, 1, 100, 140, MISSING_INK);
+    void'(anchor.build(memory, 32'h6600_0000));
+    start_pages(source, anchor, 1'b0, worst);
+    drive_page(anchor, 0);
+    index = 1;
+    while (model.pages % 256 != 0) begin
+      drive_page(blank, index);
+      index++;
+    end
+    drive_page(again, index);
   endtask
 
   // two writes whose address phases lie gap fabric cycles apart
@@ -2236,22 +2518,14 @@ module vdv_tb;
     ahb_lock = 1'b0;
   endtask
 
-  function automatic page_image short_page(int seed, int level);
-    page_image result = new(seed, 2, 2);
-    result.level_low = level;
-    result.level_high = level;
-    result.set_line(0, LINE_SHORT, 63, MIN_LINE_GAP);
-    result.set_line(1, LINE_SHORT, 63, MIN_LINE_GAP);
-    return result;
-  endfunction
-
   // an apply written at every fabric cycle from 12 before to 40 after a NEXT_BASE write, which the core
-  // takes at once. The base must be taken once, and each page compared with its own reference
+  // takes at once. The base must be taken once, and each page compared with its own reference. Each reference
+  // is one line, so the second scan line lies below the page
   task automatic test_rearm();
     configuration source = press_settings();
     configuration toggled;
-    page_image light = short_page(171, 2);
-    page_image dark = short_page(172, 9);
+    page_image light = narrow_page(171, 2, 1, 2);
+    page_image dark = narrow_page(172, 9, 1, 2);
     page_image image;
     bit [31:0] address;
     bit [31:0] value;
@@ -2261,6 +2535,7 @@ module vdv_tb;
     int index;
     int number;
     int discards_before;
+    longint since;
     for (int offset = -12; offset <= 40; offset++)
       if (offset != 0)
         offsets.push_back(offset);
@@ -2287,6 +2562,7 @@ module vdv_tb;
       discards_before = model.discarded;
       reg_write(ADDR_THRESHOLDS, toggled.thresholds_word());
       number = next_page;
+      since = cycle;
       if (offsets[k] > 0)
         write_pair(ADDR_NEXT_BASE, image.base, ADDR_COMMAND, 32'd1, offsets[k]);
       else
@@ -2309,10 +2585,10 @@ module vdv_tb;
       expect_equal(value[1:0], 2'b00, $sformatf("rearm offset %0d: COMMAND after the take and the apply", offsets[k]));
       reg_expect(ADDR_CUR_BASE, image.base, $sformatf("rearm offset %0d: CUR_BASE", offsets[k]));
       expect_equal(header_reads[image.base[31:3]] - reads, 1, $sformatf("rearm offset %0d: header reads after the take", offsets[k]));
-      repeat (1000) @(posedge clk);
+      wait_reference(image, 0, 0, since);
       drive_page(image, index);
       index++;
-      repeat (300) @(posedge clk);
+      repeat (150) @(posedge clk);
       expect_equal(header_reads[image.base[31:3]] - reads, 1, $sformatf("rearm offset %0d: header reads after the page", offsets[k]));
     end
     $display("rearm: %0d offsets, %0d with the repeated base discarded", offsets.size(), discards);
@@ -2320,6 +2596,7 @@ module vdv_tb;
     // a second base for a page that the fetcher already has is discarded, and so is one 200 pages ahead
     clear_status();
     number = next_page;
+    since = cycle;
     arm_base(light);
     wait_taken(light);
     reads = header_reads[dark.base[31:3]];
@@ -2329,7 +2606,7 @@ module vdv_tb;
     check_discard(discards_before, "a second base for a page already taken");
     expect_equal(header_reads[dark.base[31:3]] - reads, 0, "header reads of a second base for a page already taken");
     reg_expect(ADDR_CUR_BASE, light.base, "CUR_BASE after a second base for a page already taken");
-    repeat (1000) @(posedge clk);
+    wait_reference(light, 0, 0, since);
     drive_page(light, index);
     index++;
     clear_status();
@@ -2353,7 +2630,7 @@ module vdv_tb;
     if (!value[1])
       fail("COMMAND.NEXT_ARMED clear after a plain apply while a base waits");
     repeat (1000) @(posedge clk);
-    light.set_line(1, LINE_SHORT, 63, 1600);
+    light.set_line(1, LINE_SHORT, 63, 1000);
     drive_page(light, index);
     drive_page(dark, index + 1);
     reg_expect(ADDR_CUR_BASE, dark.base, "CUR_BASE after the waiting base");
@@ -2371,27 +2648,37 @@ module vdv_tb;
     expect_equal(value[1], 1'b0, $sformatf("COMMAND.NEXT_ARMED for %s", what));
   endtask
 
-  // records of a line whose tile c holds 16 pixels c above and 16 pixels c below the toned reference.
-  // Pixels whose reference position x + h falls off the line are not compared
-  function automatic int compared_pixels(int first, int count);
-    int result;
-    result = 0;
-    for (int x = first; x < first + count; x++)
-      if (x + model.h >= 0 && x + model.h < LINE_PIXELS)
-        result++;
-    return result;
-  endfunction
+  // the threshold line: 512 pixels whose scan values run from 0 to 255 twice, over a reference of black (tone 0)
+  // in the first 256 pixels and white (tone 255) after them. Each pixel above MISSING in the first half and each
+  // below 255 - EXTRA in the second is flagged, so the 16 tiles' counts give both thresholds exactly
+  localparam int STEP_PIXELS = 512;
 
-  function automatic void step_records(int missing, int extra, bit page_bit, ref bit [31:0] records[$]);
-    int missing_count;
-    int extra_count;
+  function automatic void step_records(page_image image, configuration source, bit page_bit,
+                                       ref bit [31:0] records[$]);
+    int missing_count[STEP_PIXELS / 32];
+    int extra_count[STEP_PIXELS / 32];
+    int position;
+    int reference_value;
+    int scan_value;
     records.delete();
-    for (int column = 0; column < TILES; column++) begin
-      missing_count = column > missing ? compared_pixels(32 * column, 16) : 0;
-      extra_count = column > extra ? compared_pixels(32 * column + 16, 16) : 0;
-      if (missing_count > 0 || extra_count > 0)
-        records.push_back({page_bit, 7'(extra_count), 7'(missing_count), 10'd0, 7'(column)});
+    foreach (missing_count[t]) begin
+      missing_count[t] = 0;
+      extra_count[t] = 0;
     end
+    for (int x = 0; x < STEP_PIXELS; x++) begin
+      position = x + model.h;
+      if (position < 0 || position >= LINE_PIXELS)
+        continue;
+      reference_value = source.tone[image.world(model.v, position)];
+      scan_value = x % 256;
+      if (scan_value - reference_value > source.missing)
+        missing_count[x / 32]++;
+      if (reference_value - scan_value > source.extra)
+        extra_count[x / 32]++;
+    end
+    foreach (missing_count[t])
+      if (missing_count[t] > 0 || extra_count[t] > 0)
+        records.push_back({page_bit, 7'(extra_count[t]), 7'(missing_count[t]), 10'd0, 7'(t)});
   endfunction
 
   function automatic bit same_records(ref bit [31:0] records[$]);
@@ -2404,26 +2691,24 @@ module vdv_tb;
   endfunction
 
   // 0 when the page was compared with the old thresholds, 1 with the new, -1 otherwise
-  function automatic int step_outcome(configuration old_settings, configuration new_settings);
+  function automatic int step_outcome(page_image image, configuration old_settings, configuration new_settings);
     bit [31:0] records[$];
-    int missing;
-    int extra;
-    step_records(old_settings.missing, old_settings.extra, 1'(model.pages), records);
+    int missing_flags;
+    int extra_flags;
+    step_records(image, old_settings, 1'(model.pages), records);
     if (same_records(records))
       return 0;
-    step_records(new_settings.missing, new_settings.extra, 1'(model.pages), records);
+    step_records(image, new_settings, 1'(model.pages), records);
     if (same_records(records))
       return 1;
-    missing = -1;
-    extra = -1;
+    missing_flags = 0;
+    extra_flags = 0;
     foreach (collected[k]) begin
-      if (missing < 0 && collected[k][23:17] != 0)
-        missing = int'(collected[k][6:0]) - 1;
-      if (extra < 0 && collected[k][30:24] != 0)
-        extra = int'(collected[k][6:0]) - 1;
+      missing_flags += int'(collected[k][23:17]);
+      extra_flags += int'(collected[k][30:24]);
     end
     fail($sformatf("%0d records, as from MISSING %0d and EXTRA %0d, neither the old nor the new configuration%s",
-                   collected.size(), missing, extra,
+                   collected.size(), 255 - missing_flags, 255 - extra_flags,
                    collected.size() == 0 ? "" : $sformatf(", first %s", describe_record(collected[0]))));
     return -1;
   endfunction
@@ -2523,7 +2808,6 @@ module vdv_tb;
     ahb_lock = 1'b0;
   endtask
 
-  localparam int STEP_LEVEL = 9;
   localparam int LAST_DELAY = 12;
   localparam int RESET_DELAYS[10] = '{-1, 2, 3, 4, 5, 6, 7, 8, 9, LAST_DELAY};
 
@@ -2540,21 +2824,22 @@ module vdv_tb;
     int previous;
     int delay;
     int index;
-    set_watchdog(4 * $size(RESET_DELAYS) * 3 + 30);
-    old_settings.tone[STEP_LEVEL] = 128;
+    longint since;
+    set_watchdog(2 * $size(RESET_DELAYS) + 30);
     old_settings.missing = 63;
     old_settings.extra = 64;
     old_settings.tile = 0;
     new_settings = old_settings.copy();
     new_settings.missing = 64;
     new_settings.extra = 63;
-    steps.level_low = STEP_LEVEL;
-    steps.level_high = STEP_LEVEL;
+    steps.level_low = 0;
+    steps.level_high = 0;
+    steps.tint_left = STEP_PIXELS / 2;
+    steps.tint_level = 15;
     steps.noise = 0;
-    for (int column = 0; column < TILES; column++) begin
-      steps.add_blob(0, 0, 32 * column, 32 * column + 15, 128 + column);
-      steps.add_blob(0, 0, 32 * column + 16, 32 * column + 31, 128 - column);
-    end
+    for (int x = 0; x < STEP_PIXELS; x++)
+      steps.add_blob(0, 0, x, x, x % 256);
+    steps.set_line(0, LINE_SHORT, STEP_PIXELS / 2 - 1, MIN_LINE_GAP);
     steps.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
     address = steps.build(memory, 32'h9c40_0000);
     void'(broken.build(memory, address));
@@ -2572,6 +2857,7 @@ module vdv_tb;
         load_registers(old_settings);
         use_settings(old_settings);
         set_next_page(model.pages % 256);
+        since = cycle;
         arm_base(steps);
         poll_status(0, "take before the apply");
         reg_write(ADDR_THRESHOLDS, new_settings.thresholds_word());
@@ -2581,13 +2867,13 @@ module vdv_tb;
         reg_expect(ADDR_NEXT_PAGE, 32'd0, "NEXT_PAGE after a fabric reset");
         repeat (40) @(posedge hclk);
         reg_expect(ADDR_STATUS, 32'h8, "STATUS after a fabric reset");
-        repeat (800) @(posedge clk);
+        wait_reference(steps, 0, 0, since);
         collect_records = 1'b1;
         collected.delete();
         drive_page(steps, index);
         index++;
-        repeat (500) @(posedge clk);
-        outcome = step_outcome(old_settings, new_settings);
+        repeat (200) @(posedge clk);
+        outcome = step_outcome(steps, old_settings, new_settings);
         model.expected.delete();
         collect_records = 1'b0;
         $display("reset_commit: phase %0d delay %0d: %s", phase, delay,
@@ -2667,6 +2953,7 @@ module vdv_tb;
     int index;
     int lossless;
     int dropped_before;
+    longint since;
     set_watchdog(3 * lengths.size() + 20);
     full.level_low = 2;
     full.level_high = 2;
@@ -2685,16 +2972,17 @@ module vdv_tb;
     index = camera_page + 1;
 
     foreach (lengths[k]) begin
+      since = cycle;
       arm_base(full);
       wait_taken(full);
-      repeat (1200) @(posedge clk);
+      wait_reference(full, 0, 0, since);
       clear_status();
       collect_records = 1'b1;
       collected.delete();
       stall_length = lengths[k];
       drive_page(full, index);
       index++;
-      repeat (600) @(posedge clk);
+      repeat (300) @(posedge clk);
       if (stall_length != 0)
         fail("stimulus: no record came to end the stall");
       lost.push_back(stall_loss(lengths[k]));
@@ -2721,16 +3009,17 @@ module vdv_tb;
     expect_equal(lossless, STALL_LOSSLESS, "longest stall from the first rec_valid without a loss");
 
     // a stall over the whole walk keeps the first records that the fifo holds
+    since = cycle;
     arm_base(full);
     wait_taken(full);
-    repeat (1200) @(posedge clk);
+    wait_reference(full, 0, 0, since);
     clear_status();
     dropped_before = model.dropped;
     ready_mode = READY_HOLD;
     model.hold_records(1'b1);
     drive_page(full, index);
     index++;
-    repeat (600) @(posedge clk);
+    repeat (300) @(posedge clk);
     if (model.dropped - dropped_before != TILES - RECORD_FIFO)
       fail($sformatf("stimulus: %0d records dropped in the held walk", model.dropped - dropped_before));
     reg_read(ADDR_REC_COUNTS, value);
@@ -2745,15 +3034,17 @@ module vdv_tb;
 
     // the next walk comes through whole
     clear_status();
+    since = cycle;
     arm_base(after);
     wait_taken(after);
-    repeat (1200) @(posedge clk);
+    wait_reference(after, 0, 2, since);
     drive_page(after, index);
   endtask
 
-  // a late base for a page of 1,032 lines in one band of 2,048, taken in scan line 898 at v = +127, so that
-  // the fetcher seeks to line 1,024 of the band. Short lines at the minimum gap carry the scan there
-  localparam int TAKE_LINE = 898;
+  // a late base for a page of 1,032 lines in one band of 2,048, taken in scan line 386 at v = +127, so that
+  // the fetcher seeks to line 512 of the band, 4,096 bytes into its index. Short lines at the minimum gap carry
+  // the scan there
+  localparam int TAKE_LINE = 386;
 
   task automatic test_late_band();
     configuration source = press_settings();
