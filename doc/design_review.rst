@@ -57,7 +57,7 @@ records in runs/.
        underruns, and after a core reset only a base armed after it is taken.
      - ``missed_base +then=late_band``: the next base written during the page
        it serves, with the underruns bounded and the next page exact, and a
-       late base that the fetcher seeks into at line 512 of a 2,048-line
+       late base that the fetcher seeks into at line 1,024 of a 2,048-line
        band. ``core_reset``: a base armed before the reset is not used
    * - R4
      - Reference positions off the line or page were read as level 0. A gray

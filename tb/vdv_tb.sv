@@ -1572,15 +1572,15 @@ module vdv_tb;
   task automatic test_fabric_reset();
     configuration source = press_settings();
     configuration later;
-    page_image first = new(61, 24, 20);
+    page_image first = new(61, 20, 16);
     page_image second = new(62, 8, 8);
     bit [31:0] address;
     int worst;
     set_watchdog(60);
     first.truth_at(2, 0, 1);
-    first.truth_at(14, 0, 3);
+    first.truth_at(10, 0, 3);
     first.add_blob(4, 9, 1000, 1005, MISSING_INK);
-    first.add_blob(16, 19, 2000, 2005, EXTRA_INK);
+    first.add_blob(12, 15, 2000, 2005, EXTRA_INK);
     second.constant_truth(0, 2);
     second.add_blob(2, 6, 3300, 3305, MISSING_INK);
     address = first.build(memory, 32'h6064_0000);
@@ -1591,7 +1591,7 @@ module vdv_tb;
     arm_base(second);
     fork
       begin
-        wait_camera(0, 10, 500);
+        wait_camera(0, 7, 500);
         fabric_reset_in_page(later);
       end
     join_none
@@ -1747,8 +1747,8 @@ module vdv_tb;
   // malformed lines and missing markers
   task automatic test_camera();
     configuration source = press_settings();
-    page_image first = new(91, 36, 34);
-    page_image second = new(92, 10, 10);
+    page_image first = new(91, 42, 40);
+    page_image second = new(92, 8, 8);
     page_image later[$];
     bit [31:0] address;
     int worst;
@@ -1777,14 +1777,14 @@ module vdv_tb;
     first.add_blob(3, 3, 3200, 3231, MISSING_INK);
     first.add_blob(12, 12, 2000, 2039, EXTRA_INK);
     first.add_blob(15, 15, 480, 499, EXTRA_INK);
-    first.add_blob(32, 33, 1300, 1309, MISSING_INK);
+    first.add_blob(34, 38, 1300, 1305, MISSING_INK);
     second.quirks = 1'b1;
     second.band_shift = 1;
     second.constant_truth(1, -2);
-    second.set_line(9, LINE_SHORT, 1000, 86);
+    second.set_line(7, LINE_SHORT, 1000, 86);
     second.add_blob(0, 0, 600, 639, MISSING_INK);
-    second.add_blob(4, 8, 3000, 3005, EXTRA_INK);
-    second.add_blob(9, 9, 2100, 2131, EXTRA_INK);
+    second.add_blob(3, 6, 3000, 3005, EXTRA_INK);
+    second.add_blob(7, 7, 2100, 2131, EXTRA_INK);
     address = first.build(memory, 32'h3c2c_0000);
     void'(second.build(memory, address));
     start_pages(source, first, 1'b0, worst);
@@ -1800,10 +1800,10 @@ module vdv_tb;
   task automatic test_regs();
     configuration source = press_settings();
     configuration loose;
-    page_image disabled = new(101, 40, 3);
+    page_image disabled = new(101, 40, 2);
     page_image first = new(102, 16, 12);
     page_image wrong = new(103, 40, 8);
-    page_image second = new(104, 40, 6);
+    page_image second = new(104, 40, 4);
     bit [31:0] address;
     bit [31:0] value;
     bit [31:0] words[$];
@@ -1812,7 +1812,7 @@ module vdv_tb;
     set_watchdog(48);
     first.add_blob(5, 10, 1800, 1805, MISSING_INK);
     first.add_blob(9, 11, 200, 205, EXTRA_INK);
-    second.add_blob(1, 4, 3500, 3505, MISSING_INK);
+    second.add_blob(1, 3, 3500, 3505, MISSING_INK);
     disabled.ignored = 1'b1;
     address = first.build(memory, 32'h00d0_0000);
     address = wrong.build(memory, address);
@@ -3041,10 +3041,9 @@ module vdv_tb;
     drive_page(after, index);
   endtask
 
-  // a late base for a page of 1,032 lines in one band of 2,048, taken in scan line 386 at v = +127, so that
-  // the fetcher seeks to line 512 of the band, 4,096 bytes into its index. Short lines at the minimum gap carry
-  // the scan there
-  localparam int TAKE_LINE = 386;
+  // a late base for a page of 1,032 lines in one band of 2,048, taken in scan line 898 at v = +127, so that
+  // the fetcher seeks to line 1,024 of the band. Short lines at the minimum gap carry the scan there
+  localparam int TAKE_LINE = 898;
 
   task automatic test_late_band();
     configuration source = press_settings();
