@@ -933,9 +933,14 @@ their names in runs/.
      - 2,061
      - testbench ``axi +latency=64``
    * - testbench, all twelve runs
-     - pass, 35 s of Verilator time when run alone, 50 s on the loaded
-       build machine
-     - the bench alone, and the complete sign-off run of the converged route
+     - pass, 1.35 million simulated cycles and 37.6 s of Verilator time on
+       the loaded build machine, against 1.98 million cycles and 53 s on
+       ``74b50d6``
+     - sign-off bench check on ``51d12a1`` and on ``74b50d6``
+   * - margin of the first compared line at a page start, by the render
+       bound
+     - 100 cycles at v = +10, against at least 48
+     - testbench ``page_carry`` on ``51d12a1``
    * - line and branch coverage
      - 99.9% and 99.7%
      - sign-off function run in CI, ``e8d5966``

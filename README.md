@@ -119,14 +119,19 @@ Open:
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
 the lowest `H_OFFSETS` setting. A zero-delay RTL
 simulation cannot show a peer flag changing inside a setup window, so the
-fix for review row R26 rests on the cycle counts in the specification. The
-bench does not time the fetcher, so the page that starts at v = +10 in
-`page_carry` relies on about 150 cycles of margin in rendering its first
-needed line. Page numbers wrapping past 255 and a `NEXT_PAGE` write during
-a core reset are not covered. `build/flow/synth.sdc` holds the checkout's
+fix for review row R26 rests on the cycle counts in the specification. A
+page that starts 256 pages after the fetcher's last take, with no base
+written in between, is tracked and compared against the lines that the
+page with the same 8-bit number left in the ring, where the interface allows
+only underruns. The bench case `page_alias` shows it outside the sign-off
+runs, and it is listed in signoff/pending. The page-start margin that
+`page_carry` checks (100 cycles at v = +10, against the specification's 48)
+is timed by the render bound of 512 + R cycles from the AXI4 read data, not
+by the renderer's own speed. `build/flow/synth.sdc` holds the checkout's
 absolute path, so make redoes synthesis and every later stage in a copy of
-the project. The bench's twelve runs take 35 s alone and
-50 s on the loaded build machine, against the command's 40 s budget. The
+the project. The bench's twelve runs took 37.6 s in the sign-off run of
+`51d12a1`, against the command's 40 s budget, and this figure moves with the
+load on the build machine. The
 layout picture is drawn from the DEF by KLayout and shows a white strip at
 the notch's inner edge that is not part of the layout.
 
