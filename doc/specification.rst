@@ -507,6 +507,10 @@ reset can arrive after it. When a core reset ends, the registers request a
 fresh copy of the configuration, without an armed base, and the core accepts
 no page until that copy has been committed. The arm bit in the fabric is held
 clear while the core is in reset, so a base written then is not armed.
+``NEXT_PAGE`` returns to 0 with a core reset and ignores writes until
+``STATUS.CORE_RESET`` reads 0 again, because pages are numbered from 0 after
+the reset. A page number written during the reset is lost, so software that
+skips pages writes ``NEXT_PAGE`` only once it has seen the core running.
 
 Configuration apply
 ~~~~~~~~~~~~~~~~~~~
@@ -797,6 +801,22 @@ it is issued. Five outstanding bursts of 8 beats are the same 40 beats, so they
 sustain half a beat per cycle at a latency of 80 cycles. The goal of 64 cycles
 leaves 16 cycles for the fetcher's issue delay and the changes of line.
 
+A page that starts at a large v is the tightest case for the ring. Its first
+scan line compares reference line v, which is rendered in the slot that the
+old page's last scan line frees when it becomes the next scan line. The new
+page's first beat comes at the earliest 87 + 2,047 + 87 = 2,221 cycles after
+the last beat of the old page's second-to-last line, while a 1,536-run line
+needs the freeing, the read latency and up to 2,048 cycles of rendering. At
+the nominal read latency that line must be ready at least 48 cycles before
+the page's first beat: 32 cycles for the read latency of up to 64 cycles for
+which the rate holds, and 16 for the renderer's change of line and the ready
+flag, which the bound of 512 + R leaves out. The testbench's ``page_carry``
+run times this margin at the AXI4 port and reports the least one as ``FIGURE
+page_start_margin N``. It takes a line as ready 512 + R cycles after its
+index entry and first run have arrived, later where a run arrives too late
+for that, and no earlier than 512 + R cycles after the line rendered before
+it on the page.
+
 The testbench's workload run reports the rate as ``FIGURE line_cycles N``,
 measured at the AXI4 port as the longest interval between the first run-record
 reads of consecutive 1,536-run lines while the ring has free slots, with the
@@ -913,9 +933,14 @@ their names in runs/.
      - 2,061
      - testbench ``axi +latency=64``
    * - testbench, all twelve runs
-     - pass, 35 s of Verilator time when run alone, 50 s on the loaded
-       build machine
-     - the bench alone, and the complete sign-off run of the converged route
+     - pass, 1.35 million simulated cycles and 37.6 s of Verilator time on
+       the loaded build machine, against 1.98 million cycles and 53 s on
+       ``74b50d6``
+     - sign-off bench check on ``51d12a1`` and on ``74b50d6``
+   * - margin of the first compared line at a page start, by the render
+       bound
+     - 100 cycles at v = +10, against at least 48
+     - testbench ``page_carry`` on ``51d12a1``
    * - line and branch coverage
      - 99.9% and 99.7%
      - sign-off function run in CI, ``e8d5966``
