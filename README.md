@@ -103,7 +103,10 @@ Open:
   round on the routed database.
 - The routed ECO stage (`make route-eco`) is being rebuilt as rounds with
   locked legalization. It is not in the committed flow, and the electrical
-  repair on extracted parasitics waits for it.
+  repair on extracted parasitics waits for it. The committed
+  `flow/scripts/route_eco.tcl` does not yet take its input, parasitics, edits
+  and output from the environment, so `make eco-round-1` stops at once; the
+  first round ran on a copy of the stage that does.
 - The three faults of the routed check cannot pass their clean copy while
   the routed check fails (pending).
 - The 87.5 MHz revision: one ECO round on the baseline layout, no complete
