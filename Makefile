@@ -39,16 +39,22 @@ $(eval $(call fingerprint,pdn,flow/scripts/pdn.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,global_place,flow/scripts/global_place.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_place,flow/scripts/detail_place.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,report,flow/scripts/report_timing.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,image,flow/scripts/layout_image.py))
 
 # run-time views of the sram
-$(VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
+SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(eval $(call fingerprint,sram_lef,$(SRAM_LEF)))
+$(eval $(call fingerprint,sram_lib,$(SRAM_LIB)))
+
+$(VIEWS)/$(SRAM).lef: $(BUILD)/hash/sram_lef.md5
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_LEF) > $@
 
 # the liberty's 0.04 ns pin slew stops repair; the sdc sets the limit that the pin drivers meet
-$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(BUILD)/hash/sram_lib.md5
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04;/d' $< > $@
+	sed '/max_transition *: *0\.04;/d' $(SRAM_LIB) > $@
 
 views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 
@@ -62,7 +68,7 @@ $(ORFS_RESULTS)/1_synth.odb: $(BUILD)/hash/synth.md5 $(VIEWS)/$(SRAM).lef $(VIEW
 	  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath flow/synth.sdc) \
 	  VIEWS=$(abspath $(VIEWS)) synth
 
-$(BUILD)/1_synth.odb $(BUILD)/synth.v: $(ORFS_RESULTS)/1_synth.odb
+$(BUILD)/1_synth.odb $(BUILD)/synth.v &: $(ORFS_RESULTS)/1_synth.odb
 	cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 
@@ -85,13 +91,13 @@ $(BUILD)/5_pdn.odb: $(BUILD)/4_sram_io.odb $(BUILD)/hash/pdn.md5
 $(BUILD)/6_global.odb: $(BUILD)/5_pdn.odb $(BUILD)/hash/global_place.md5
 	$(call stage,global_place)
 
-$(BUILD)/placed.odb: $(BUILD)/6_global.odb $(BUILD)/hash/detail_place.md5
+$(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/6_global.odb $(BUILD)/hash/detail_place.md5
 	$(call stage,detail_place)
 
 $(BUILD)/reports/timing_%.rpt: $(BUILD)/placed.odb $(BUILD)/hash/report.md5
 	CORE_PERIOD=$* $(OPENROAD) flow/scripts/report_timing.tcl > $(BUILD)/logs/report_$*.log 2>&1
 
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/scripts/layout_image.py
+$(BUILD)/placed.png: $(BUILD)/placed.def $(BUILD)/hash/image.md5
 	klayout -b -r flow/scripts/layout_image.py
 
 floorplan: $(BUILD)/5_pdn.odb
@@ -161,7 +167,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(B
 $(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/$(SRAM).lef $(BUILD)/hash/gds.md5
 	klayout -b -r flow/scripts/stream_gds.py > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/stream_gds.log; exit 1; }
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/scripts/layout_image.py
+$(BUILD)/final.png: $(BUILD)/final.def $(BUILD)/hash/image.md5
 	LAYOUT_STAGE=final klayout -b -r flow/scripts/layout_image.py
 
 scan: $(BUILD)/scanned.odb
