@@ -149,12 +149,11 @@ proc place_along {names layer x0 y0 dx dy} {
   }
 }
 
+# sorted by name, since get_ports returns handles whose order changes from run to run
 proc ports_like {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
   return $names
 }
