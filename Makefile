@@ -15,7 +15,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/vdv/base
 
 export BUILD THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all ci flow-checks signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow \
+.PHONY: all ci placed-floorplan signoff-function power-sources views synth floorplan place check-floorplan early image clean-flow \
   scan cts route route-eco final
 all: place
 
@@ -113,13 +113,12 @@ check-floorplan:
 early: $(BUILD)/placed.odb
 	signoff run signoff/vdv.toml --early $(BUILD)/placed.odb
 
-# every part runs, and any failure fails ci; the function checks and the flow go side by side
-ci:
-	$(MAKE) views
-	$(MAKE) -k -j2 signoff-function flow-checks
+# every part runs, and any failure fails ci. The function checks go beside the flow, and the early run beside
+# the floorplan check
+ci: views
+	$(MAKE) -k -j3 signoff-function early placed-floorplan
 
-flow-checks:
-	$(MAKE) early
+placed-floorplan: $(BUILD)/placed.odb
 	$(MAKE) check-floorplan
 
 signoff-function: views
