@@ -168,8 +168,9 @@ notch, about 1,780 x 1,112 um, holds the camera receiver. The camera pins and
 ``clk`` are on the notch's inner vertical edge near its top end, so the
 receiver's output registers belong against that edge. The AXI4 pins are on the
 top edge above the fetcher, and the AHB-Lite, record, scan, ``test_mode``,
-``hclk`` and both reset pins are on the left edge. The pin order is fixed by
-the block's pin placement and is given in the hand-off LEF.
+``hclk`` and both reset pins are on the left edge. Each bus has its bits in
+index order, from the top end of a vertical edge and from the left end of the
+top edge, and the hand-off LEF gives every pin's position.
 
 Scan
 ----
