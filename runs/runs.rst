@@ -120,3 +120,14 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+   * - `Reproducible build and CI time <reproducible-build.rst>`_
+     - ``68deaf1``
+     - detailed placement, and ``.ci/run`` on ``50d65aa``
+     - +2.162
+     - +1.900
+     - 0
+     - -0.100
+     -
+     -
+     - 49,075
+     - 2.74

@@ -117,30 +117,44 @@ Open:
 - The 87.5 MHz ECO revision.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
-the lowest `H_OFFSETS` setting. A zero-delay RTL
-simulation cannot show a peer flag changing inside a setup window, so the
-fix for review row R26 rests on the cycle counts in the specification. The
-bench does not time the fetcher, so the page that starts at v = +10 in
-`page_carry` relies on about 150 cycles of margin in rendering its first
-needed line. Page numbers wrapping past 255 and a `NEXT_PAGE` write during
-a core reset are not covered. `build/flow/synth.sdc` holds the checkout's
-absolute path, so make redoes synthesis and every later stage in a copy of
-the project. The bench's twelve runs take 35 s alone and
-50 s on the loaded build machine, against the command's 40 s budget. The
-layout picture is drawn from the DEF by KLayout and shows a white strip at
-the notch's inner edge that is not part of the layout.
+the lowest `H_OFFSETS` setting. A zero-delay RTL simulation cannot show a
+peer flag changing inside a setup window, so the fix for review row R26
+rests on the cycle counts in the specification. The bench does not time the
+fetcher, so the page that starts at v = +10 in `page_carry` relies on about
+150 cycles of margin in rendering its first needed line. Page numbers
+wrapping past 255 and a `NEXT_PAGE` write during a core reset are not
+covered. The floorplan used to place the bits of each bus in an order that
+changed from run to run, so the converged route and the flow of `e8d5966`
+each have an order that a rebuild does not repeat. Each bus is now placed
+in bit order, and two builds gave identical databases through global
+placement, but that placement has not been routed. The bench's twelve runs
+take 35 s alone and 44 to 60 s on the loaded build machine, against the
+command's 40 s budget. In the clean-clone CI run of `50d65aa`, the mutants
+check left control mutant 92 (`u_cdc.u_status_ack_sync.stage2` never reset)
+as a survivor, 19 of 20, where a run of the same RTL and bench under a
+lighter load had set it aside. The layout picture is drawn from the DEF by
+KLayout and shows a white strip at the notch's inner edge that is not part
+of the layout.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks, synthesis and the flow to detailed
-placement, `signoff run --early` on the placed database, and the floorplan
-check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
-`make route` and `make final` (each stage redone only when its inputs
-change), `make route-eco` (the routed ECO stage, not yet converging), `make check-floorplan`, `make early`, `make image`, `make
-power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`
-and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
-command and the project's own checks. Results go to `build/`, which is never committed.
+The test command is `make ci`, which `.ci/run` calls after installing what
+it needs. The sign-off command's lock, design, bench, coverage and mutants
+checks start at once, beside synthesis and the flow to detailed placement,
+which fails on an unconstrained endpoint or an unconnected supply. On the
+placed database, `signoff run --early` and the floorplan check then run
+side by side. In a clean clone of `50d65aa`, `.ci/run` passed in 66 minutes
+on the shared build machine at a load of 12 to 43 (22 on average) on its 15
+cores. The function checks set that time, and the flow ended 19 minutes
+before them (run record [Reproducible build and CI
+time](runs/reproducible-build.rst)). Other targets: `make synth`, `make
+place`, `make scan`, `make cts`, `make route` and `make final` (each stage
+redone only when its inputs change), `make route-eco` (the routed ECO
+stage, not yet converging), `make check-floorplan`, `make early`, `make
+image`, `make power-sources`, `make x-after-reset`, `make scan-shift`,
+`make check-routed` and `make signoff`, which rebuilds the layout to GDS
+and runs the sign-off command and the project's own checks. Results go to
+`build/`, which is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
