@@ -21,12 +21,15 @@ bit order gives, and a build in this run had another order again::
    ahb_haddr[3]   converged route 2006.34 um   this run's first build 1995.46 um
 
 The stage now sorts the names, so each bus is placed in bit order from the
-top end of a vertical edge and from the left end of the top edge. Two
-builds of ``68deaf1`` gave byte-identical databases from synthesis through
-global placement (``6_global.odb`` 3924a28f in both). The global placement
-of the first build of this run, with its own pin order, diverged and went
-back to its snapshot at 0.193 overflow. The build in bit order reached
-0.0998 overflow with no divergence.
+top end of a vertical edge and from the left end of the top edge. Two builds
+of ``68deaf1`` and the clean clone of ``50d65aa``, in another checkout, gave
+byte-identical databases from synthesis through global placement
+(``6_global.odb`` 3924a28f in all three), and the build folder and the clone
+also the same ``placed.odb``. Only ``synth.v`` differs, because its source
+attributes name the checkout's path. The global placement of the first build
+of this run, with its own pin order, diverged and went back to its snapshot
+at 0.193 overflow. The build in bit order reached 0.0998 overflow with no
+divergence.
 
 .. list-table::
    :header-rows: 1
@@ -109,14 +112,20 @@ CI time
      -
      - 66.2 min, passed
 
-The function checks set the time of CI. They start at once, beside the
-flow, and the flow ends about 19 minutes before them. Their cost is three
-Verilator builds of the bench (bench, coverage and mutants), each with two
-C++ files of 8.2 and 8.6 MB from ``vdv_tb``. Running the early check beside
-the floorplan check saves about 20 s, and an early check on the globally
-placed database would save the 21 s of detailed placement but judges the
-taps only on the cells that lie on a row (53,102 of 53,770 in the first
-build of this run), so CI keeps the placed database.
+The function checks set the time of CI. They start at once, beside the flow,
+and the flow ends about 19 minutes before them. Their cost is three
+Verilator builds of the bench (bench, coverage and mutants). Verilator
+inlines every task of the test program into the coroutine of its ``initial``
+block, which comes out as one C++ function of 118,817 lines (and a second of
+115,362). That file alone took 1,847 s of CPU at -O1 and 3.5 GB, compiled by
+itself at a load of 4 to 10, so no build of this bench ends before those 31
+minutes and the Verilator run ahead of them, however the Makefile orders the
+work. Marking the tasks ``no_inline_task`` is refused by Verilator, because
+they use the bench's module variables. Running the early check beside the
+floorplan check saves about 20 s, and an early check on the globally placed
+database would save the 21 s of detailed placement but judges the taps only
+on the cells that lie on a row (53,102 of 53,770 in the first build of this
+run), so CI keeps the placed database.
 
 Failed or unchecked: the first CI attempt of this run lost its global
 placement to a signal from outside the run. In ``.ci/run`` the mutants check

@@ -126,8 +126,9 @@ wrapping past 255 and a `NEXT_PAGE` write during a core reset are not
 covered. The floorplan used to place the bits of each bus in an order that
 changed from run to run, so the converged route and the flow of `e8d5966`
 each have an order that a rebuild does not repeat. Each bus is now placed
-in bit order, and two builds gave identical databases through global
-placement, but that placement has not been routed. The bench's twelve runs
+in bit order, and builds in two checkouts gave identical databases through
+detailed placement, but that placement has not been routed. `synth.v` still
+names the checkout's path in its source attributes. The bench's twelve runs
 take 35 s alone and 44 to 60 s on the loaded build machine, against the
 command's 40 s budget. In the clean-clone CI run of `50d65aa`, the mutants
 check left control mutant 92 (`u_cdc.u_status_ack_sync.stage2` never reset)
@@ -145,8 +146,9 @@ which fails on an unconstrained endpoint or an unconnected supply. On the
 placed database, `signoff run --early` and the floorplan check then run
 side by side. In a clean clone of `50d65aa`, `.ci/run` passed in 66 minutes
 on the shared build machine at a load of 12 to 43 (22 on average) on its 15
-cores. The function checks set that time, and the flow ended 19 minutes
-before them (run record [Reproducible build and CI
+cores. The function checks set that time, mostly through the C++ compile of
+the bench, whose inlined test program alone takes 31 CPU minutes, and the
+flow ended 19 minutes before them (run record [Reproducible build and CI
 time](runs/reproducible-build.rst)). Other targets: `make synth`, `make
 place`, `make scan`, `make cts`, `make route` and `make final` (each stage
 redone only when its inputs change), `make route-eco` (the routed ECO
