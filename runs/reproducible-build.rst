@@ -5,8 +5,8 @@ Two builds of the same commit should give the same databases, and a copy of
 the project with its build folder should rebuild nothing. Neither held
 before this run. The runs here are ``make place`` in the build folder, a
 second global placement in a scratch folder beside it, a copy of the
-project, and ``.ci/run`` in a clean clone of ``50d65aa``, all at 8 threads
-on the shared 15-core build machine.
+project, and ``.ci/run`` in clean clones of ``50d65aa`` and ``99c3d15``, all
+at 8 threads on the shared 15-core build machine.
 
 Pin order
 ---------
@@ -22,14 +22,14 @@ bit order gives, and a build in this run had another order again::
 
 The stage now sorts the names, so each bus is placed in bit order from the
 top end of a vertical edge and from the left end of the top edge. Two builds
-of ``68deaf1`` and the clean clone of ``50d65aa``, in another checkout, gave
-byte-identical databases from synthesis through global placement
-(``6_global.odb`` 3924a28f in all three), and the build folder and the clone
-also the same ``placed.odb``. Only ``synth.v`` differs, because its source
-attributes name the checkout's path. The global placement of the first build
-of this run, with its own pin order, diverged and went back to its snapshot
-at 0.193 overflow. The build in bit order reached 0.0998 overflow with no
-divergence.
+of ``68deaf1`` and the clean clones of ``50d65aa`` and ``99c3d15``, in other
+checkouts, gave byte-identical databases from synthesis through global
+placement (``6_global.odb`` 3924a28f in all four), and the build folder and
+both clones also the same ``placed.odb`` (a49fa97f). Only ``synth.v``
+differs, because its source attributes name the checkout's path. The global
+placement of the first build of this run, with its own pin order, diverged
+and went back to its snapshot at 0.193 overflow. The build in bit order
+reached 0.0998 overflow with no divergence.
 
 .. list-table::
    :header-rows: 1
@@ -83,37 +83,47 @@ CI time
 
    * - stage
      - ``make place``, load 9 to 21
-     - ``.ci/run``, load 12 to 43
+     - ``.ci/run`` of ``50d65aa``, load 12 to 43
+     - ``.ci/run`` of ``99c3d15``, load 6 to 26
    * - synthesis
      - 1.7 min
      - 3.1 min
+     - 2.7 min
    * - floorplan, scan, SRAM drivers, power grid
      - 0.8 min
+     - 1.1 min
      - 1.1 min
    * - global placement
      - 24.3 min (a second one beside it)
      - 37.7 min
+     - 29.3 min
    * - detailed placement
      - 21 s
      - 21 s
+     - 25 s
    * - early check and floorplan check, side by side
      - 2.5 min and 22 s, each alone at load 7
      - 5.2 min
+     - 4.5 min
    * - lock, design, bench
      -
-     - 51 min (11 min of it Verilator, 39 min the C++ compile)
+     - 51 min (11 min Verilator, 39 min C++ compile)
+     - 40.2 min (7.8 min Verilator, 32.2 min C++ compile)
    * - coverage
      -
      - 53.5 min
+     - 43.7 min
    * - mutants
      -
-     - 66.1 min, the last 7 min of it the mutant runs
+     - 66.1 min, the last 7 min the mutant runs (19 of 20 in control)
+     - 52.2 min, the last 5 min the mutant runs (20 of 20 in control)
    * - whole run
      -
      - 66.2 min, passed
+     - 52.3 min, passed
 
 The function checks set the time of CI. They start at once, beside the flow,
-and the flow ends about 19 minutes before them. Their cost is three
+and the flow ended 19 and 14 minutes before them. Their cost is three
 Verilator builds of the bench (bench, coverage and mutants). Verilator
 inlines every task of the test program into the coroutine of its ``initial``
 block, which comes out as one C++ function of 118,817 lines (and a second of
@@ -128,10 +138,10 @@ on the cells that lie on a row (53,102 of 53,770 in the first build of this
 run), so CI keeps the placed database.
 
 Failed or unchecked: the first CI attempt of this run lost its global
-placement to a signal from outside the run. In ``.ci/run`` the mutants check
-passed with 19 of 20 control mutants, where an earlier run of the same RTL
-and bench had 20 of 20. Mutant 92 (``u_cdc.u_status_ack_sync.stage2`` is
-never reset) was set aside there and left a survivor here, under a heavier
-load. The bench runs took 60 s against the command's 40 s budget. CI was not
-timed on an idle machine, and the placement in bit order has not been
-routed.
+placement to a signal from outside the run. In ``.ci/run`` of ``50d65aa``
+the mutants check passed with 19 of 20 control mutants, where the function
+checks before it and the clone of ``99c3d15`` had 20 of 20. Mutant 92
+(``u_cdc.u_status_ack_sync.stage2`` is never reset) was set aside or proved
+there and left a survivor at the heaviest load. The bench runs took 44 to 60
+s against the command's 40 s budget. CI was not timed on an idle machine,
+and the placement in bit order has not been routed.

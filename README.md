@@ -126,16 +126,16 @@ wrapping past 255 and a `NEXT_PAGE` write during a core reset are not
 covered. The floorplan used to place the bits of each bus in an order that
 changed from run to run, so the converged route and the flow of `e8d5966`
 each have an order that a rebuild does not repeat. Each bus is now placed
-in bit order, and builds in two checkouts gave identical databases through
+in bit order, and builds in three checkouts gave identical databases through
 detailed placement, but that placement has not been routed. `synth.v` still
 names the checkout's path in its source attributes. The bench's twelve runs
 take 35 s alone and 44 to 60 s on the loaded build machine, against the
-command's 40 s budget. In the clean-clone CI run of `50d65aa`, the mutants
-check left control mutant 92 (`u_cdc.u_status_ack_sync.stage2` never reset)
-as a survivor, 19 of 20, where a run of the same RTL and bench under a
-lighter load had set it aside. The layout picture is drawn from the DEF by
-KLayout and shows a white strip at the notch's inner edge that is not part
-of the layout.
+command's 40 s budget. In the clean-clone CI run of `50d65aa`, at the
+heavier load, the mutants check left control mutant 92
+(`u_cdc.u_status_ack_sync.stage2` never reset) as a survivor, 19 of 20,
+where two other runs of the same RTL and bench set it aside or proved it.
+The layout picture is drawn from the DEF by KLayout and shows a white strip
+at the notch's inner edge that is not part of the layout.
 
 ## Building and testing
 
@@ -144,11 +144,12 @@ it needs. The sign-off command's lock, design, bench, coverage and mutants
 checks start at once, beside synthesis and the flow to detailed placement,
 which fails on an unconstrained endpoint or an unconnected supply. On the
 placed database, `signoff run --early` and the floorplan check then run
-side by side. In a clean clone of `50d65aa`, `.ci/run` passed in 66 minutes
-on the shared build machine at a load of 12 to 43 (22 on average) on its 15
-cores. The function checks set that time, mostly through the C++ compile of
-the bench, whose inlined test program alone takes 31 CPU minutes, and the
-flow ended 19 minutes before them (run record [Reproducible build and CI
+side by side. In a clean clone of `99c3d15`, `.ci/run` passed in 52 minutes
+on the shared build machine at a load of 6 to 26 (18 on average) on its 15
+cores, and a clone of `50d65aa` in 66 minutes at 22. The function checks
+set that time, mostly through the 32-minute C++ compile of the bench, whose
+inlined test program alone takes 31 CPU minutes, and the flow ended 14
+minutes before them (run record [Reproducible build and CI
 time](runs/reproducible-build.rst)). Other targets: `make synth`, `make
 place`, `make scan`, `make cts`, `make route` and `make final` (each stage
 redone only when its inputs change), `make route-eco` (the routed ECO
