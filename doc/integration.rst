@@ -372,8 +372,9 @@ by flow/scripts/pin_order.tcl, and sign-off holds the committed copy equal to
 the rebuilt one. Edges are named ``left``, ``top``, ``right``, ``notch_top``
 (the notch's horizontal edge), ``notch_side`` (its inner vertical edge) and
 ``bottom``. Pins are numbered along each edge from its lower or left end, and
-the position is the centre of the pin along the edge, in um. Both revisions
-have this pin order.
+the position is the centre of the pin along the edge, in um. Each bus has
+its bits in index order, from the top end of a vertical edge and from the left
+end of the top edge. Both revisions have this pin order.
 
 .. include:: pin_order.txt
    :literal:

@@ -142,6 +142,17 @@ of the synthesized netlist.
      - 0, 3 antenna nets
      - 49,067
      - 2.74
+   * - `Reproducible build and CI time <reproducible-build.rst>`_
+     - ``68deaf1``
+     - detailed placement, and ``.ci/run`` on ``50d65aa``
+     - +2.162
+     - +1.900
+     - 0
+     - -0.100
+     -
+     -
+     - 49,075
+     - 2.74
    * - `ECO analysis at 11.428 ns <eco-analysis.rst>`_
      - ``3da8cf5`` RTL, ``e8d5966`` flow, no ECO
      - routed base, timed at the ECO period

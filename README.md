@@ -134,24 +134,44 @@ their port budgets count from clock arrivals on bare wires. On the baseline
 layout that read port paths about 0.49 ns better than the sign-off command
 (ECO analysis). The flow's own extraction uses the platform's nominal rules,
 where the sign-off command uses the kit's maximum and minimum RC, so routed
-setup in the flow reads 0.6 to 0.9 ns above the sign-off figure.
+setup in the flow reads 0.6 to 0.9 ns above the sign-off figure. The floorplan used to place the bits of each bus in an order that
+changed from run to run, so the converged route, the flow of `e8d5966` and
+the hold-margin layout each have an order that a rebuild does not repeat, and
+doc/pin_order.txt holds the baseline's. Each bus is now placed in bit order,
+and builds in three checkouts gave identical databases through detailed
+placement, but that placement has not been routed. `synth.v` still names the
+checkout's path in its source attributes, while `1_synth.odb` is identical.
+In the clean-clone CI run of `50d65aa`, at the heavier load, the mutants
+check left control mutant 92 (`u_cdc.u_status_ack_sync.stage2` never reset)
+as a survivor, 19 of 20, where other runs of the same RTL and bench set it
+aside or proved it equivalent.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks, synthesis and the flow to detailed
-placement, `signoff run --early` on the placed database, and the floorplan
-check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
-`make route` and `make final` (each stage redone only when its inputs
-change), `make route-eco` (the routed ECO stage, not yet converging), `make check-floorplan`, `make early`, `make image`, `make
-power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`,
-`make handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC
-of one revision, read back and checked, in build/handoff/),
-`make eco-round-N` (an ECO round of the 87.5 MHz revision into build/eco/),
-`make eco-equiv-N` (the sign-off equivalence checks on a round),
-`make eco-touch-count` and `make signoff`, which rebuilds the layout to GDS,
-builds the hand-off views and runs the sign-off command and the project's own
-checks. Results go to `build/`, which is never committed.
+The test command is `make ci`, which `.ci/run` calls after installing what
+it needs. The sign-off command's lock, design, bench, coverage and mutants
+checks start at once, beside synthesis and the flow to detailed placement,
+which fails on an unconstrained endpoint or an unconnected supply. On the
+placed database, `signoff run --early` and the floorplan check then run
+side by side. In a clean clone of `99c3d15`, before the bench's faster
+build, `.ci/run` passed in 52 minutes on the shared build machine at a load
+of 6 to 26 (18 on average) on its 15 cores; the bench's C++ compile set that
+time (run record [Reproducible build and CI
+time](runs/reproducible-build.rst)). The bench now builds in seconds, and
+CI_TIME_PLACEHOLDER
+
+Other targets: `make synth`, `make place`, `make scan`, `make cts`, `make
+route` and `make final` (each stage redone only when its inputs change),
+`make route-eco` (the routed ECO stage, not in the flow yet), `make
+check-floorplan`, `make early`, `make image`, `make power-sources`, `make
+x-after-reset`, `make scan-shift`, `make check-routed`, `make handoff` (GDS,
+LEF, Liberty at three corners, netlists, SPEF and SDC of one revision, read
+back and checked, in build/handoff/), `make eco-round-N` (an ECO round of the
+87.5 MHz revision into build/eco/), `make eco-equiv-N` (the sign-off
+equivalence checks on a round), `make eco-touch-count` and `make signoff`,
+which rebuilds the layout to GDS, builds the hand-off views and runs the
+sign-off command and the project's own checks. Results go to `build/`, which
+is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
