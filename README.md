@@ -157,8 +157,10 @@ side by side. In a clean clone of `99c3d15`, before the bench's faster
 build, `.ci/run` passed in 52 minutes on the shared build machine at a load
 of 6 to 26 (18 on average) on its 15 cores; the bench's C++ compile set that
 time (run record [Reproducible build and CI
-time](runs/reproducible-build.rst)). The bench now builds in seconds, and
-CI_TIME_PLACEHOLDER
+time](runs/reproducible-build.rst)). The bench now builds in seconds, and a
+clean clone of `23be773` passed `.ci/run` with an empty HOME in 29 minutes.
+The function checks took 14 of them, and the flow to detailed placement with
+its two checks the rest.
 
 Other targets: `make synth`, `make place`, `make scan`, `make cts`, `make
 route` and `make final` (each stage redone only when its inputs change),
