@@ -35,7 +35,10 @@ nothing else
 `clk` tree's level-1 net, which reaches 14 leaf buffers over 2.3 mm, routed
 slower there. SRAMs 4 to 7 are clocked up to 1.26 ns late, four SRAM inputs
 miss hold at tt by up to 0.102 ns, and 34 slew limits at ss are missed
-(worst 2.8 ns). Every miss is listed in signoff/pending.
+(worst 2.8 ns). Every miss is listed in signoff/pending. Since that run the floorplan also
+places each bus's pins in bit order (`68deaf1`), which changes the layout
+from placement on; the flow as committed has run only through detailed
+placement (in CI), so none of the routed figures above is from it.
 
 The 87.5 MHz revision is built as ECO rounds on the base's routed database
 (`make eco-round-1`). On the baseline layout the first round added 12 hold
