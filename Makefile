@@ -133,7 +133,9 @@ $(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,extract,flow/scripts/extract.tcl $(STAGE_COMMON)))
-$(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/clock_report.tcl \
+  flow/scripts/settings.tcl $(FUNC_SDC)))
+$(eval $(call fingerprint,report_routed,flow/scripts/report_routed.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,gds,flow/scripts/stream_gds.py))
 
@@ -149,13 +151,18 @@ $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
 	$(call stage,detail_route)
 
-$(BUILD)/routed.spef: $(BUILD)/routed.odb $(BUILD)/hash/extract.md5
-	EXTRACT_STAGE=routed $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_routed.log; exit 1; }
+$(BUILD)/routed.spef $(BUILD)/route_eco.spef: $(BUILD)/%.spef: $(BUILD)/%.odb $(BUILD)/hash/extract.md5
+	EXTRACT_STAGE=$* $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_$*.log; exit 1; }
 
+# an eco round on the routed database, timed afterwards on an extraction of its own
 $(BUILD)/route_eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hash/route_eco.md5
 	$(call stage,route_eco)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(BUILD)/routed.odb $(BUILD)/hash/final.md5
+$(BUILD)/reports/route_eco.rpt: $(BUILD)/route_eco.spef $(BUILD)/hash/report_routed.md5
+	@mkdir -p $(@D)
+	REPORT_STAGE=route_eco $(OPENROAD) flow/scripts/report_routed.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(BUILD)/route_eco.odb $(BUILD)/hash/final.md5
 	$(call stage,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/$(SRAM).lef $(BUILD)/hash/gds.md5
@@ -170,7 +177,7 @@ cts: $(BUILD)/cts.odb
 
 route: $(BUILD)/grouted.odb $(BUILD)/routed.odb
 
-route-eco: $(BUILD)/route_eco.odb
+route-eco: $(BUILD)/route_eco.odb $(BUILD)/reports/route_eco.rpt
 
 final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png
 

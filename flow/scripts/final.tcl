@@ -1,4 +1,4 @@
-set stage_input routed
+set stage_input route_eco
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 

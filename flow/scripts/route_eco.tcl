@@ -1,204 +1,239 @@
-set stage_input routed
-source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+set build $::env(BUILD)
+set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build/routed.odb"}]
+set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "$build/routed.spef"}]
+set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) \
+  : [file join [file dirname [info script]] eco_electrical.tcl]}]
+set output [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "$build/route_eco.odb"}]
+file mkdir $build/reports
+
+# timing views and the database
+set sc_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_lib $build/views/${sram_master}_TT_1p8V_25C.lib
+define_corners slow fast
+read_liberty -corner slow $sc_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $sc_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $sram_lib
+read_db $input
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set block [ord::get_db_block]
+
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file mkdir $build/reports
-set block [ord::get_db_block]
 
-# routed timing on extracted parasitics
+# routed timing on the extraction of the input
+# the placement estimate comes first and the spef then replaces it on every routed net, so that the nets which the
+# edits make are timed on an estimate and not as bare pins
+estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed.spef
+  read_spef -corner $corner $spef
 }
-report_slack "before the routed eco"
+report_slack "before the round"
 report_port_registers
 report_sram_clocks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# pins of every net, to find the nets that the repairs change
-proc net_pins {net} {
+# each cell's master and place, and each net's pins, to find what a step changes
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {} {
   set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
-set insts_before {}
-foreach inst [$block getInsts] {
-  dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-
-# sram clock pins against the registers' mean on the routed wires
-# the clock stage balanced them on placement estimates, which put them up to 0.7 ns early here, so each pin's chain of
-# delay buffers gets as many buffers more or fewer as its measured stage delay calls for
-proc clock_time {pin clock} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times $clock slow]]
-}
-
-set sram_delay_master [lindex $port_delay_buffers 0]
-lassign [::clock_arrival::measure core_clk] name pins means
-set mean [sta::time_sta_ui [dict get $means slow]]
-set target [expr {[port_window core_clk] / 4}]
-set added 0
-set removed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin_name {clk0 clk1} {
-    set sram_pin "[$inst getName]/$pin_name"
-    set offset [expr {[clock_time $sram_pin core_clk] - $mean}]
-    set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
-    set driver_inst [$driver getInst]
-    if {[[$driver_inst getMaster] getName] ne $sram_delay_master || [llength [[$driver getNet] getITerms]] != 2} {
-      error "the clock of $sram_pin does not come from its own delay buffer"
-    }
-    set stage_delay [expr {[clock_time [$driver_inst getName]/X core_clk] - [clock_time [$driver_inst getName]/A core_clk]}]
-    set stages [expr {int(round(-$offset / $stage_delay))}]
-    if {abs($offset) <= $target || $stages == 0} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $sram_delay_master -load_pins [get_pins $sram_pin] -location $location \
-        -buffer_name sram_delay_$added
-      incr added
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    for {set stage 0} {$stage < -$stages} {incr stage} {
-      set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
-      set driver_inst [$driver getInst]
-      if {![string match port_delay_* [$driver_inst getName]] && ![string match sram_delay_* [$driver_inst getName]]} {
-        break
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# new and resized cells are legalized with every other cell locked, then the wires of their nets, of every net whose
+# pins changed, and of every net with a wire over one of those cells on the cell layers are taken up
+# existing wires are kept as they are by the router's first passes, so a wire left over a new cell's pins ends as a
+# short that those passes cannot mend
+proc settle_changes {cells_before nets_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
-      set input_net [[$driver_inst findITerm A] getNet]
-      set output_net [$driver getNet]
-      [$inst findITerm $pin_name] disconnect
-      [$inst findITerm $pin_name] connect $input_net
-      odb::dbInst_destroy $driver_inst
-      odb::dbNet_destroy $output_net
+    } else {
+      lappend changed [$inst getName]
+    }
+  }
+  # a site of space beside each changed cell, so that its neighbours keep their pin access
+  if {[llength $changed]} {
+    set_placement_padding -instances [get_cells -quiet $changed] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set added 0
+  set resized 0
+  set moved 0
+  set touched {}
+  set footprints {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } else {
+      lassign [dict get $cells_before $name] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+      } else {
+        continue
+      }
+    }
+    lappend footprints [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  set removed 0
+  dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
       incr removed
     }
-    puts [format "routed eco: %s %+.3f ns from the mean, stage %.3f ns, %+d delay buffers" $sram_pin $offset $stage_delay $stages]
   }
-}
-puts "routed eco: sram clock delay buffers added $added, removed $removed"
 
-# late port registers, deep on gated branches, move up one level of the tree
-# the leaf buffer's input carries the same gated clock one buffer earlier, so a register is moved only where a
-# clock buffer drives its leaf
-set port_registers [port_registers]
-set moved 0
-foreach clock {core_clk fabric_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set mean [sta::time_sta_ui [dict get $means slow]]
-  set target [expr {[port_window $clock] / 2}]
-  dict for {pin corners} $pins {
-    set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
-    if {$offset <= $target || [sta::get_full_name [$pin instance]] ni $port_registers} {
+  # wires over the changed cells, found by a pass over every routed shape in a grid of 20 um bins
+  set bin 20000
+  set bins {}
+  foreach box $footprints {
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  # wires on li1 and met1, and vias that land on met1 or met2, reach the cells' own shapes and pin access
+  set covering 0
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf_driver [[$iterm getNet] getFirstOutput]
-    if {![string match sky130_fd_sc_hd__clkbuf_* [[[$leaf_driver getInst] getMaster] getName]]} {
-      puts [format "routed eco: %s %+.3f ns late, behind %s, left in place" [sta::get_full_name $pin] $offset \
-        [[[$leaf_driver getInst] getMaster] getName]]
-      continue
+    $path_iterator begin $wire
+    set hit 0
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set layer [[$path_shape cget -layer] getName]
+        if {[$shape isVia] ? $layer ni {met1 met2} : $layer ni {li1 met1}} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set x [expr {$x0 / $bin}]} {!$hit && $x <= $x1 / $bin} {incr x} {
+          for {set y [expr {$y0 / $bin}]} {!$hit && $y <= $y1 / $bin} {incr y} {
+            if {![dict exists $bins "$x $y"]} {
+              continue
+            }
+            foreach box [dict get $bins "$x $y"] {
+              lassign $box bx0 by0 bx1 by1
+              if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
     }
-    set parent_net [[[$leaf_driver getInst] findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $parent_net
-    incr moved
-    puts [format "routed eco: %s %+.3f ns late, moved to %s" [sta::get_full_name $pin] $offset [$parent_net getName]]
-  }
-}
-puts "routed eco: late port registers moved up $moved"
-
-# slew from long nets with antenna diodes, then hold at both corners
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design
-repair_timing -hold -hold_margin $hold_repair_margin -verbose
-
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-check_supplies
-
-# wires of every net whose pins changed or moved are taken up, and those nets routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name]
-      && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$hit} {
       dict set touched [$net getName] $net
+      incr covering
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "routed eco: [dict size $touched] nets touched, $destroyed wires taken up"
-file delete $build/reports/route_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $build/reports/route_eco_congestion.rpt
-if {[file exists $build/reports/route_eco_congestion.rpt]} {
-  error "the incremental global route overflows, see reports/route_eco_congestion.rpt"
+  puts "route eco: cells added $added, resized $resized, moved $moved, removed $removed;\
+ nets touched [dict size $touched] ($covering with wires over changed cells), nets to route $unrouted"
+  return [list $added $resized $moved $removed $unrouted]
 }
 
-# the router can lose the access point of a pin on an untouched net (DRT-1231) and stop, so the wire of each such
-# net is taken up as well and the route run again
-proc route_eco {report} {
+# detailed route, and again while it stops on a pin without access point
+# the router can lose the access point of a pin on an untouched net beside a new cell (DRT-1231), so that net's
+# wire is taken up as well
+proc route_round {report} {
   set block [ord::get_db_block]
+  set reroutes 0
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
+      -save_guide_updates -verbose 1} message]
+    set log [utl::teeStringEnd]
+    set passes {}
+    foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $log] {
+      lappend passes $count
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {!$failed} {
+      if {[llength $passes] == 0 || [lindex $passes end] != 0} {
+        write_db [file rootname $::output]_failed.odb
+        error "the detailed route ends with violations: [join $passes { }], see $report"
+      }
+      return [list $passes $reroutes]
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
     if {[llength $pins] == 0} {
       error $message
     }
@@ -208,31 +243,85 @@ proc route_eco {report} {
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr reroutes
       }
-      puts "routed eco: no access point at $pin, wire of [$net getName] taken up"
+      puts "route eco: no access point at $pin, wire of [$net getName] taken up"
     }
   }
-  error "the routed eco still loses access points after [incr attempt -1] attempts"
+  error "the router still loses access points after [incr attempt -1] attempts"
 }
-route_eco $build/reports/route_eco_drc.rpt
+
+proc end_global_route {report} {
+  file delete $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[file exists $report]} {
+    error "the incremental global route overflows, see $report"
+  }
+}
+
+# fillers out, then the edits inside an incremental global route
+remove_fillers
+set cells_before [cell_states]
+set nets_before [net_pins]
+global_route -start_incremental
+source $edits
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+lassign [settle_changes $cells_before $nets_before] added resized moved removed rerouted
+end_global_route $build/reports/route_eco_congestion.rpt
+
+lassign [route_round $build/reports/route_eco_drc.rpt] passes extra
+set drc_passes [list $passes]
+incr rerouted $extra
 
 # rerouted long nets can break the antenna ratio again
+set antenna_rounds 0
 for {set round 1} {$round <= 3} {incr round} {
-  if {[check_antennas -report_file $build/reports/route_eco_antenna_$round.rpt] == 0} {
+  set antennas [check_antennas -report_file $build/reports/route_eco_antenna_$round.rpt]
+  if {$antennas == 0} {
     break
   }
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  detailed_placement
-  global_connect
-  route_eco $build/reports/route_eco_drc_$round.rpt
+  incr antenna_rounds
+  set cells_before [cell_states]
+  set nets_before [net_pins]
+  global_route -start_incremental
+  # the repair takes one iteration on detailed routes (GRT-0121), so the loop repeats it
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  lassign [settle_changes $cells_before $nets_before] diodes - - - unrouted
+  incr added $diodes
+  incr rerouted $unrouted
+  end_global_route $build/reports/route_eco_congestion_$round.rpt
+  lassign [route_round $build/reports/route_eco_drc_$round.rpt] passes extra
+  lappend drc_passes $passes
+  incr rerouted $extra
 }
-check_antennas -report_file $build/reports/route_eco_antenna.rpt
+set antennas [check_antennas -report_file $build/reports/route_eco_antenna.rpt]
 
-write_db $build/route_eco.odb
+# fill and supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-report_slack "after the routed eco"
-report_port_registers
-report_sram_clocks
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# the router counts no open, so every net with two pins or more must have a wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+
+puts "route eco round: cells added $added, resized $resized, moved $moved, removed $removed; nets rerouted $rerouted;\
+ drc per pass [join [lmap passes $drc_passes {join $passes " "}] " | "]; antenna rounds $antenna_rounds,\
+ antenna nets $antennas"
+if {$antennas != 0 || $loose != 0 || $unrouted != 0} {
+  write_db [file rootname $output]_failed.odb
+  error "the round ends with $antennas antenna nets, $unrouted unrouted nets and $loose loose supply pins"
+}
+write_db $output

@@ -1,0 +1,127 @@
+# slew, capacitance and fanout of signal nets on the extracted parasitics
+repair_design
+
+# clock nets over the slew limit
+# repair_design leaves clock nets alone, so the loads of each such net are grouped by location, farthest first, and
+# every group gets its own buffer of the driver's size beside the driver. The driver then no longer charges the
+# whole net, and each load keeps its depth in the tree
+set clock_group_radius 500
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set block [ord::get_db_block]
+set slow_clock_nets {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set slow_clock_nets [$net getName] $net
+  }
+}
+
+# clock arrival at a pin at the slow corner; the path search reads arrivals as they stand, so timing is brought up
+# to date first
+proc slow_arrival {pin_name} {
+  sta::worst_slack -corner slow -max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  error "no clock arrives at $pin_name"
+}
+
+# where a load's own delay ends: the output of a clock buffer, inverter or gate, else the load pin itself
+proc load_end {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set radius [ord::microns_to_dbu $clock_group_radius]
+set delay_master [lindex $port_delay_buffers 0]
+set delay_buffers 0
+dict for {net_name net} $slow_clock_nets {
+  set driver [$net getFirstOutput]
+  set driver_master [[[$driver getInst] getMaster] getName]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+  set loads {}
+  set before {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $pin_name [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    if {[[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+      set end [load_end $iterm]
+      dict set before $pin_name [list $end [slow_arrival $end]]
+    }
+  }
+
+  set loads [lsort -real -decreasing -index 1 $loads]
+  set groups {}
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] seed_pin seed_distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load pin_name distance x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+        lappend group $pin_name
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    insert_buffer -buffer_cell $driver_master -net [get_nets $net_name] -load_pins [get_pins $group] \
+      -location $driver_location -buffer_name ${net_name}_split_buffer_ -net_name ${net_name}_split_
+    set first [sta::sta_to_db_pin [get_pins [lindex $group 0]]]
+    lappend groups [list [[[$first getNet] getFirstOutput] getInst] $group]
+  }
+
+  # the faster edges bring each group's loads forward, so delay buffers ahead of the group's buffer take back the
+  # mean shift at the loads' outputs, to half a stage
+  foreach entry $groups {
+    lassign $entry buffer group
+    set stage_delay 0.1
+    set added 0
+    while {1} {
+      set shifts {}
+      foreach pin_name $group {
+        if {[dict exists $before $pin_name]} {
+          lassign [dict get $before $pin_name] end time
+          lappend shifts [expr {[slow_arrival $end] - $time}]
+        }
+      }
+      set shift [expr {[llength $shifts] ? [tcl::mathop::+ {*}$shifts] / [llength $shifts] : 0.0}]
+      if {$shift > -$stage_delay / 2 || $added >= 8} {
+        break
+      }
+      set input [$buffer findITerm A]
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins "[$buffer getName]/A"] -location $driver_location \
+        -buffer_name ${net_name}_delay_buffer_ -net_name ${net_name}_delay_
+      set delay [[$input getNet] getFirstOutput]
+      set delay_name [[$delay getInst] getName]
+      set stage_delay [expr {[slow_arrival $delay_name/X] - [slow_arrival $delay_name/A]}]
+      incr added
+    }
+    incr delay_buffers $added
+    puts [format "clock net %s: %d loads from %s, %d delay buffers, %+.3f ns left at the loads" $net_name \
+      [llength $group] [lindex $group 0] $added $shift]
+  }
+}
+puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffers"
+
+# hold at both corners
+repair_timing -hold -hold_margin $hold_repair_margin -verbose

@@ -1,0 +1,16 @@
+set stage_input $::env(REPORT_STAGE)
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# routed timing on the stage's own extraction, read for each corner
+set ::clock_tree_built 1
+read_sdc flow/constraints/vdv_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$stage_input.spef
+}
+report_slack $stage_input
+report_port_registers
+report_sram_clocks
+foreach corner {slow fast} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+}
