@@ -151,12 +151,19 @@ $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
 	$(call stage,detail_route)
 
-$(BUILD)/routed.spef $(BUILD)/route_eco.spef: $(BUILD)/%.spef: $(BUILD)/%.odb $(BUILD)/hash/extract.md5
+$(BUILD)/routed.spef $(BUILD)/route_eco_1.spef $(BUILD)/route_eco.spef: $(BUILD)/%.spef: $(BUILD)/%.odb $(BUILD)/hash/extract.md5
 	EXTRACT_STAGE=$* $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_$*.log; exit 1; }
 
-# an eco round on the routed database, timed afterwards on an extraction of its own
-$(BUILD)/route_eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hash/route_eco.md5
-	$(call stage,route_eco)
+# two eco rounds on the routed database, each timed on the extraction of its input
+# the first round's hold repair times its new clock branches on estimates, so the second repairs hold again on the
+# first round's own extraction
+$(BUILD)/route_eco_1.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hash/route_eco.md5
+	@mkdir -p $(BUILD)/logs
+	ROUTE_ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/route_eco.tcl > $(BUILD)/logs/route_eco_1.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco_1.log; exit 1; }
+
+$(BUILD)/route_eco.odb: $(BUILD)/route_eco_1.odb $(BUILD)/route_eco_1.spef $(BUILD)/hash/route_eco.md5
+	ROUTE_ECO_INPUT=$(BUILD)/route_eco_1.odb ROUTE_ECO_SPEF=$(BUILD)/route_eco_1.spef $(OPENROAD) flow/scripts/route_eco.tcl \
+	  > $(BUILD)/logs/route_eco.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco.log; exit 1; }
 
 $(BUILD)/reports/route_eco.rpt: $(BUILD)/route_eco.spef $(BUILD)/hash/report_routed.md5
 	@mkdir -p $(@D)
