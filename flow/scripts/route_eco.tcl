@@ -17,6 +17,8 @@ read_liberty -corner fast $sc_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $sram_lib
 read_db $input
+# fillers come out before any parasitics are estimated, which a later removal leaves inconsistent (EST-0104)
+remove_fillers
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells */$pattern]
 }
@@ -259,8 +261,7 @@ proc end_global_route {report} {
   }
 }
 
-# fillers out, then the edits inside an incremental global route
-remove_fillers
+# the edits inside an incremental global route
 set cells_before [cell_states]
 set nets_before [net_pins]
 global_route -start_incremental
