@@ -125,3 +125,25 @@ puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffe
 
 # hold at both corners
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
+
+# endpoints that the repair leaves within the margin (RSZ-0064) get a delay cell ahead of the pin, where setup has
+# a nanosecond to spare
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set short_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_repair_margin -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  lappend short_endpoints [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+}
+set hold_delays 0
+foreach {pin_name slack} $short_endpoints {
+  set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to [get_pins $pin_name]] 0] slack]]
+  if {$setup < 1.0} {
+    puts [format "hold endpoint %s: %+.3f ns, left for setup %+.3f ns" $pin_name $slack $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_delay_ -net_name hold_delay_net_
+  incr hold_delays
+}
+puts "hold delay cells: $hold_delays"
