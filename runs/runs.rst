@@ -120,3 +120,14 @@ of the synthesized netlist.
      - 0 before the antenna round
      - 49,075
      - 2.74
+   * - `Routed ECO stage <route-eco.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` routed layout, stage of this record's commit
+     - two electrical ECO rounds on the routed database
+     - +1.263 routed, +0.846 after the rounds (SPEF)
+     -
+     - 0
+     - +0.268 slow, +0.027 fast routed; +0.223 and +0.051 after the rounds
+     - 0
+     - 0 (four passes in each route)
+     - 49,075, and 284 cells from the rounds
+     - 2.74

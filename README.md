@@ -28,7 +28,8 @@ and every other miss is in signoff/pending with its figure. The flow of
 `e8d5966` moves the fixes for the clock misses and the slew ahead of
 routing. It is routed to GDS in a build folder of its own, where the
 routed check passes, but the sign-off command has not run on it. The ECO
-stage on the routed database and the 87.5 MHz revision are open.
+stage on the routed database repairs its 33 slew misses in two rounds
+(runs/route-eco.rst), and the 87.5 MHz revision is open.
 
 ## Targets and results
 
@@ -97,9 +98,13 @@ Open:
 - Setup keeps only +0.461 ns at sign-off on the `rec_ready` input into the
   record FIFO, which hold repair on the global routes delayed by about 1.2
   ns. The 87.5 MHz revision needs about 0.5 ns more.
-- An ECO stage on the routed database (`make route-eco`) does not converge
-  yet: after two DRT-1231 stops, the router held 3,255 violations for 22
-  passes.
+- The ECO stage on the routed database (`make route-eco`) now converges.
+  On the routed layout of `e8d5966`, two rounds of electrical edits split
+  the two clock nets with the 33 slew misses, took back the arrival shift
+  with delay buffers and repaired hold, and routed to zero violations in
+  four passes each: no slew miss, setup +0.846 ns, hold +0.223 ns at ss
+  and +0.051 ns at ff on a fresh extraction. `make final` now starts from
+  its database. The sign-off command has not run on it.
 - Faults: the three faults of the routed check cannot pass their clean
   copy while the routed check fails on this layout (pending). The rotated
   SRAM fault failed in its build, because copies of a project over 3 GB
@@ -113,7 +118,8 @@ Open:
   registers and 0 SRAM clock pins outside the window, no antenna net, and
   the routed check passes in full. Its slew report still has 33 pins over
   0.75 ns at ss, led by leaf clock buffers on a clock net with antenna
-  diodes. The sign-off command has not run on it.
+  diodes, which the ECO stage repairs. The sign-off command has not run on
+  it.
 - The 87.5 MHz ECO revision.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
@@ -136,8 +142,9 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutants checks, synthesis and the flow to detailed
 placement, `signoff run --early` on the placed database, and the floorplan
 check. Other targets: `make synth`, `make place`, `make scan`, `make cts`,
-`make route` and `make final` (each stage redone only when its inputs
-change), `make route-eco` (the routed ECO stage, not yet converging), `make check-floorplan`, `make early`, `make image`, `make
+`make route`, `make route-eco` (two ECO rounds on the routed database, timed
+on their own extraction) and `make final` (each stage redone only when its
+inputs change), `make check-floorplan`, `make early`, `make image`, `make
 power-sources`, `make x-after-reset`, `make scan-shift`, `make check-routed`
 and `make signoff`, which rebuilds the layout to GDS and runs the sign-off
 command and the project's own checks. Results go to `build/`, which is never committed.
