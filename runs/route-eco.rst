@@ -163,6 +163,14 @@ at its start.
      - 51 min, 1.3 min
      - 26 min, 1.1 min
 
+``make final`` then wrote the outputs and the GDS from round 2's database
+in 5 minutes, with no filler left to place, and ``make check-routed`` on it
+passed in full: 52.6% utilization over the L, all 16 SRAM clock pins inside
+the window at both corners, and the limited SRAM pins within 0.067 ns. The
+SRAM clock and port-register steps of the earlier stage are not among the
+electrical edits, since the clock stage of ``e8d5966`` already holds both
+inside the window on this layout and the delay buffers keep them there.
+
 Setup fell by 0.42 ns in round 1, on the ``rec_ready`` input into the record
 FIFO (``u_compare.u_fifo.held[4]``), the path that hold repair had delayed
 before. The earliest SRAM clock pin sits 0.036 ns inside the 0.5 ns window
