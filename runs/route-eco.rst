@@ -211,7 +211,22 @@ so a plain ``make route-eco`` in it would start again from synthesis. The
 rounds were therefore made with ``make -o build/flow/routed.odb THREADS=4
 route-eco``.
 
+The stage's exit on router violations was provoked with an edits file that
+runs the electrical edits and leaves the router a single pass. The round
+stopped with exit status 1 after 24 minutes and wrote
+``route_eco_negative_failed.odb``. The first such run also showed that every
+round wrote the same report files, so the router and antenna reports of the
+two make rounds had been overwritten. The reports are now named after the
+round's output (``route_eco_1_drc.rpt``), the only change to
+``route_eco.tcl`` after the make run, and the failing run was repeated with
+it::
+
+   Error: route_eco.tcl, 274 the detailed route ends with violations: 927, see build/flow/reports/route_eco_negative_drc.rpt
+ The fingerprint in that build folder is therefore
+older than the script, and the next ``make route-eco`` there redoes both
+rounds.
+
 Not checked: the retry on DRT-1231 never ran, since no round lost an access
-point. The stage's own failure exits (overflow, violations, antennas,
-unrouted nets) were not provoked on a bad input. The delay buffers are sized
-at ss only. The sign-off command has not run on this layout.
+point. The exits on overflow, antennas, unrouted nets and loose supply pins
+were not provoked. The delay buffers are sized at ss only. The sign-off
+command has not run on this layout.

@@ -6,6 +6,7 @@ set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "
 set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) \
   : [file join [file dirname [info script]] eco_electrical.tcl]}]
 set output [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "$build/route_eco.odb"}]
+set reports $build/reports/[file rootname [file tail $output]]
 file mkdir $build/reports
 
 # timing views and the database
@@ -268,16 +269,16 @@ global_route -start_incremental
 source $edits
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 lassign [settle_changes $cells_before $nets_before] added resized moved removed rerouted
-end_global_route $build/reports/route_eco_congestion.rpt
+end_global_route ${reports}_congestion.rpt
 
-lassign [route_round $build/reports/route_eco_drc.rpt] passes extra
+lassign [route_round ${reports}_drc.rpt] passes extra
 set drc_passes [list $passes]
 incr rerouted $extra
 
 # rerouted long nets can break the antenna ratio again
 set antenna_rounds 0
 for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $build/reports/route_eco_antenna_$round.rpt]
+  set antennas [check_antennas -report_file ${reports}_antenna_$round.rpt]
   if {$antennas == 0} {
     break
   }
@@ -290,12 +291,12 @@ for {set round 1} {$round <= 3} {incr round} {
   lassign [settle_changes $cells_before $nets_before] diodes - - - unrouted
   incr added $diodes
   incr rerouted $unrouted
-  end_global_route $build/reports/route_eco_congestion_$round.rpt
-  lassign [route_round $build/reports/route_eco_drc_$round.rpt] passes extra
+  end_global_route ${reports}_congestion_$round.rpt
+  lassign [route_round ${reports}_drc_$round.rpt] passes extra
   lappend drc_passes $passes
   incr rerouted $extra
 }
-set antennas [check_antennas -report_file $build/reports/route_eco_antenna.rpt]
+set antennas [check_antennas -report_file ${reports}_antenna.rpt]
 
 # fill and supplies
 filler_placement $filler_cells
