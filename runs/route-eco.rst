@@ -43,11 +43,12 @@ from the second.
 Cause of the earlier stall
 --------------------------
 
-The earlier stage took up the wires of only the 468 nets whose pins changed
-and left every other wire where it was. The router's first three passes
-route only nets without wires, and from the fourth pass on they mend old
-nets only around markers. The earlier run's report held, from its fifth pass
-to its 26th::
+The earlier stage took up the wires of only the 468 nets whose pins or cells
+changed, and left every other wire where it was. In the installed router the
+first three passes of a run on a routed database route only nets without
+wires, and from the fourth pass on they mend old nets only around markers.
+The earlier run held 3,255 violations from its fifth pass to its 26th, and
+its report reads::
 
    violation type: Short
    	srcs: net:net20330 net:u_ring.ram_rdata\[2\]
@@ -82,7 +83,7 @@ farthest first, within 500 um of a seed, and give each group a buffer of the
 driver's size beside the driver, so that every leaf keeps its depth. Six
 groups came from the first net and three from the second.
 
-Faster edges bring the leaves forward, up to 0.44 ns at the slow corner, and
+Faster edges bring the leaves forward, up to 0.44 ns at ss on the estimate, and
 with them the SRAM clock pins and the gated registers, which the clock stage
 had balanced against the free registers. Each group therefore gets
 ``clkbuf_2`` delay buffers ahead of its buffer until the mean shift at its
@@ -188,8 +189,8 @@ for pins of the buffer and dropped them::
 
    [WARNING STA-1652] build/flow/route_eco_run1.spef line 574414, pin clknet_1_0_0_clk_split_22060:98 not found.
 
-With the instances renamed and the layout extracted again, the clock-gate
-tree arrived 0.33 ns earlier on average at ss, one SRAM clock pin sat 0.799 ns
+With the instances renamed and the layout extracted again, the registers'
+mean clock arrival at ss came 0.33 ns earlier, one SRAM clock pin sat 0.799 ns
 before the mean (outside the 0.5 ns window), setup fell to +0.731 ns and hold
 at ff to -0.045 ns. Buffers and nets now have different names, and the delay
 buffers take the shift back. For that attempt's edits the estimate for new
