@@ -175,6 +175,17 @@ of the synthesized netlist.
      - 0
      - 63,916 without fill and taps (12 added)
      - 2.74
+   * - `Routed ECO stage <route-eco.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` routed layout, stage of this record's commit
+     - two electrical ECO rounds on the routed database
+     - +1.263 routed, +0.846 after the rounds (SPEF)
+     -
+     - 0
+     - +0.268 slow, +0.027 fast routed; +0.223 and +0.051 after the rounds
+     - 0
+     - 0 (four passes in each route)
+     - 49,075, and 284 cells from the rounds
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.
