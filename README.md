@@ -104,12 +104,14 @@ Open:
   level-2 net.
 - Antennas: 3 nets over the ratio on the hold-margin layout after one repair
   round on the routed database.
-- The routed ECO stage (`make route-eco`) is being rebuilt as rounds with
-  locked legalization. It is not in the committed flow, and the electrical
-  repair on extracted parasitics waits for it. The committed
-  `flow/scripts/route_eco.tcl` does not yet take its input, parasitics, edits
-  and output from the environment, so `make eco-round-1` stops at once; the
-  first round ran on a copy of the stage that does.
+- The routed ECO stage (`make route-eco`) runs as two rounds with locked
+  legalization and takes its input, parasitics, edits and output from the
+  environment, as the ECO revision's rounds need
+  ([runs/route-eco.rst](runs/route-eco.rst)). On the baseline's routed
+  layout its two electrical rounds split the slow `clk` nets, took the 33
+  slew misses at ss to 0 and routed to 0 violations, with hold +0.223 ns at
+  ss and +0.051 ns at ff and setup +0.846 ns on the flow's own extraction.
+  The sign-off command has not run on its database.
 - The three faults of the routed check cannot pass their clean copy while
   the routed check fails (pending).
 - The 87.5 MHz revision: one ECO round on the baseline layout, no complete
