@@ -38,6 +38,12 @@ write_spef $build/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
+# the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
+# again on the extracted parasitics, and the parasitics once more after them
+read_sdc flow/constraints/vdv_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
 report_slack "routed"
 report_port_registers
 report_sram_clocks

@@ -36,6 +36,10 @@ if {$overflow_gcells} {
   error "global route overflows in $overflow_gcells gcells, see reports/congestion.rpt"
 }
 estimate_parasitics -global_routing
+# the port budgets count from the tree's mean arrival as the constraints measure it when they are read, so they are
+# read again once the routed wires are estimated, and the estimate is then made again for the new constraints
+read_sdc flow/constraints/vdv_func.sdc
+estimate_parasitics -global_routing
 report_slack "at global route"
 report_port_registers
 

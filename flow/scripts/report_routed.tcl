@@ -8,6 +8,12 @@ read_sdc flow/constraints/vdv_func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$stage_input.spef
 }
+# the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
+# again on the extracted parasitics, and the parasitics once more after them
+read_sdc flow/constraints/vdv_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$stage_input.spef
+}
 report_slack $stage_input
 report_port_registers
 report_sram_clocks

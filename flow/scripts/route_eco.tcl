@@ -40,6 +40,13 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
+# again on the extracted parasitics, and the parasitics once more after them
+read_sdc flow/constraints/vdv_func.sdc
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_slack "before the round"
 report_port_registers
 report_sram_clocks
