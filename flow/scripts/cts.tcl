@@ -10,7 +10,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_clock_gates
 detailed_placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels -repair_clock_nets
+# the sram clock pins and the clock-gate inputs form the builder's macro tree. Left to itself it makes 28 clusters up
+# to 1,366 um across and stops after one level, so each level-one net reached 14 buffers over half the die. Pairs
+# within 100 um give about 65 sinks and three levels
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 100
 
 # the builder's latency balancing chains delay buffers onto whole branches without narrowing the spread of
 # arrivals here, and they cost a quarter more hold buffers, so each chain is bypassed and removed
