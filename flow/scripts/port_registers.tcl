@@ -130,20 +130,6 @@ proc advance_port_registers {clock} {
       lappend far [list [$parent_net getName] $load_pins [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }
-
-  # a leaf buffer whose registers have all moved up drives an empty net, on which repair_design crashes
-  set emptied 0
-  dict for {leaf_name members} $groups {
-    set leaf [$block findInst $leaf_name]
-    set leaf_net [[$leaf findITerm X] getNet]
-    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
-      odb::dbInst_destroy $leaf
-      odb::dbNet_destroy $leaf_net
-      incr emptied
-    }
-  }
-  puts "leaf buffers left without loads and removed: $emptied"
-
   estimate_parasitics -placement
   foreach group $far {
     lassign $group net_name load_pins x y
