@@ -133,8 +133,8 @@ power-sources: $(BUILD)/5_pdn.odb
 # own stages after placement
 
 $(eval $(call fingerprint,scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(FUNC_SDC)))
-$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl \
-  flow/scripts/clock_gates.tcl flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/clock_gates.tcl \
+  flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,extract,flow/scripts/extract.tcl $(STAGE_COMMON)))
@@ -149,7 +149,6 @@ $(BUILD)/scanned.odb $(BUILD)/scan_chains.txt &: $(BUILD)/placed.odb $(BUILD)/ha
 
 $(BUILD)/cts.odb: $(BUILD)/scanned.odb $(BUILD)/hash/cts.md5
 	$(call stage,cts)
-	$(call stage,cts_repair)
 
 $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
 	$(call stage,global_route)

@@ -71,6 +71,22 @@ balance_port_registers core_clk $port_balance_rounds
 balance_port_registers fabric_clk $port_balance_rounds
 report_port_registers
 
-# the repairs run in a session of their own. After the edits above, repair_design in this session crashed in the
-# timing graph's levelization on a pin that no longer exists, and from the written database it runs through
-write_db $build/cts_tree.odb
+# setup first, then hold at both corners
+# routed nets came out up to 2.6 times the slew estimated here, so repair leaves a margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_repair_margin -verbose
+repair_timing -hold -hold_margin $hold_repair_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# figures in functional mode, as sign-off reads them
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_slack "after repair"
+report_port_registers
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/cts.odb
