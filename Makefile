@@ -301,7 +301,19 @@ ROUTE_ECO_SCRIPT ?= flow/scripts/route_eco.tcl
 ECO_MODES := func capture shift
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_SDC := flow/constraints/vdv_eco_func.sdc flow/constraints/vdv_capture.sdc flow/constraints/vdv_shift.sdc $(FUNC_SDC)
+ECO_STAGE := $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) \
+  flow/constraints/vdv_eco_func.sdc $(FUNC_SDC)
 eco_log = { tail -n 40 $(1); exit 1; }
+
+# the rounds take the base's final database as it stands, by its content
+# a missing base is built, but one that exists is never remade from here, because the base's stage scripts may have
+# moved on since it was routed and a rebuild would replace the layout that the revision is frozen to
+$(ECO)/hash/base.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(BUILD)/final.odb $(BUILD)/final.spef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ECO_BASE := $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) $(ECO)/hash/base.md5
+eco_start = $(if $(filter $(BUILD),$(1)),$(ECO_BASE),$(1)/final.odb)
 
 # the count fails when it passes the limit or finds a clock-tree cell changed
 touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
@@ -312,15 +324,15 @@ touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
   tail -n 20 $(ECO)/round-$(1)/logs/touch_count.log; exit 1; }
 
 define eco_round
-$(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def &: $(2)/final.odb $(3) \
-  $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/constraints/vdv_eco_func.sdc
+$(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def &: $(call eco_start,$(2)) $(3) \
+  $(ECO_STAGE)
 	rm -rf $(ECO)/round-$(1)
 	mkdir -p $(ECO)/round-$(1)/logs
 	ln -s $(abspath $(VIEWS)) $(ECO)/round-$(1)/views
 	cp $(2)/final.odb $(ECO)/round-$(1)/start.odb
 	cp $(2)/final.spef $(ECO)/round-$(1)/start.spef
 	BUILD=$(ECO)/round-$(1) ROUTE_ECO_INPUT=$(ECO)/round-$(1)/start.odb ROUTE_ECO_SPEF=$(ECO)/round-$(1)/start.spef \
-	  ROUTE_ECO_EDITS=$(3) ROUTE_ECO_OUTPUT=$(ECO)/round-$(1)/routed.odb \
+	  ROUTE_ECO_EDITS=$(3) ROUTE_ECO_OUTPUT=$(ECO)/round-$(1)/route_eco.odb \
 	  $(OPENROAD) $(ROUTE_ECO_SCRIPT) > $(ECO)/round-$(1)/logs/route_eco.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/route_eco.log)
 	BUILD=$(ECO)/round-$(1) $(OPENROAD) flow/scripts/final.tcl > $(ECO)/round-$(1)/logs/final.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/final.log)
 
@@ -335,7 +347,7 @@ $(ECO)/round-$(1)/timing/%.txt: $(ECO)/round-$(1)/final.odb $(foreach corner,$(E
 	  ECO_REPORT=$(ECO)/round-$(1)/timing/$$* $(OPENROAD) eco/timing.tcl > $(ECO)/round-$(1)/logs/timing_$$*.log 2>&1 \
 	  || $$(call eco_log,$(ECO)/round-$(1)/logs/timing_$$*.log)
 
-$(ECO)/round-$(1)/touch.txt: $(ECO)/round-$(1)/final.odb $(BUILD)/final.odb eco/touch_count.tcl
+$(ECO)/round-$(1)/touch.txt: $(ECO)/round-$(1)/final.odb $(ECO_BASE) eco/touch_count.tcl
 	$$(call touch_count,$(1))
 	grep '^touch count' $(ECO)/round-$(1)/logs/touch_count.log > $$@
 
