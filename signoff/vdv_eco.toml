@@ -31,18 +31,25 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 figure = "period_ns"
 max = 11.428
 
-# 3% of the base's 63,904 instances, fill and tap cells left out (eco/touch_count.tcl counts them the same way)
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1917
+
+# the specification's 3% of the base's instances, fill and tap cells left out as eco/touch_count.tcl does
+# the base's count is the round's less what it added and plus what it removed, and placed_cells leaves out the
+# eight srams, which the count includes
+[[goal]]
+figure = "eco_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed + 8)"
+max = 3.0
 
 # the touch count must reject a round over its limit, and a round that moves one clock-tree cell
+# the first fault moves 4% of the base's counted instances, so its share reads 4.00% on any base over 20,000 of them
 [[fault]]
 name = "eco_moved_cells"
 build = "openroad -exit -no_splash -no_init tests/faults/eco_moved_cells.tcl"
 command = "make eco-touch-count"
-says = "touch count: 2556 touched, 4.00% of the base"
+says = "touched, 4.00% of the base"
 needs = ["build/flow/final.odb", "build/eco/round-1/final.odb"]
 
 [[fault]]
