@@ -1037,7 +1037,9 @@ cells, antenna diodes and repair buffers.
 
 Each touched instance counts once, and a resized instance that also moved
 counts as resized. The count is always taken against the base, so rounds add
-up. The base has 487,598 instances, of which 375,577 are fill and 48,117 are
-taps, which leaves 63,904 and a limit of 1,917 touched instances. A round fails
-its count when it passes the limit or when any instance that drives a clock
-net, in the base or in the round, is touched.
+up. The limit is 3% of the base's own count, rounded down, so it follows the
+base whenever that is routed again. The layout of flow ``e8d5966`` has 487,598
+instances, of which 375,577 are fill and 48,117 are taps, which leaves 63,904
+and a limit of 1,917 touched instances. A round fails its count when it passes
+the limit or when any instance that drives a clock net, in the base or in the
+round, is touched.
