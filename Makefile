@@ -308,11 +308,11 @@ eco_log = { tail -n 40 $(1); exit 1; }
 # the rounds take the base's final database as it stands, by its content
 # a missing base is built, but one that exists is never remade from here, because the base's stage scripts may have
 # moved on since it was routed and a rebuild would replace the layout that the revision is frozen to
-$(ECO)/hash/base.md5: FORCE
+$(ECO)/hash/base.md5: $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) FORCE
 	@mkdir -p $(@D)
 	@md5sum $(BUILD)/final.odb $(BUILD)/final.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-ECO_BASE := $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) $(ECO)/hash/base.md5
+ECO_BASE := $(ECO)/hash/base.md5
 eco_start = $(if $(filter $(BUILD),$(1)),$(ECO_BASE),$(1)/final.odb)
 
 # the count fails when it passes the limit or finds a clock-tree cell changed
