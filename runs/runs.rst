@@ -186,6 +186,17 @@ of the synthesized netlist.
      - 0 (four passes in each route)
      - 49,075, and 284 cells from the rounds
      - 2.74
+   * - `ECO rounds through make <eco-rounds-make.rst>`_
+     - ``3da8cf5`` RTL, ``e8d5966`` base, ECO targets of ``125e565``
+     - rounds 1 and 2 to timing and touch count, round 1 to GDS
+     -
+     - +0.420 own timing, both rounds
+     - 0
+     - +0.243 slow, +0.051 fast (own timing)
+     -
+     - 0
+     - 63,916 without fill and taps (12 added)
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.
