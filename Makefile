@@ -133,12 +133,14 @@ power-sources: $(BUILD)/5_pdn.odb
 # own stages after placement
 
 $(eval $(call fingerprint,scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(FUNC_SDC)))
-$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/clock_gates.tcl \
+$(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/weak_drivers.tcl flow/scripts/clock_report.tcl flow/scripts/clock_gates.tcl \
   flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
-$(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/weak_drivers.tcl flow/scripts/clock_report.tcl \
+  $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,extract,flow/scripts/extract.tcl $(STAGE_COMMON)))
-$(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/clock_report.tcl \
+$(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/weak_drivers.tcl \
+  flow/scripts/clock_report.tcl \
   flow/scripts/settings.tcl $(FUNC_SDC)))
 $(eval $(call fingerprint,report_routed,flow/scripts/report_routed.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))

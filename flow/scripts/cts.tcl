@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
 read_sdc flow/constraints/vdv_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
@@ -72,6 +73,7 @@ balance_port_registers fabric_clk $port_balance_rounds
 report_port_registers
 
 # setup first, then hold at both corners
+replace_weak_drivers
 # routed nets came out up to 2.6 times the slew estimated here, so repair leaves a margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose

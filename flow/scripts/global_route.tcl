@@ -1,6 +1,8 @@
 set stage_input cts
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
+replace_weak_drivers
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
 

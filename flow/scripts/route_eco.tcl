@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
 set build $::env(BUILD)
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build/routed.odb"}]
 set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "$build/routed.spef"}]
@@ -25,6 +26,9 @@ foreach pattern $dont_use_cells {
 }
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set block [ord::get_db_block]
+foreach master $weak_drivers {
+  set_dont_use [get_lib_cells */$master]
+}
 
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
