@@ -63,6 +63,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
 # scan_en and test_mode are left free so that shift and test paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
+replace_weak_drivers
 estimate_parasitics -placement
 report_slack "after the tree"
 report_port_registers
@@ -73,7 +74,6 @@ balance_port_registers fabric_clk $port_balance_rounds
 report_port_registers
 
 # setup first, then hold at both corners
-replace_weak_drivers
 # routed nets came out up to 2.6 times the slew estimated here, so repair leaves a margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -verbose
