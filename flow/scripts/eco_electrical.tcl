@@ -46,6 +46,48 @@ proc load_end {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# sram clock pins that arrive later than the window at the slow corner, found by the slow clock net's load above them
+proc late_sram_branches {slow_clock_nets} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set window [port_window core_clk]
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {clk0 clk1} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/$pin_name"] vertices] 0] rise]
+      if {![dict exists $times core_clk slow]
+          || [sta::time_sta_ui [dict get $times core_clk slow]] - $mean <= $window} {
+        continue
+      }
+      set load $iterm
+      while {![dict exists $slow_clock_nets [[$load getNet] getName]]} {
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set load [[$driver getInst] findITerm A]
+        if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+          break
+        }
+      }
+      if {$load ne "NULL" && [$load getNet] ne "NULL" && [dict exists $slow_clock_nets [[$load getNet] getName]]} {
+        dict set branches "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
+      }
+    }
+  }
+  return $branches
+}
+
+set late_branches [late_sram_branches $slow_clock_nets]
+puts "slow clock net loads above late sram clock pins: [dict size $late_branches]"
+
 set radius [ord::microns_to_dbu $clock_group_radius]
 set delay_master [lindex $port_delay_buffers 0]
 set delay_buffers 0
@@ -92,8 +134,16 @@ dict for {net_name net} $slow_clock_nets {
 
   # the faster edges bring each group's loads forward, so delay buffers ahead of the group's buffer take back the
   # mean shift at the loads' outputs, to half a stage
+  # a group above an sram clock pin that was already late keeps the gain, which brings that pin back towards the
+  # window, and hold repair below mends what the earlier registers of the group lose
   foreach entry $groups {
     lassign $entry buffer group
+    set late_loads [lmap pin_name $group {expr {[dict exists $late_branches $pin_name] ? $pin_name : [continue]}}]
+    if {[llength $late_loads]} {
+      puts [format "clock net %s: %d loads from %s, no delay taken back, above late sram clocks through %s" $net_name \
+        [llength $group] [lindex $group 0] [join $late_loads " "]]
+      continue
+    }
     set stage_delay 0.1
     set added 0
     while {1} {
