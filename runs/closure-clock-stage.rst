@@ -1,0 +1,107 @@
+Clock stage on the bit-order placement
+======================================
+
+The flow as committed places each bus's pins in bit order, so its placement
+differs from the baseline's. This record covers the first clock stage on
+that placement: a change to the macro tree, a crash of ``repair_design``
+after the tree, and its cause. All runs used the placement of the committed
+flow, built once in the main build folder (``scanned.odb``), and the
+installed OpenROAD.
+
+Macro tree
+----------
+
+The tree builder puts the 16 SRAM clock pins and the 95 clock-gate inputs
+on a tree of their own (``Clock net "clk" for macros has 111 sinks``). Left
+to its defaults it clusters them in groups of up to 4 within 1,366 um,
+which leaves 28 sinks. The H-tree then stops after one level, because each
+half holds no more than 15 sinks, so each level-one net drives 14 cluster
+buffers across half the die::
+
+   [INFO CTS-0204] A clustering solution was found from clustering size of 4 and clustering diameter of 1366.
+   [INFO CTS-0019]  Total number of sinks after clustering: 28.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+These are the nets that carried every slew miss of the baseline and of the
+hold-margin layout. Three settings were built on the same placement up to
+the tree and compared on placement estimates. The distance is from the
+driver to its farthest load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clustering
+     - sinks after clustering
+     - levels
+     - longest net of the macro tree
+     - SRAM pins from the mean at ss, before balancing
+   * - default (4, 1,366 um)
+     - 28
+     - 1
+     - 14 loads, 1,818 um
+     - -1.489 to -0.843 ns
+   * - 4 within 300 um
+     - 42
+     - 2
+     - 11 loads, 1,757 um
+     - -1.583 to -0.708 ns
+   * - 2 within 100 um
+     - 65
+     - 3
+     - 7 loads, 1,448 um
+     - -1.486 to -0.564 ns
+
+Pairs within 100 um halve the loads of the worst net and shorten it by a
+fifth, and the flow now uses them (``d6a3b35``). The SRAM pins stay early
+before the balancing rounds in every setting, and those rounds delay them
+as before. Whether the shorter nets route without slew misses is judged on
+the routed database below.
+
+Crash after the tree
+--------------------
+
+With either the default or the new clustering, the clock stage ended in a
+segmentation fault inside ``repair_design``, right after its first line of
+progress. A run under the debugger gave a stack of 34,900 frames of
+``sta::Levelize::visit`` below ``Resizer::repairDesign``, and the same
+fault followed from the database written just before the repair, in a
+session of its own. The timing graph of that database has no loop
+(``sta::report_loops`` prints none) and its deepest level is 710, so a path
+that deep had to be growing during the repair. With a 1 GB stack the repair
+ran for more than 35 minutes, still in levelization, while the whole clock
+stage of the baseline took 15.
+
+The levelization trace (``sta::set_debug levelize 2``) showed where. Within
+a minute of the repair's start, one net had been levelized 4,387 times,
+each time one repeater longer::
+
+   levelize: relevelize from _70732_/Y
+   levelize: set level _70732_/Y 380
+   ...
+   levelize: set level u_track.u_lookup.high_less[1]$_DFF_PN0_/D 9153
+
+The net runs 10 um from ``_70732_``, an ``a2111oi_1``, to the D pin of a
+register. At ss that cell's output transition is 0.467 ns into 2.5 fF (its
+Liberty table), above the repair's target of 0.375 ns, the 0.75 ns limit
+less the 50% slew margin. A repeater cannot lower the driver's own edge,
+and ``repair_design`` went on adding them. The baseline's placement had no
+``a2111oi_1``, and the installed OpenROAD ran its clock stage through as
+before (6,055 cells resized and 1,477 buffers, the same figures as its
+first run). On the database written before the repair, upsizing the two
+``a2111oi_1`` cells to ``a2111oi_2`` and keeping the cell out let
+``repair_design`` finish: 6,671 slew misses found, 1,466 buffers in 1,070
+nets.
+
+The flow now upsizes ``a2111oi_0`` and ``a2111oi_1`` cells before the
+repairs of the clock stage, and keeps both out of the clock stage, the
+global route and the ECO stage (``flow/scripts/weak_drivers.tcl``,
+``daeb360``). The placement stages keep them, since their repairs ran
+through. Two steps taken before the cause was found stay in the history
+and were taken back: removing emptied leaf buffers (none was emptied) and
+a split of the stage into two sessions (the fresh session crashed too).
+The launcher still gives openroad a 1 GB stack.
+
+Results
+-------
+
+Not yet routed.
