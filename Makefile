@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 BUILD ?= build/flow
 THREADS := 8
-OPENROAD := flow/scripts/openroad.sh -exit -no_splash -no_init -threads $(THREADS)
+OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
 stage = @mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
