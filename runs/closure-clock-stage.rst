@@ -96,10 +96,10 @@ The flow now upsizes ``a2111oi_0`` and ``a2111oi_1`` cells before the
 repairs of the clock stage, and keeps both out of the clock stage, the
 global route and the ECO stage (``flow/scripts/weak_drivers.tcl``,
 ``daeb360``). The placement stages keep them, since their repairs ran
-through. Two steps taken before the cause was found stay in the history
-and were taken back: removing emptied leaf buffers (none was emptied) and
-a split of the stage into two sessions (the fresh session crashed too).
-The launcher still gives openroad a 1 GB stack.
+through. Three steps taken before the cause was found stay in the history
+and were taken back: removing emptied leaf buffers (none was emptied), a
+split of the stage into two sessions (the fresh session crashed too) and a
+1 GB stack for openroad, so that a runaway fails fast again.
 
 Results
 -------
