@@ -66,19 +66,17 @@ proc late_sram_branches {slow_clock_nets} {
           || [sta::time_sta_ui [dict get $times core_clk slow]] - $mean <= $window} {
         continue
       }
+      # every slow net on the way to the root, since a delay taken back on any of them holds the pin late
       set load $iterm
-      while {![dict exists $slow_clock_nets [[$load getNet] getName]]} {
+      while {$load ne "NULL" && [$load getNet] ne "NULL"} {
+        if {[dict exists $slow_clock_nets [[$load getNet] getName]]} {
+          dict set branches "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
+        }
         set driver [[$load getNet] getFirstOutput]
         if {$driver eq "NULL"} {
           break
         }
         set load [[$driver getInst] findITerm A]
-        if {$load eq "NULL" || [$load getNet] eq "NULL"} {
-          break
-        }
-      }
-      if {$load ne "NULL" && [$load getNet] ne "NULL" && [dict exists $slow_clock_nets [[$load getNet] getName]]} {
-        dict set branches "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
       }
     }
   }
