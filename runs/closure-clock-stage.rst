@@ -104,4 +104,52 @@ split of the stage into two sessions (the fresh session crashed too) and a
 Results
 -------
 
-Not yet routed.
+The committed flow of ``651e019`` then ran from the clock stage to the
+detailed route in the main build folder, at 12 threads
+(``make final THREADS=12``). The figures below are the flow's own: placement
+estimates after the tree, the global-route estimate, and on the routed
+database the flow's extraction with the platform's nominal rules, read by
+the first ECO round before its edits. The sign-off command has not run on
+this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - hold-margin layout (``454dfa1``)
+     - this run (``651e019``)
+   * - setup after the tree's repairs, ss
+     - +1.673 ns
+     - +1.697 ns
+   * - setup at global route, ss
+     - +1.870 ns after hold and antenna repair
+     - +1.380 ns, +1.452 ns after hold and antenna repair
+   * - hold after global route, ss and ff
+     -
+     - +0.304 and +0.049 ns
+   * - global-route overflow
+     - 0 (30 passes)
+     - 0
+   * - detailed route
+     -
+     - 0 violations after 9 passes (30 min 46 s), 0 after the antenna round
+   * - antenna nets after the antenna round
+     - 3
+     - 3
+   * - routed setup and hold (flow extraction)
+     - +2.221 ns
+     - +1.900 ns, hold +0.253 ns at ss and +0.007 ns at ff
+   * - SRAM clock pins from the mean, ss
+     - 8 late, up to +1.258 ns
+     - -0.384 to -0.254 ns, none outside 0.5 ns
+   * - clock nets over the slew limit, ss
+     - 2 level-one nets, worst 2.808 ns (sign-off)
+     - 1 net (``clknet_3_0_0_clk``), 15 pins, worst 0.82 ns
+
+The level-one nets no longer span half the die, and the one slow net is the
+level-three net that carries the SRAM delay buffers of one row. The figures
+of the hold-margin layout in the first column are those of its record. Its
+global-route and routed setup were read with the port budgets of bare
+wires, about 0.5 ns better than the budgets this run reads, and its slew
+figure is the sign-off command's, on the kit's RC rather than the nominal
+rules, so those rows compare only roughly.

@@ -197,6 +197,17 @@ of the synthesized netlist.
      - 0
      - 63,916 without fill and taps (12 added)
      - 2.74
+   * - `Clock stage on the bit-order placement <closure-clock-stage.rst>`_
+     - ``3da8cf5`` RTL, ``651e019`` flow
+     - global route
+     - +1.697 after the tree, +1.380 at global route, +1.452 after antenna repair
+     -
+     - 0
+     - +0.304 slow, +0.049 fast (global route)
+     - 0
+     -
+     -
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

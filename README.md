@@ -22,29 +22,41 @@ at all three corners (setup +0.679 ns, hold +0.042 ns), power (145.8 mW), IR
 drop (0.36%), the bench, gate-level simulation, coverage and mutants. The
 scan-shift run, the four-state check and the routed check passed on it.
 It missed 33 slew limits at ss and 19 at tt, all on the `clk` tree, and 93
-clock pins over 150 ps at tt, and one fault of the routed check was too weak
-to be caught (now ten buffers in place of three).
+clock pins over 150 ps at tt.
 
-The flow as committed (`454dfa1` and later) differs from the baseline from
-the clock stage on. Hold repair keeps 1.5 ns of setup slack in its first
-pass, and the port delay buffers are sized for clock-pin slew. On its
-layout the sign-off command's timing group and antenna check ran, and
-nothing else
-([runs/closure-hold-margin.rst](runs/closure-hold-margin.rst)). Setup rose to
-+1.588 ns and the clock pins over 150 ps at tt fell from 93 to 2. But the
-`clk` tree's level-1 net, which reaches 14 leaf buffers over 2.3 mm, routed
-slower there. SRAMs 4 to 7 are clocked up to 1.26 ns late, four SRAM inputs
-miss hold at tt by up to 0.102 ns, and 34 slew limits at ss are missed
-(worst 2.8 ns). Every miss is listed in signoff/pending. Since that run the floorplan also
-places each bus's pins in bit order (`68deaf1`), which changes the layout
-from placement on; the flow as committed has run only through detailed
-placement (in CI), so none of the routed figures above is from it.
+Since then the flow has changed at the clock stage and after it:
+
+- hold repair keeps 1.5 ns of setup slack in its first pass, and the port
+  delay buffers are sized for clock-pin slew
+  ([runs/closure-hold-margin.rst](runs/closure-hold-margin.rst));
+- the floorplan places each bus's pins in bit order, so builds repeat
+  ([runs/reproducible-build.rst](runs/reproducible-build.rst));
+- the macro tree of `clk` (SRAM clock pins and clock-gate inputs) is
+  clustered in pairs within 100 um, which gives it three levels instead of
+  one, and weak `a2111oi` drivers are upsized before the repairs after the
+  tree, where one had made `repair_design` crash
+  ([runs/closure-clock-stage.rst](runs/closure-clock-stage.rst));
+- the routed ECO stage runs in the flow as two rounds that split slow clock
+  nets and repair hold on the extraction
+  ([runs/route-eco.rst](runs/route-eco.rst)), and `make final` starts from
+  its database;
+- the global route, ECO and final reports read the constraints again once
+  the parasitics are in, so the port budgets count from clock arrivals with
+  wires (on the baseline layout the flow's routed setup then reads +0.770 ns
+  against the sign-off command's +0.679, where it read +1.263 before).
+
+None of these has been through a complete sign-off run. The flow as
+committed has been routed through global routing (ROUTED_STATUS). Every
+miss known from the earlier runs is listed in signoff/pending.
 
 The 87.5 MHz revision is built as ECO rounds on the base's routed database
 (`make eco-round-1`). On the baseline layout the first round added 12 hold
 buffers and passed the sign-off command's equivalence, RTL and frozen
-checks, with +0.420 ns of setup at 11.428 ns. Neither revision has had a
-complete sign-off run since, and release 1.0 is not declared.
+checks, with +0.420 ns of setup at 11.428 ns, and `make eco-round-1`,
+`eco-equiv-1` and `eco-gds-1` now run end to end from the committed
+Makefile ([runs/eco-rounds-make.rst](runs/eco-rounds-make.rst)). Neither
+revision has had a complete sign-off run since the baseline, and release
+1.0 is not declared.
 
 ## Targets and results
 
