@@ -102,32 +102,25 @@ pass on the final netlist.
 
 Open:
 
-- The `clk` tree. It clocks the SRAMs and the clock gates, and the tree
-  builder forms its macro clusters up to 1,366 um across, so each level-1
-  net reaches 14 leaf buffers over 2.3 to 2.5 mm. These nets hold every
-  slew miss of both layouts (worst 1.397 ns on the baseline, 2.808 ns on the
-  hold-margin layout), and on the hold-margin layout they put SRAMs 4 to 7
-  up to 1.26 ns late, with four hold misses at the SRAM inputs at tt and the
-  routed check failing. Buffering every branch at 250 um with small macro
-  clusters was rejected after the tree (latency +1.0 ns, 51 late port
-  registers).
-- Clock-pin slew at tt: 2 pins over 150 ps on the hold-margin layout, worst
-  292 ps at `u_track.delay_data[230]`, which the tree builder hung on a
-  level-2 net.
-- Antennas: 3 nets over the ratio on the hold-margin layout after one repair
-  round on the routed database.
-- The routed ECO stage (`make route-eco`) runs as two rounds with locked
-  legalization and takes its input, parasitics, edits and output from the
-  environment, as the ECO revision's rounds need
-  ([runs/route-eco.rst](runs/route-eco.rst)). On the baseline's routed
-  layout its two electrical rounds split the slow `clk` nets, took the 33
-  slew misses at ss to 0 and routed to 0 violations, with hold +0.223 ns at
-  ss and +0.051 ns at ff and setup +0.846 ns on the flow's own extraction.
-  The sign-off command has not run on its database.
+- A complete sign-off run of the committed flow. Its layout is routed with
+  0 detailed-route violations; one `clk` net (`clknet_3_0_0_clk`, 15 pins)
+  is over the slew limit at ss by the flow's extraction (worst 0.82 ns),
+  all 16 SRAM clock pins lie inside the window (-0.384 to -0.254 ns at ss),
+  and 3 nets are over the antenna ratio after the detailed route's antenna
+  round ([runs/closure-clock-stage.rst](runs/closure-clock-stage.rst)). The
+  routed ECO stage, which splits that net and repairs antennas and hold,
+  had not finished on it (ECO_STATUS).
+- The figures in signoff/pending are from the hold-margin layout, the last
+  one the sign-off command timed: 34 slew misses at ss on the `clk` tree,
+  SRAMs 4 to 7 up to 1.26 ns late with four hold misses at tt, 2 clock pins
+  over 150 ps at tt and 3 antenna nets. They stay listed until a sign-off
+  run of the new layout shows them gone.
 - The three faults of the routed check cannot pass their clean copy while
-  the routed check fails (pending).
-- The 87.5 MHz revision: one ECO round on the baseline layout, no complete
-  sign-off run. Its clock-tree misses are the base's.
+  the routed check fails on the layout they copy (pending).
+- The 87.5 MHz revision: rounds run end to end on the baseline layout, no
+  complete sign-off run. Its clock-tree misses are the base's.
+- doc/pin_order.txt still holds the baseline's pin order and is renewed by
+  `make handoff` from the next final database.
 - Release 1.0.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
@@ -144,19 +137,18 @@ is timed by the render bound of 512 + R cycles from the AXI4 read data, not
 by the renderer's own speed. The bench's twelve runs took 37.6 s in the sign-off run of
 `51d12a1`, against the command's 40 s budget, and this figure moves with the
 load on the build machine. The
-layout picture is drawn from the DEF by KLayout and shows a white strip at
-the notch's inner edge that is not part of the layout. The flow's global
-route, final and routed-ECO reports read the SDC before the parasitics, so
-their port budgets count from clock arrivals on bare wires. On the baseline
-layout that read port paths about 0.49 ns better than the sign-off command
-(ECO analysis). The flow's own extraction uses the platform's nominal rules,
-where the sign-off command uses the kit's maximum and minimum RC, so routed
-setup in the flow reads 0.6 to 0.9 ns above the sign-off figure. The floorplan used to place the bits of each bus in an order that
-changed from run to run, so the converged route, the flow of `e8d5966` and
-the hold-margin layout each have an order that a rebuild does not repeat, and
-doc/pin_order.txt holds the baseline's. Each bus is now placed in bit order,
-and builds in three checkouts gave identical databases through detailed
-placement, but that placement has not been routed. `synth.v` still names the
+layout picture colours each cell by its unit. Most gates carry no
+hierarchical name after synthesis, so they take the unit of the cells they
+drive, which leaves the borders between units approximate. The flow's own
+extraction uses the platform's nominal rules, where the sign-off command
+uses the kit's maximum and minimum RC. On the baseline layout, with the
+constraints read after the parasitics, the flow's routed setup read +0.770
+ns against the sign-off command's +0.679 ns. The floorplan used to place the
+bits of each bus in an order that changed from run to run, so the converged
+route, the flow of `e8d5966` and the hold-margin layout each have an order
+that a rebuild does not repeat, and doc/pin_order.txt holds the baseline's.
+Each bus is now placed in bit order, and builds in three checkouts gave
+identical databases through detailed placement. `synth.v` still names the
 checkout's path in its source attributes, while `1_synth.odb` is identical.
 In the clean-clone CI run of `50d65aa`, at the heavier load, the mutants
 check left control mutant 92 (`u_cdc.u_status_ack_sync.stage2` never reset)
@@ -177,11 +169,12 @@ time (run record [Reproducible build and CI
 time](runs/reproducible-build.rst)). The bench now builds in seconds, and a
 clean clone of `23be773` passed `.ci/run` with an empty HOME in 29 minutes.
 The function checks took 14 of them, and the flow to detailed placement with
-its two checks the rest.
+its two checks the rest. A clean clone of `9ba921d` passed in 25.8 minutes
+(1,550 s), beside a detailed route at 12 threads.
 
 Other targets: `make synth`, `make place`, `make scan`, `make cts`, `make
 route` and `make final` (each stage redone only when its inputs change),
-`make route-eco` (the routed ECO stage, not in the flow yet), `make
+`make route-eco` (the two rounds of the routed ECO stage, which `make final` starts from), `make
 check-floorplan`, `make early`, `make image`, `make power-sources`, `make
 x-after-reset`, `make scan-shift`, `make check-routed`, `make handoff` (GDS,
 LEF, Liberty at three corners, netlists, SPEF and SDC of one revision, read
