@@ -170,7 +170,7 @@ time](runs/reproducible-build.rst)). The bench now builds in seconds, and a
 clean clone of `23be773` passed `.ci/run` with an empty HOME in 29 minutes.
 The function checks took 14 of them, and the flow to detailed placement with
 its two checks the rest. A clean clone of `9ba921d` passed in 25.8 minutes
-(1,550 s), beside a detailed route at 12 threads.
+(1,550 s), beside a clock stage, a global route and an ECO round of other builds.
 
 Other targets: `make synth`, `make place`, `make scan`, `make cts`, `make
 route` and `make final` (each stage redone only when its inputs change),
