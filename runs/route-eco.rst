@@ -231,3 +231,63 @@ Not checked: the retry on DRT-1231 never ran, since no round lost an access
 point. The exits on overflow, antennas, unrouted nets and loose supply pins
 were not provoked. The delay buffers are sized at ss only. The sign-off
 command has not run on this layout.
+
+Second use: the hold-margin layout
+----------------------------------
+
+The stage then ran on the routed hold-margin layout (flow ``454dfa1``), the
+worst of the routed layouts, with ``make -o build/flow/routed.odb
+route-eco final THREADS=4`` at ``651e019``. Its ``clk`` level-one nets put
+SRAMs 4 to 7 up to 1.258 ns late at ss. Taking back the gain of a split, as
+the first version did, holds those pins as late as they were, so a group
+above an SRAM clock pin that is already later than the window now keeps the
+gain (``46b9644``, ``651e019``). A first attempt of this run died when a
+script it was running was edited, and it was started again from the routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before the rounds
+     - after round 1
+     - after round 2
+   * - setup, ss
+     - +1.681 ns
+     - +1.675 ns
+     - +1.674 ns
+   * - hold, ss and ff
+     - +0.208, -0.289 ns
+     - -0.022, -0.085 ns
+     - +0.276, +0.048 ns
+   * - clock nets over the slew limit (ss)
+     - 3
+     - 0
+     - 0 pins over the limit at either corner
+   * - SRAM clock pins from the mean, ss
+     - -0.330 to +1.258 ns, 8 outside 0.5 ns
+     - -0.773 to -0.049 ns, 4 outside
+     - -0.774 to -0.049 ns, 4 outside
+   * - cells added, nets rerouted
+     -
+     - 200, 563
+     - 144, 470
+   * - router violations per pass
+     -
+     - 1,011, 107, 51, 0 and after the antenna round 273, 13, 18, 0
+     - 1,136, 118, 71, 0
+   * - antenna nets
+     - 3 (sign-off)
+     - 0
+     - 0
+
+Round 1 split the three slow nets (``clknet_1_1_0_clk``, ``clknet_1_0_0_clk``
+and ``clknet_leaf_24_clk``) into groups with 22 delay buffers, and kept the
+gain above six loads that lead to late SRAM pins. Round 2 repaired hold with
+six delay cells and ``repair_timing``. The slew misses and the antennas are
+gone, but the late SRAMs overshot: four pins now sit up to 0.774 ns early
+at ss, so the routed check would still fail there, in the other direction.
+The gain above a late pin has to be taken back to the middle of the window,
+not kept whole or taken back whole. That is not done yet. The figures are
+the flow's own, from its extraction with nominal rules; the sign-off command
+has not run on this layout.
