@@ -104,8 +104,8 @@ split of the stage into two sessions (the fresh session crashed too) and a
 Results
 -------
 
-The committed flow of ``651e019`` then ran from the clock stage to the
-detailed route in the main build folder, at 12 threads
+The committed flow of ``651e019`` then ran from the clock stage to GDS in
+the main build folder, at 12 threads
 (``make final THREADS=12``). The figures below are the flow's own: placement
 estimates after the tree, the global-route estimate, and on the routed
 database the flow's extraction with the platform's nominal rules, read by
@@ -144,7 +144,46 @@ this layout.
      - -0.384 to -0.254 ns, none outside 0.5 ns
    * - clock nets over the slew limit, ss
      - 2 level-one nets, worst 2.808 ns (sign-off)
-     - 1 net (``clknet_3_0_0_clk``), 15 pins, worst 0.82 ns
+     - 1 net (``clknet_3_0_0_clk``), 16 pins, worst 0.82 ns
+
+The two rounds of the routed ECO stage then ran in the same make. Round 1
+split ``clknet_3_0_0_clk`` into five groups with seven delay buffers, added
+56 cells, rerouted 146 nets (router violations 269, 21, 11, 0, and after its
+antenna round 306, 28, 36, 0) and left no antenna net. Round 2 found nothing
+to do. The final stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - routed, before the rounds
+     - final
+   * - setup, ss
+     - +1.900 ns
+     - +1.901 ns
+   * - hold, ss and ff
+     - +0.253 and +0.007 ns
+     - +0.283 and +0.050 ns
+   * - slew, capacitance and fanout misses (ss and ff)
+     - 16 pins on one net
+     - 0
+   * - port registers outside the window
+     - 0
+     - 0
+   * - SRAM clock pins from the mean, ss
+     - -0.384 to -0.254 ns
+     - -0.539 to -0.238 ns, 2 outside 0.5 ns
+   * - antenna nets
+     - 3
+     - 0
+
+The split brought the SRAM pins of that row forward, and the delay taken
+back, to half a stage on the mean of each group, left two of them 0.039 ns
+outside the window at ss. The routed check of the sign-off parasitics was
+started on the final database as this record was written.
+
+.. image:: closure-clock-stage.png
+   :width: 640
 
 The level-one nets no longer span half the die, and the one slow net is the
 level-three net that carries the SRAM delay buffers of one row. The figures

@@ -199,13 +199,13 @@ of the synthesized netlist.
      - 2.74
    * - `Clock stage on the bit-order placement <closure-clock-stage.rst>`_
      - ``3da8cf5`` RTL, ``651e019`` flow
-     - global route
-     - +1.697 after the tree, +1.380 at global route, +1.452 after antenna repair
+     - GDS through both routed ECO rounds (``make final``)
+     - +1.697 after the tree, +1.452 at global route, +1.900 routed, +1.901 final (flow extraction)
      -
      - 0
-     - +0.304 slow, +0.049 fast (global route)
+     - +0.304 slow, +0.049 fast at global route; +0.283 and +0.050 final
      - 0
-     -
+     - 0, and no antenna net after the ECO rounds
      -
      - 2.74
 

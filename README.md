@@ -9,7 +9,7 @@ record for every failing tile. One instance serves a 4,096-pixel, 300 dpi,
 8-bit gray camera segment at 84 MHz, with eight 512x32 SRAMs as its line
 ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
-<img src="runs/closure-hold-margin.png" width="480" alt="routed vdv: the L outline with the met5 straps over four SRAMs above the notch and four to its left">
+<img src="runs/closure-clock-stage.png" width="640" alt="final vdv layout of flow 651e019: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
 The block is **not signed off**. The RTL is frozen at commit `3da8cf5`.
 
@@ -46,8 +46,13 @@ Since then the flow has changed at the clock stage and after it:
   against the sign-off command's +0.679, where it read +1.263 before).
 
 None of these has been through a complete sign-off run. The flow as
-committed has been routed through global routing (ROUTED_STATUS). Every
-miss known from the earlier runs is listed in signoff/pending.
+committed (`651e019`) has been built from its placement to GDS with `make
+final`: 0 detailed-route violations, no antenna net after the ECO rounds,
+setup +1.901 ns and hold +0.283 ns at ss and +0.050 ns at ff, no slew,
+capacitance or fanout miss at either corner, and every port register inside
+its window, all on the flow's own extraction. Two SRAM clock pins sit 0.039
+ns outside the window at ss (-0.539 ns from the mean). Every miss known
+from the earlier sign-off runs is listed in signoff/pending.
 
 The 87.5 MHz revision is built as ECO rounds on the base's routed database
 (`make eco-round-1`). On the baseline layout the first round added 12 hold
@@ -102,14 +107,13 @@ pass on the final netlist.
 
 Open:
 
-- A complete sign-off run of the committed flow. Its layout is routed with
-  0 detailed-route violations; one `clk` net (`clknet_3_0_0_clk`, 15 pins)
-  is over the slew limit at ss by the flow's extraction (worst 0.82 ns),
-  all 16 SRAM clock pins lie inside the window (-0.384 to -0.254 ns at ss),
-  and 3 nets are over the antenna ratio after the detailed route's antenna
-  round ([runs/closure-clock-stage.rst](runs/closure-clock-stage.rst)). The
-  routed ECO stage, which splits that net and repairs antennas and hold,
-  had not finished on it (ECO_STATUS).
+- A complete sign-off run of the committed flow, and the two SRAM clock
+  pins 0.039 ns early at ss. Before the ECO rounds one `clk` net
+  (`clknet_3_0_0_clk`, 16 pins, worst 0.82 ns) was over the slew limit and
+  all 16 SRAM clock pins were inside the window. The first round split that
+  net, and its delay take-back, made to half a stage on the mean of each
+  group, left two SRAM pins under it just outside
+  ([runs/closure-clock-stage.rst](runs/closure-clock-stage.rst)).
 - The figures in signoff/pending are from the hold-margin layout, the last
   one the sign-off command timed: 34 slew misses at ss on the `clk` tree,
   SRAMs 4 to 7 up to 1.26 ns late with four hold misses at tt, 2 clock pins
