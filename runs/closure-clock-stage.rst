@@ -179,8 +179,18 @@ to do. The final stage read:
 
 The split brought the SRAM pins of that row forward, and the delay taken
 back, to half a stage on the mean of each group, left two of them 0.039 ns
-outside the window at ss. The routed check of the sign-off parasitics was
-started on the final database as this record was written.
+outside the window at ss. The routed check (``make check-routed``, with the
+kit's RC) agrees: every check passes except those two pins::
+
+   FAIL  u_ring.u_ram\[2\].u_line_ram.u_sram/clk1 slow -0.520 ns from the registers' mean (window 0.500)
+   FAIL  u_ring.u_ram\[3\].u_line_ram.u_sram/clk0 slow -0.539 ns from the registers' mean (window 0.500)
+   pass  switching limited pins within 0.10 ns at the slow corner, worst 0.067 ns (0 over: )
+   routed check: 2 failed
+
+No instance sits in the notch, all 16 SRAM clock pins are within the window
+at ff, and the 144 switching SRAM inputs are within 0.067 ns of each other.
+The take-back has to aim at the window for SRAM pins rather than at the
+group's mean, in both directions.
 
 .. image:: closure-clock-stage.png
    :width: 640

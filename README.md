@@ -51,7 +51,8 @@ final`: 0 detailed-route violations, no antenna net after the ECO rounds,
 setup +1.901 ns and hold +0.283 ns at ss and +0.050 ns at ff, no slew,
 capacitance or fanout miss at either corner, and every port register inside
 its window, all on the flow's own extraction. Two SRAM clock pins sit 0.039
-ns outside the window at ss (-0.539 ns from the mean). Every miss known
+ns outside the window at ss (-0.539 ns from the mean), and the routed check
+fails on those two and passes every other item. Every miss known
 from the earlier sign-off runs is listed in signoff/pending.
 
 The 87.5 MHz revision is built as ECO rounds on the base's routed database
