@@ -78,8 +78,8 @@ revision has had a complete sign-off run since the baseline, and release
 | pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check in the full pass |
 | port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 175 over at every corner, worst 0.417 ns at ss; 0.367 ns on the hold-margin layout | closure baseline; hold-margin run |
 | SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.067 ns at ss, 32 tied off | routed check, closure baseline |
-| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners on the baseline (-0.321 to +0.117 ns); 8 of 16 late by 0.76 to 1.26 ns at ss on the hold-margin layout | routed check, closure baseline and hold-margin run |
-| signal routing | met1 to met4 | met1 to met4, no global-route overflow, 0 detailed-route violations, 0 nets over the antenna ratio (sign-off routing and antenna pass); 3 antenna nets on the hold-margin layout | closure baseline; hold-margin run |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners on the baseline (-0.321 to +0.117 ns); 8 of 16 late by 0.76 to 1.26 ns at ss on the hold-margin layout; 2 of 16 early by 0.020 and 0.039 ns at ss on the committed flow | routed check, closure baseline, hold-margin run and `make final` of `651e019` |
+| signal routing | met1 to met4 | met1 to met4, no global-route overflow, 0 detailed-route violations, 0 nets over the antenna ratio (sign-off routing and antenna pass); 3 antenna nets on the hold-margin layout; 0 violations and 0 antenna nets after the ECO rounds of `651e019` (flow checks) | closure baseline; hold-margin run; `make final` of `651e019` |
 | static IR drop | 3% per rail | 0.36% on VPWR, 0.34% on VGND (static, tt) | closure baseline |
 | corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners: setup +0.679 ns, hold +0.042 ns (ff); slew misses at ss and tt and clock-slew misses at tt (signoff/pending) | closure baseline |
 | ECO touch | 3% of instances | 12 of 63,904 instances (fill and taps left out), limit 1,917 | first ECO round |
