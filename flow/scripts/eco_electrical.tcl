@@ -46,12 +46,9 @@ proc load_end {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# sram clock pins that arrive later than the window at the slow corner, found by the slow clock net's load above them
-proc late_sram_branches {slow_clock_nets} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set mean [sta::time_sta_ui [dict get $means slow]]
-  set window [port_window core_clk]
-  set branches {}
+# the sram clock pins below each clock load: every load on the way from an sram clock pin up to the root
+proc sram_clock_loads {} {
+  set below {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -61,17 +58,9 @@ proc late_sram_branches {slow_clock_nets} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/$pin_name"] vertices] 0] rise]
-      if {![dict exists $times core_clk slow]
-          || [sta::time_sta_ui [dict get $times core_clk slow]] - $mean <= $window} {
-        continue
-      }
-      # every slow net on the way to the root, since a delay taken back on any of them holds the pin late
       set load $iterm
       while {$load ne "NULL" && [$load getNet] ne "NULL"} {
-        if {[dict exists $slow_clock_nets [[$load getNet] getName]]} {
-          dict set branches "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
-        }
+        dict lappend below "[[$load getInst] getName]/[[$load getMTerm] getName]" "[$inst getName]/$pin_name"
         set driver [[$load getNet] getFirstOutput]
         if {$driver eq "NULL"} {
           break
@@ -80,11 +69,16 @@ proc late_sram_branches {slow_clock_nets} {
       }
     }
   }
-  return $branches
+  return $below
 }
 
-set late_branches [late_sram_branches $slow_clock_nets]
-puts "slow clock net loads above late sram clock pins: [dict size $late_branches]"
+# offsets of sram clock pins from the registers' mean at the slow corner, the measure of the routed check
+proc sram_offsets {sram_pins} {
+  sta::worst_slack -corner slow -max
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  return [lmap pin_name $sram_pins {expr {[slow_arrival $pin_name] - $mean}}]
+}
 
 set radius [ord::microns_to_dbu $clock_group_radius]
 set delay_master [lindex $port_delay_buffers 0]
@@ -132,29 +126,42 @@ dict for {net_name net} $slow_clock_nets {
 
   # the faster edges bring each group's loads forward, so delay buffers ahead of the group's buffer take back the
   # mean shift at the loads' outputs, to half a stage
-  # a group above an sram clock pin that was already late keeps the gain, which brings that pin back towards the
-  # window, and hold repair below mends what the earlier registers of the group lose
+  # a group above sram clock pins takes back delay until those pins sit in the middle of the window, whether the
+  # split left them early or late: their mean offset from the registers' mean within half a stage of zero, and no
+  # pin beyond the window. Hold repair below mends what the group's other registers gain or lose
+  set window [port_window core_clk]
+  set sram_below [sram_clock_loads]
   foreach entry $groups {
     lassign $entry buffer group
-    set late_loads [lmap pin_name $group {expr {[dict exists $late_branches $pin_name] ? $pin_name : [continue]}}]
-    if {[llength $late_loads]} {
-      puts [format "clock net %s: %d loads from %s, no delay taken back, above late sram clocks through %s" $net_name \
-        [llength $group] [lindex $group 0] [join $late_loads " "]]
-      continue
+    set sram_pins {}
+    foreach pin_name $group {
+      if {[dict exists $sram_below $pin_name]} {
+        lappend sram_pins {*}[dict get $sram_below $pin_name]
+      }
     }
+    set sram_pins [lsort -unique $sram_pins]
     set stage_delay 0.1
     set added 0
     while {1} {
-      set shifts {}
-      foreach pin_name $group {
-        if {[dict exists $before $pin_name]} {
-          lassign [dict get $before $pin_name] end time
-          lappend shifts [expr {[slow_arrival $end] - $time}]
+      if {[llength $sram_pins]} {
+        set offsets [sram_offsets $sram_pins]
+        set shift [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        set latest [tcl::mathop::max {*}$offsets]
+        if {$shift > -$stage_delay / 2 || $latest + $stage_delay > $window || $added >= 12} {
+          break
         }
-      }
-      set shift [expr {[llength $shifts] ? [tcl::mathop::+ {*}$shifts] / [llength $shifts] : 0.0}]
-      if {$shift > -$stage_delay / 2 || $added >= 8} {
-        break
+      } else {
+        set shifts {}
+        foreach pin_name $group {
+          if {[dict exists $before $pin_name]} {
+            lassign [dict get $before $pin_name] end time
+            lappend shifts [expr {[slow_arrival $end] - $time}]
+          }
+        }
+        set shift [expr {[llength $shifts] ? [tcl::mathop::+ {*}$shifts] / [llength $shifts] : 0.0}]
+        if {$shift > -$stage_delay / 2 || $added >= 8} {
+          break
+        }
       }
       set input [$buffer findITerm A]
       insert_buffer -buffer_cell $delay_master -load_pins [get_pins "[$buffer getName]/A"] -location $driver_location \
@@ -165,8 +172,14 @@ dict for {net_name net} $slow_clock_nets {
       incr added
     }
     incr delay_buffers $added
-    puts [format "clock net %s: %d loads from %s, %d delay buffers, %+.3f ns left at the loads" $net_name \
-      [llength $group] [lindex $group 0] $added $shift]
+    if {[llength $sram_pins]} {
+      puts [format "clock net %s: %d loads from %s, %d delay buffers, sram clock pins %s at %s ns from the mean" \
+        $net_name [llength $group] [lindex $group 0] $added [join $sram_pins " "] \
+        [join [lmap offset $offsets {format %+.3f $offset}] " "]]
+    } else {
+      puts [format "clock net %s: %d loads from %s, %d delay buffers, %+.3f ns left at the loads" $net_name \
+        [llength $group] [lindex $group 0] $added $shift]
+    }
   }
 }
 puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffers"
