@@ -281,16 +281,39 @@ $(HANDOFF_DIR)/checks.log: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/ch
 
 handoff: $(HANDOFF_DIR)/checks.log
 
-# the whole sign-off: the layout rebuilt to gds, the hand-off views, the sign-off command, and the project's own
-# netlist runs
-.PHONY: signoff
+# the whole sign-off of both revisions: the base's layout rebuilt to gds, its hand-off views, the sign-off command and
+# the project's own netlist runs, then the eco revision's rounds on that layout, their gds and views and the sign-off
+# command on the last round
+# (make signoff SIGNOFF_FLAGS=--release applies the release bars to both)
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-base signoff-eco
 signoff: final
 	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final
+	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/vdv.toml --record || status=1; \
+	signoff run signoff/vdv.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-routed || status=1; \
+	exit $$status
+
+# the eco revision's last round, and the equivalence runs of the rounds before it, since each round is proved on its
+# own netlist; the clock tree, scan chains and pins are the base's
+ECO_FINAL ?= 2
+ECO_EARLIER = $(addprefix eco-equiv-,$(wordlist 2,$(ECO_FINAL),x 1 2))
+ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_FROM=$(ECO)/round-$(ECO_FINAL) \
+  HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(BUILD)/scan_chains.txt
+signoff-eco: final
+	status=0; \
+	$(MAKE) eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
+	$(MAKE) handoff $(ECO_HANDOFF) || status=1; \
+	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(ECO_FINAL) -j $(THREADS) --record $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	exit $$status
 
 # eco revision: timing rounds on the base's routed database, each in a folder of its own
