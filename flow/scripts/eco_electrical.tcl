@@ -146,7 +146,7 @@ dict for {net_name net} $slow_clock_nets {
       if {[llength $sram_pins]} {
         set offsets [sram_offsets $sram_pins]
         set shift [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-        set latest [tcl::mathop::max {*}$offsets]
+        set latest [tcl::mathfunc::max {*}$offsets]
         if {$shift > -$stage_delay / 2 || $latest + $stage_delay > $window || $added >= 12} {
           break
         }
