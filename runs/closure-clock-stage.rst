@@ -202,3 +202,77 @@ global-route and routed setup were read with the port budgets of bare
 wires, about 0.5 ns better than the budgets this run reads, and its slew
 figure is the sign-off command's, on the kit's RC rather than the nominal
 rules, so those rows compare only roughly.
+
+SRAM clock pins aimed at the middle of the window
+-------------------------------------------------
+
+Commits ``2a3fd19`` and ``892e36d`` change the take-back in
+flow/scripts/eco_electrical.tcl. After the split, every load of the split
+net is traced to the SRAM clock pins below it. A group above SRAM clock pins
+now gets delay buffers until the mean offset of those pins from the
+registers' mean, at the slow corner, is within half a stage of zero, and
+stops before any of them would pass the window. A group above no SRAM pin
+keeps the old rule, half a stage on its own mean shift. The old rule that a
+group above a late pin keeps its whole gain falls out of this: such a
+group's pins are already at or past zero, so it gets no buffer.
+
+Run: ``make final THREADS=12`` from the routed database of ``651e019``
+(only the ECO rounds and the stages after them were redone, since nothing
+else in their inputs changed), in the main build folder, 05:58 to 06:46.
+Round 1 took 23 minutes and round 2 11. The round-1 log gives each group::
+
+   clock net clknet_3_0_0_clk: 1 loads from port_delay_1_4018611/A, 2 delay buffers, sram clock pins u_ring.u_ram\[2\].u_line_ram.u_sram/clk0 at -0.071 ns from the mean
+   clock net clknet_3_0_0_clk: 2 loads from clkbuf_leaf_60_clk/A, 3 delay buffers, sram clock pins u_ring.u_ram\[1\].u_line_ram.u_sram/clk1 u_ring.u_ram\[3\].u_line_ram.u_sram/clk1 at -0.002 +0.001 ns from the mean
+   clock net clknet_3_0_0_clk: 7 loads from ANTENNA_2465/DIODE, 4 delay buffers, sram clock pins u_ring.u_ram\[2\].u_line_ram.u_sram/clk1 u_ring.u_ram\[3\].u_line_ram.u_sram/clk0 at +0.006 -0.009 ns from the mean
+   clock net clknet_3_0_0_clk: 1 loads from port_delay_1_3618607/A, 3 delay buffers, sram clock pins u_ring.u_ram\[0\].u_line_ram.u_sram/clk0 at -0.056 ns from the mean
+   clock net clknet_3_0_0_clk: 4 loads from ANTENNA_2617/DIODE, 4 delay buffers, sram clock pins u_ring.u_ram\[0\].u_line_ram.u_sram/clk1 u_ring.u_ram\[1\].u_line_ram.u_sram/clk0 at -0.166 -0.024 ns from the mean
+   clock nets split: 1, delay buffers 16
+   route eco round: cells added 65, resized 0, moved 0, removed 0; nets rerouted 157; drc per pass 285 68 10 0 | 314 26 31 0; antenna rounds 1, antenna nets 0
+
+Hold repair in round 1 added 22 buffers (worst 0.007 to 0.052 ns at its
+margin); round 2 found no slow net and added one hold buffer, routed to 0
+violations in three passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow extraction, nominal RC)
+     - group-mean take-back (``651e019``)
+     - take-back to mid-window (``892e36d``)
+   * - delay buffers of the split
+     - 7
+     - 16
+   * - setup at ss, final
+     - +1.901 ns
+     - +1.901 ns
+   * - hold at ss and ff, final
+     - +0.283 and +0.050 ns
+     - +0.283 and +0.052 ns
+   * - slew, capacitance and fanout misses
+     - 0
+     - 0
+   * - port registers outside the window
+     - 0
+     - 0
+   * - SRAM clock pins from the mean, ss
+     - -0.539 to -0.238 ns, 2 outside 0.5 ns
+     - -0.351 to +0.158 ns, 0 outside
+   * - SRAM clock pins from the mean, ff
+     - -0.220 to -0.111 ns
+     - -0.137 to +0.028 ns
+   * - antenna nets, detailed-route violations
+     - 0, 0
+     - 0, 0
+
+The routed check on the new final database (``make check-routed``, kit RC,
+3 minutes) passes every item::
+
+   pass  u_ring.u_ram\[1\].u_line_ram.u_sram/clk0 slow +0.158 ns from the registers' mean (window 0.500)
+   pass  u_ring.u_ram\[2\].u_line_ram.u_sram/clk0 slow -0.200 ns from the registers' mean (window 0.500)
+   pass  u_ring.u_ram\[7\].u_line_ram.u_sram/clk1 slow -0.351 ns from the registers' mean (window 0.500)
+   routed check: all passed
+
+The eight pins below the split net now lie between -0.200 and +0.158 ns at
+ss. The other eight, on SRAMs 4 to 7, were not under a slow net and keep
+the tree's -0.261 to -0.351 ns. The picture above is drawn from this final
+database.
