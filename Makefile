@@ -138,12 +138,14 @@ $(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/weak_drivers.tcl
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/weak_drivers.tcl flow/scripts/clock_report.tcl \
   $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
-$(eval $(call fingerprint,extract,flow/scripts/extract.tcl $(STAGE_COMMON)))
+$(eval $(call fingerprint,extract,flow/scripts/extract.tcl flow/scripts/kit_rc.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/weak_drivers.tcl \
-  flow/scripts/clock_report.tcl \
+  flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl \
   flow/scripts/settings.tcl $(FUNC_SDC)))
-$(eval $(call fingerprint,report_routed,flow/scripts/report_routed.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
-$(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,report_routed,flow/scripts/report_routed.tcl flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl \
+  $(STAGE_COMMON) $(FUNC_SDC)))
+$(eval $(call fingerprint,final,flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl $(STAGE_COMMON) \
+  $(FUNC_SDC)))
 $(eval $(call fingerprint,gds,flow/scripts/stream_gds.py))
 
 $(BUILD)/scanned.odb $(BUILD)/scan_chains.txt &: $(BUILD)/placed.odb $(BUILD)/hash/scan_stitch.md5
@@ -158,25 +160,31 @@ $(BUILD)/grouted.odb: $(BUILD)/cts.odb $(BUILD)/hash/global_route.md5
 $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
 	$(call stage,detail_route)
 
-$(BUILD)/routed.spef $(BUILD)/route_eco_1.spef $(BUILD)/route_eco.spef: $(BUILD)/%.spef: $(BUILD)/%.odb $(BUILD)/hash/extract.md5
-	EXTRACT_STAGE=$* $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_$*.log; exit 1; }
+# each routed stage's extraction with the kit's rules, one spef for each timing corner
+define extract_stage
+$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(BUILD)/hash/extract.md5
+	EXTRACT_STAGE=$(1) $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_$(1).log; exit 1; }
+endef
+$(foreach stage,routed route_eco_1 route_eco,$(eval $(call extract_stage,$(stage))))
 
 # two eco rounds on the routed database, each timed on the extraction of its input
 # the first round's hold repair times its new clock branches on estimates, so the second repairs hold again on the
 # first round's own extraction
-$(BUILD)/route_eco_1.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(BUILD)/hash/route_eco.md5
+$(BUILD)/route_eco_1.odb: $(BUILD)/routed.odb $(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef $(BUILD)/hash/route_eco.md5
 	@mkdir -p $(BUILD)/logs
 	ROUTE_ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/route_eco.tcl > $(BUILD)/logs/route_eco_1.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco_1.log; exit 1; }
 
-$(BUILD)/route_eco.odb: $(BUILD)/route_eco_1.odb $(BUILD)/route_eco_1.spef $(BUILD)/hash/route_eco.md5
-	ROUTE_ECO_INPUT=$(BUILD)/route_eco_1.odb ROUTE_ECO_SPEF=$(BUILD)/route_eco_1.spef $(OPENROAD) flow/scripts/route_eco.tcl \
+$(BUILD)/route_eco.odb: $(BUILD)/route_eco_1.odb $(BUILD)/route_eco_1_slow.spef $(BUILD)/route_eco_1_fast.spef \
+  $(BUILD)/hash/route_eco.md5
+	ROUTE_ECO_INPUT=$(BUILD)/route_eco_1.odb ROUTE_ECO_SPEF=$(BUILD)/route_eco_1 $(OPENROAD) flow/scripts/route_eco.tcl \
 	  > $(BUILD)/logs/route_eco.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco.log; exit 1; }
 
-$(BUILD)/reports/route_eco.rpt: $(BUILD)/route_eco.spef $(BUILD)/hash/report_routed.md5
+$(BUILD)/reports/route_eco.rpt: $(BUILD)/route_eco_slow.spef $(BUILD)/route_eco_fast.spef $(BUILD)/hash/report_routed.md5
 	@mkdir -p $(@D)
 	REPORT_STAGE=route_eco $(OPENROAD) flow/scripts/report_routed.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v &: $(BUILD)/route_eco.odb $(BUILD)/hash/final.md5
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: \
+  $(BUILD)/route_eco.odb $(BUILD)/hash/final.md5
 	$(call stage,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/$(SRAM).lef $(BUILD)/hash/gds.md5
@@ -254,7 +262,7 @@ $(HANDOFF_DIR)/vdv.lef $(HANDOFF_DIR)/vdv.v $(HANDOFF_DIR)/vdv_pg.v &: $(HANDOFF
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DB) flow/scripts/pin_order.tcl
 	$(call handoff_run,flow/scripts/pin_order.tcl,,pin_order)
 
-$(HANDOFF_DIR)/vdv_%.spef: $(HANDOFF_DB) flow/scripts/handoff_spef.tcl
+$(HANDOFF_DIR)/vdv_%.spef: $(HANDOFF_DB) flow/scripts/handoff_spef.tcl flow/scripts/kit_rc.tcl
 	$(call handoff_run,flow/scripts/handoff_spef.tcl,HANDOFF_CORNER=$*,spef_$*)
 
 define handoff_mode
@@ -326,7 +334,7 @@ ROUTE_ECO_SCRIPT ?= flow/scripts/route_eco.tcl
 ECO_MODES := func capture shift
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_SDC := flow/constraints/vdv_eco_func.sdc flow/constraints/vdv_capture.sdc flow/constraints/vdv_shift.sdc $(FUNC_SDC)
-ECO_STAGE := $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/scripts/clock_report.tcl $(STAGE_COMMON) \
+ECO_STAGE := $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl $(STAGE_COMMON) \
   flow/constraints/vdv_eco_func.sdc $(FUNC_SDC)
 eco_log = { tail -n 40 $(1); exit 1; }
 
@@ -335,7 +343,7 @@ eco_log = { tail -n 40 $(1); exit 1; }
 # moved on since it was routed and a rebuild would replace the layout that the revision is frozen to
 $(ECO)/hash/base.md5: $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(BUILD)/final.odb $(BUILD)/final.spef > $@.new
+	@md5sum $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 ECO_BASE := $(ECO)/hash/base.md5
 eco_start = $(if $(filter $(BUILD),$(1)),$(ECO_BASE),$(1)/final.odb)
@@ -349,19 +357,21 @@ touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
   tail -n 20 $(ECO)/round-$(1)/logs/touch_count.log; exit 1; }
 
 define eco_round
-$(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def &: $(call eco_start,$(2)) $(3) \
+$(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def $(ECO)/round-$(1)/final_slow.spef \
+  $(ECO)/round-$(1)/final_fast.spef &: $(call eco_start,$(2)) $(3) \
   $(ECO_STAGE)
 	rm -rf $(ECO)/round-$(1)
 	mkdir -p $(ECO)/round-$(1)/logs
 	ln -s $(abspath $(VIEWS)) $(ECO)/round-$(1)/views
 	cp $(2)/final.odb $(ECO)/round-$(1)/start.odb
-	cp $(2)/final.spef $(ECO)/round-$(1)/start.spef
-	BUILD=$(ECO)/round-$(1) ROUTE_ECO_INPUT=$(ECO)/round-$(1)/start.odb ROUTE_ECO_SPEF=$(ECO)/round-$(1)/start.spef \
+	cp $(2)/final_slow.spef $(ECO)/round-$(1)/start_slow.spef
+	cp $(2)/final_fast.spef $(ECO)/round-$(1)/start_fast.spef
+	BUILD=$(ECO)/round-$(1) ROUTE_ECO_INPUT=$(ECO)/round-$(1)/start.odb ROUTE_ECO_SPEF=$(ECO)/round-$(1)/start \
 	  ROUTE_ECO_EDITS=$(3) ROUTE_ECO_OUTPUT=$(ECO)/round-$(1)/route_eco.odb \
 	  $(OPENROAD) $(ROUTE_ECO_SCRIPT) > $(ECO)/round-$(1)/logs/route_eco.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/route_eco.log)
 	BUILD=$(ECO)/round-$(1) $(OPENROAD) flow/scripts/final.tcl > $(ECO)/round-$(1)/logs/final.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/final.log)
 
-$(ECO)/round-$(1)/parasitics/%.spef: $(ECO)/round-$(1)/final.odb eco/extract.tcl
+$(ECO)/round-$(1)/parasitics/%.spef: $(ECO)/round-$(1)/final.odb eco/extract.tcl flow/scripts/kit_rc.tcl
 	mkdir -p $$(@D)
 	ECO_DATABASE=$(ECO)/round-$(1)/final.odb ECO_CORNER=$$* ECO_SPEF=$$@ \
 	  $(OPENROAD) eco/extract.tcl > $(ECO)/round-$(1)/logs/extract_$$*.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/extract_$$*.log)

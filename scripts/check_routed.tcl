@@ -1,4 +1,5 @@
 source flow/scripts/settings.tcl
+source flow/scripts/kit_rc.tcl
 set build $::env(BUILD)
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "$build/final.odb"}]
 set sc_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -61,12 +62,8 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
 # the extracted parasitics reach each timing corner only through a spef read for that corner; left in the session,
 # they time the clock tree 1.6 ns early at ss
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/check_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/check_routed.spef
-}
+kit_extract $build/check_routed
+kit_read_spef $build/check_routed
 
 # insertion delay and skew at the registers, and the srams' clock pins against the registers' mean
 set srams {}

@@ -1,6 +1,7 @@
 set stage_input route_eco
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] kit_rc.tcl]
 
 # filler cells, then the outputs, ahead of extraction, which drops the router's patches
 filler_placement $filler_cells
@@ -32,18 +33,12 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
 # the extracted parasitics reach each timing corner only through a spef read for that corner; left in the session,
 # they time the clock tree 1.6 ns early at ss
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+kit_extract $build/final
+kit_read_spef $build/final
 # the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
 # again on the extracted parasitics, and the parasitics once more after them
 read_sdc flow/constraints/vdv_func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+kit_read_spef $build/final
 report_slack "routed"
 report_port_registers
 report_sram_clocks

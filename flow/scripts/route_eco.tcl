@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] weak_drivers.tcl]
+source [file join [file dirname [info script]] kit_rc.tcl]
 set build $::env(BUILD)
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build/routed.odb"}]
-set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "$build/routed.spef"}]
+# the spefs of the input, one for each corner, as PREFIX_slow.spef and PREFIX_fast.spef
+set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "$build/routed"}]
 set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) \
   : [file join [file dirname [info script]] eco_electrical.tcl]}]
 set output [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "$build/route_eco.odb"}]
@@ -41,16 +43,12 @@ foreach {layer adjustment} $layer_adjustments {
 # the placement estimate comes first and the spef then replaces it on every routed net, so that the nets which the
 # edits make are timed on an estimate and not as bare pins
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+kit_read_spef $spef
 # the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
 # again on the extracted parasitics, and the parasitics once more after them
 read_sdc flow/constraints/vdv_func.sdc
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+kit_read_spef $spef
 report_slack "before the round"
 report_port_registers
 report_sram_clocks
