@@ -314,7 +314,8 @@ signoff-base: final
 # own netlist; the clock tree, scan chains and pins are the base's
 ECO_FINAL ?= 2
 ECO_EARLIER = $(addprefix eco-equiv-,$(wordlist 2,$(ECO_FINAL),x 1 2))
-ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_FROM=$(ECO)/round-$(ECO_FINAL) \
+# the folder is named too, since the base's HANDOFF_DIR reaches the sub-make through the environment
+ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco HANDOFF_FROM=$(ECO)/round-$(ECO_FINAL) \
   HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(BUILD)/scan_chains.txt
 signoff-eco: final
 	status=0; \
