@@ -123,12 +123,14 @@ after hold repair, and the sign-off run reads +1.823 ns.
 Causes of what is open
 ----------------------
 
-**Slew at ss.** The 28 pins lie on three level-3 nets of the ``clk`` tree:
-``clknet_3_3_0_clk`` (leaf buffers 12 and 13, the clock gates of
-``u_cdc.u_status_held_gate`` and ``u_ring.u_write[1]``),
+**Slew at ss.** The 28 pins lie on two level-3 nets of the ``clk`` tree:
+``clknet_3_3_0_clk`` (leaf buffers 12, 13 and 48 to 50, the clock gates of
+``u_cdc.u_status_held_gate`` and ``u_ring.u_write[1]``) and
 ``clknet_3_5_0_clk`` (the delay buffers of the SRAM row of SRAMs 4 to 7,
-leaf buffer 57 and their antenna diodes) and the net of leaf buffers 48 to
-50. They are over by 0.001 to 0.046 ns. The flow's own extraction, with
+leaf buffer 57 and their antenna diodes). The flow run with the kit's
+rules (next section of the closure) reports the same pins with the same
+slews before its first round and splits exactly these two nets besides the
+SRAM row of SRAMs 0 to 3. They are over by 0.001 to 0.046 ns. The flow's own extraction, with
 the platform's nominal rules and no via resistance, timed them under 0.75
 ns, so the ECO rounds did not split them. The sign-off command extracts
 with the kit's maximum rules at ss and the kit's contact and via
