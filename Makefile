@@ -303,7 +303,7 @@ signoff: final
 
 signoff-base: final
 	status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) -j3 handoff || status=1; \
 	signoff run signoff/vdv.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -320,7 +320,7 @@ ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco HANDOFF_FRO
 signoff-eco: final
 	status=0; \
 	$(MAKE) eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
-	$(MAKE) handoff $(ECO_HANDOFF) || status=1; \
+	$(MAKE) -j3 handoff $(ECO_HANDOFF) || status=1; \
 	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(ECO_FINAL) -j $(THREADS) --record $(SIGNOFF_FLAGS) \
 	  || status=1; \
 	exit $$status
