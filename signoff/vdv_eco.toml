@@ -22,6 +22,10 @@ sdc = ["flow/constraints/vdv_capture.sdc"]
 name = "shift"
 sdc = ["flow/constraints/vdv_shift.sdc"]
 
+# the workload that gives power runs the core clock at the revision's period, as the func mode signs it off
+[power]
+workload = "test=workload +period_ns=11.428"
+
 # rounds may resize, add or move cells, and every other part of the base stays as it was routed
 [frozen]
 start = "build/flow/final.odb"
