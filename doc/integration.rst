@@ -12,8 +12,10 @@ The block comes in two revisions with the same RTL, outline, pins, macros,
 power grid and clock tree: the base at 84 MHz (``vdv``) and the ECO revision
 at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run, which
 built the views of the base from the routed layout of flow ``e8d5966`` (RTL
-``3da8cf5``), unless another run is named. The views of the ECO revision are
-not yet built, so none of its figures is measured yet.
+``3da8cf5``), unless another run is named. The sign-off runs of flow
+``892e36d`` built the views of both revisions again; their figures are not
+yet carried into the tables here. On that layout the ECO rounds made no edit,
+so the ECO revision's layout is the base's, timed at 11.428 ns.
 
 Clocks and resets
 -----------------
@@ -474,11 +476,11 @@ Choosing a revision
    * - ``vdv`` (base)
      - 84.0 MHz (11.904 ns)
      - 200 m/min, 2,134 cycles per line
-     - routed, not signed off
+     - routed and through a complete sign-off run, not signed off
    * - ``vdv_eco``
      - 87.5 MHz (11.428 ns)
      - 208 m/min, 2,137 cycles per line
-     - not yet built
+     - built and through a complete sign-off run, not signed off
 
 The 208 m/min speed grade awaits its customer's qualification, so the base
 is the choice unless the chip must run the press at 208 m/min. The ECO revision only
@@ -495,10 +497,12 @@ Hand-off views
 
 ``make handoff`` builds the views of one revision into
 build/handoff/NAME from the revision's final database and mode constraints,
-and ``make signoff`` builds those of the base. The ECO revision names its own
-database and functional constraints::
+and ``make signoff`` builds those of both. The ECO revision names its own
+folder, database and functional constraints, as ``make signoff-eco`` does::
 
-   make handoff HANDOFF_NAME=vdv_eco HANDOFF_FROM=build/eco HANDOFF_FUNC_SDC=FILE
+   make handoff HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco \
+     HANDOFF_FROM=build/eco/round-2 HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc \
+     HANDOFF_CHAINS=build/flow/scan_chains.txt
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +533,10 @@ database and functional constraints::
      - the pin order, equal to the one in `Pins and the notch`_
 
 The parasitics are extracted with the kit's rule file for each corner:
-maximum RC at ss, nominal at tt and minimum at ff. Each of those files holds a
-single extraction model, as does the platform's rule file that the flow uses
-for its own single SPEF. The mode constraints are the project's files, read on
+maximum RC at ss, nominal at tt and minimum at ff, with the contact and via
+resistances of the kit's nominal technology LEF. Each of those files holds a
+single extraction model. The flow's routed stages extract the same way, one
+SPEF for each corner. The mode constraints are the project's files, read on
 the final layout with these parasitics and written out again. Each port delay
 in them therefore names the register whose clock arrival lies nearest the
 mean of its clock, and the files need no script of the project.

@@ -208,6 +208,39 @@ of the synthesized netlist.
      - 0, and no antenna net after the ECO rounds
      -
      - 2.74
+   * - `Sign-off run of flow 892e36d <closure-signoff-892e36d.rst>`_
+     - ``3da8cf5`` RTL, ``892e36d`` flow (take-back to mid-window), project ``f5e269e``
+     - GDS, hand-off views and the complete sign-off (``make signoff-base``)
+     - +1.823 sign-off
+     -
+     - 0
+     - +0.275 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 63,423 placed
+     - 2.74
+   * - `ECO sign-off on the base of 892e36d <eco-signoff-892e36d.rst>`_
+     - ``3da8cf5`` RTL, base of ``892e36d``, project ``f5e269e``
+     - two ECO rounds (no edit), GDS, views and the complete sign-off (``make signoff-eco``)
+     -
+     - +1.561 sign-off
+     - 0
+     - +0.276 slow, +0.049 fast (sign-off)
+     -
+     - 0 (sign-off DRC)
+     - 0 touched
+     - 2.74
+   * - `ECO rounds on the kit's extraction <closure-kit-extraction.rst>`_
+     - ``3da8cf5`` RTL, ``6a79bd8`` flow
+     - GDS through both ECO rounds, then the complete sign-off (``make signoff-base``)
+     - +1.804 final (kit extraction), +1.809 sign-off
+     -
+     - 0
+     - +0.192 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 63,534 placed
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

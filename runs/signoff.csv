@@ -1,15 +1,32 @@
 name,figure,value
 vdv,bench_line_cycles,2064
-vdv,cell_area_um2,767175
+vdv,bench_page_start_margin,100
+vdv,cell_area_um2,763865
 vdv,core_area_um2,7.91259e+06
 vdv,die_area_um2,8.03553e+06
-vdv,excepted_endpoints,10438
+vdv,excepted_endpoints,10414
 vdv,exceptions,13
-vdv,hold_slack_ns,0.041891
-vdv,max_delays_ns,135.544
+vdv,hold_slack_ns,0.050145
+vdv,max_delays_ns,135.478
 vdv,period_ns,11.904
-vdv,power_mw,145.798
-vdv,setup_slack_ns,0.678633
+vdv,power_mw,146.961
+vdv,setup_slack_ns,1.80942
 vdv,synth_cells,49067
-vdv,timed_endpoints,89560
-vdv,wire_length_um,3.55071e+06
+vdv,timed_endpoints,89548
+vdv,wire_length_um,3.55125e+06
+vdv_eco,bench_line_cycles,2064
+vdv_eco,bench_page_start_margin,100
+vdv_eco,cell_area_um2,762802
+vdv_eco,core_area_um2,7.91259e+06
+vdv_eco,die_area_um2,8.03553e+06
+vdv_eco,eco_touched_cells,0
+vdv_eco,eco_touched_pct,0
+vdv_eco,excepted_endpoints,10414
+vdv_eco,exceptions,13
+vdv_eco,hold_slack_ns,0.049541
+vdv_eco,max_delays_ns,134.525
+vdv_eco,period_ns,11.428
+vdv_eco,setup_slack_ns,1.56106
+vdv_eco,synth_cells,49067
+vdv_eco,timed_endpoints,89548
+vdv_eco,wire_length_um,3.54876e+06
