@@ -162,7 +162,7 @@ $(BUILD)/routed.odb: $(BUILD)/grouted.odb $(BUILD)/hash/detail_route.md5
 
 # each routed stage's extraction with the kit's rules, one spef for each timing corner
 define extract_stage
-$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef &: $(BUILD)/$(1).odb $(BUILD)/hash/extract.md5
+$(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef $(BUILD)/$(1)_typical.spef &: $(BUILD)/$(1).odb $(BUILD)/hash/extract.md5
 	EXTRACT_STAGE=$(1) $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/logs/extract_$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/extract_$(1).log; exit 1; }
 endef
 $(foreach stage,routed route_eco_1 route_eco,$(eval $(call extract_stage,$(stage))))
@@ -170,11 +170,13 @@ $(foreach stage,routed route_eco_1 route_eco,$(eval $(call extract_stage,$(stage
 # two eco rounds on the routed database, each timed on the extraction of its input
 # the first round's hold repair times its new clock branches on estimates, so the second repairs hold again on the
 # first round's own extraction
-$(BUILD)/route_eco_1.odb: $(BUILD)/routed.odb $(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef $(BUILD)/hash/route_eco.md5
+$(BUILD)/route_eco_1.odb: $(BUILD)/routed.odb $(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef $(BUILD)/routed_typical.spef \
+  $(BUILD)/hash/route_eco.md5
 	@mkdir -p $(BUILD)/logs
 	ROUTE_ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/route_eco.tcl > $(BUILD)/logs/route_eco_1.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco_1.log; exit 1; }
 
 $(BUILD)/route_eco.odb: $(BUILD)/route_eco_1.odb $(BUILD)/route_eco_1_slow.spef $(BUILD)/route_eco_1_fast.spef \
+  $(BUILD)/route_eco_1_typical.spef \
   $(BUILD)/hash/route_eco.md5
 	ROUTE_ECO_INPUT=$(BUILD)/route_eco_1.odb ROUTE_ECO_SPEF=$(BUILD)/route_eco_1 $(OPENROAD) flow/scripts/route_eco.tcl \
 	  > $(BUILD)/logs/route_eco.log 2>&1 || { tail -n 40 $(BUILD)/logs/route_eco.log; exit 1; }
@@ -183,7 +185,8 @@ $(BUILD)/reports/route_eco.rpt: $(BUILD)/route_eco_slow.spef $(BUILD)/route_eco_
 	@mkdir -p $(@D)
 	REPORT_STAGE=route_eco $(OPENROAD) flow/scripts/report_routed.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: \
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.lef $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef \
+  $(BUILD)/final_typical.spef &: \
   $(BUILD)/route_eco.odb $(BUILD)/hash/final.md5
 	$(call stage,final)
 
@@ -344,7 +347,7 @@ eco_log = { tail -n 40 $(1); exit 1; }
 # moved on since it was routed and a rebuild would replace the layout that the revision is frozen to
 $(ECO)/hash/base.md5: $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef > $@.new
+	@md5sum $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final_typical.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 ECO_BASE := $(ECO)/hash/base.md5
 eco_start = $(if $(filter $(BUILD),$(1)),$(ECO_BASE),$(1)/final.odb)
@@ -359,7 +362,7 @@ touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
 
 define eco_round
 $(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.def $(ECO)/round-$(1)/final_slow.spef \
-  $(ECO)/round-$(1)/final_fast.spef &: $(call eco_start,$(2)) $(3) \
+  $(ECO)/round-$(1)/final_fast.spef $(ECO)/round-$(1)/final_typical.spef &: $(call eco_start,$(2)) $(3) \
   $(ECO_STAGE)
 	rm -rf $(ECO)/round-$(1)
 	mkdir -p $(ECO)/round-$(1)/logs
@@ -367,6 +370,7 @@ $(ECO)/round-$(1)/final.odb $(ECO)/round-$(1)/final.v $(ECO)/round-$(1)/final.de
 	cp $(2)/final.odb $(ECO)/round-$(1)/start.odb
 	cp $(2)/final_slow.spef $(ECO)/round-$(1)/start_slow.spef
 	cp $(2)/final_fast.spef $(ECO)/round-$(1)/start_fast.spef
+	cp $(2)/final_typical.spef $(ECO)/round-$(1)/start_typical.spef
 	BUILD=$(ECO)/round-$(1) ROUTE_ECO_INPUT=$(ECO)/round-$(1)/start.odb ROUTE_ECO_SPEF=$(ECO)/round-$(1)/start \
 	  ROUTE_ECO_EDITS=$(3) ROUTE_ECO_OUTPUT=$(ECO)/round-$(1)/route_eco.odb \
 	  $(OPENROAD) $(ROUTE_ECO_SCRIPT) > $(ECO)/round-$(1)/logs/route_eco.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/route_eco.log)

@@ -2,7 +2,7 @@
 # the parasitics are read again after the sdc, because the timer keeps the net models that the port budgets' mean
 # clock arrival built and would miss the sdc's port loads
 read_sdc flow/constraints/vdv_eco_func.sdc
-kit_read_spef $::env(ROUTE_ECO_SPEF)
+kit_read_spef $::env(ROUTE_ECO_SPEF) {slow fast typical}
 
 # the clock tree is frozen
 # its nets and the cells that drive them are kept, and no sequential cell may change size, because a resized sink is

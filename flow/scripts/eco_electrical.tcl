@@ -184,6 +184,84 @@ dict for {net_name net} $slow_clock_nets {
 }
 puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffers"
 
+# register clock pins over the clock-pin slew limit at the typical corner (sign-off's 150 ps), with a tenth of it as
+# margin
+# such a register hangs at the far end of a long clock wire, or on a weak driver. A driver of the clkbuf family
+# below clkbuf_8 is resized to clkbuf_8; on a net with a stronger driver the slow registers get a clock buffer of
+# their own at their centre, which gives them a fresh edge over a short wire
+set clock_pin_limit 0.150
+set clock_pin_target [expr {0.9 * $clock_pin_limit}]
+set ::typical [sta::find_scene typical]
+proc typical_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [sta::Vertex_slew_scenes_string $vertex $edge [list $::typical] max 0 4])}]
+  }
+  return $worst
+}
+proc slow_register_pins {target} {
+  sta::worst_slack -corner slow -max
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    # registers only: clock gates and srams are not held to the clock-pin limit
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lclkp* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [typical_slew [get_pins $pin_name]]
+      if {$slew > $target} {
+        dict lappend slow [$net getName] [list $pin_name $slew]
+      }
+    }
+  }
+  return $slow
+}
+set slow_pins [slow_register_pins $clock_pin_target]
+set resized_drivers 0
+set pin_buffers 0
+dict for {net_name pins} $slow_pins {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+  if {[regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $driver_master all size]} {
+    replace_cell [$driver_inst getName] sky130_fd_sc_hd__clkbuf_8
+    incr resized_drivers
+    puts [format "clock net %s: %d register pins up to %.3f ns at typical, driver %s resized from %s to clkbuf_8" \
+      $net_name [llength $pins] $worst [$driver_inst getName] $driver_master]
+    continue
+  }
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $pin 0]]] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
+    [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net_name] \
+    -load_pins [get_pins [lmap pin $pins {lindex $pin 0}]] -location $location \
+    -buffer_name ${net_name}_pin_buffer_ -net_name ${net_name}_pin_
+  incr pin_buffers
+  puts [format "clock net %s: %d register pins up to %.3f ns at typical, a clkbuf_8 at their centre (%.1f, %.1f)" \
+    $net_name [llength $pins] $worst {*}$location]
+}
+set left [slow_register_pins $clock_pin_target]
+set left_pins [tcl::mathop::+ 0 {*}[lmap {net pins} $left {llength $pins}]]
+puts "register clock pins over [format %.3f $clock_pin_target] ns at typical: [tcl::mathop::+ 0 {*}[lmap {net pins} $slow_pins {llength $pins}]] before, $left_pins after; drivers resized $resized_drivers, pin buffers $pin_buffers"
+
 # hold at both corners
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 

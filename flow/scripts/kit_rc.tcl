@@ -1,9 +1,9 @@
-# extraction with the kit's rules for each timing corner: its maximum rc at the slow corner and its minimum at the
-# fast one, and the contact and via resistances of its nominal technology lef, which the flow's technology lef
-# leaves out
+# extraction with the kit's rules for each timing corner: its maximum rc at the slow corner, its minimum at the
+# fast one and its nominal rc at the typical one, which only the routed eco rounds time, and the contact and via
+# resistances of its nominal technology lef, which the flow's technology lef leaves out
 # the flow's own rules are nominal and its vias have no resistance, which timed clock nets up to 0.05 ns faster at ss
 # than the kit's rules do
-set kit_rc_rules {slow max fast min}
+set kit_rc_rules {slow max fast min typical nom}
 
 proc kit_cut_resistances {} {
   set tlef [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
@@ -50,10 +50,9 @@ proc kit_extract {prefix} {
   }
 }
 
-# reads each corner's spef into its timing corner
-proc kit_read_spef {prefix} {
-  global kit_rc_rules
-  dict for {corner rules} $kit_rc_rules {
+# reads each corner's spef into its timing corner, for the corners that the session defines
+proc kit_read_spef {prefix {corners {slow fast}}} {
+  foreach corner $corners {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }

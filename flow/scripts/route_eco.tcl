@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] weak_drivers.tcl]
 source [file join [file dirname [info script]] kit_rc.tcl]
 set build $::env(BUILD)
 set input [expr {[info exists ::env(ROUTE_ECO_INPUT)] ? $::env(ROUTE_ECO_INPUT) : "$build/routed.odb"}]
-# the spefs of the input, one for each corner, as PREFIX_slow.spef and PREFIX_fast.spef
+# the spefs of the input, one for each corner, as PREFIX_slow.spef, PREFIX_fast.spef and PREFIX_typical.spef
 set spef [expr {[info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "$build/routed"}]
 set edits [expr {[info exists ::env(ROUTE_ECO_EDITS)] ? $::env(ROUTE_ECO_EDITS) \
   : [file join [file dirname [info script]] eco_electrical.tcl]}]
@@ -15,11 +15,14 @@ file mkdir $build/reports
 # timing views and the database
 set sc_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lib $build/views/${sram_master}_TT_1p8V_25C.lib
-define_corners slow fast
+# the typical corner is timed here for the clock-pin slew limit, which sign-off sets at typical
+define_corners slow fast typical
 read_liberty -corner slow $sc_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $sc_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner typical $sc_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $sram_lib
+read_liberty -corner typical $sram_lib
 read_db $input
 # fillers come out before any parasitics are estimated, which a later removal leaves inconsistent (EST-0104)
 remove_fillers
@@ -43,12 +46,12 @@ foreach {layer adjustment} $layer_adjustments {
 # the placement estimate comes first and the spef then replaces it on every routed net, so that the nets which the
 # edits make are timed on an estimate and not as bare pins
 estimate_parasitics -placement
-kit_read_spef $spef
+kit_read_spef $spef {slow fast typical}
 # the port budgets count from the tree's mean arrival as measured when the constraints are read, so they are read
 # again on the extracted parasitics, and the parasitics once more after them
 read_sdc flow/constraints/vdv_func.sdc
 estimate_parasitics -placement
-kit_read_spef $spef
+kit_read_spef $spef {slow fast typical}
 report_slack "before the round"
 report_port_registers
 report_sram_clocks
