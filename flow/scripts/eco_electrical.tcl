@@ -251,8 +251,10 @@ dict for {net_name pins} $slow_pins {
   }
   set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
     [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+  # each pin is looked up on its own, since a list of names with escaped brackets reaches get_pins as one name
+  set load_pins [lmap pin $pins {get_pins [lindex $pin 0]}]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net_name] \
-    -load_pins [get_pins [lmap pin $pins {lindex $pin 0}]] -location $location \
+    -load_pins $load_pins -location $location \
     -buffer_name ${net_name}_pin_buffer_ -net_name ${net_name}_pin_
   incr pin_buffers
   puts [format "clock net %s: %d register pins up to %.3f ns at typical, a clkbuf_8 at their centre (%.1f, %.1f)" \
