@@ -118,7 +118,8 @@ dict for {net_name net} $slow_clock_nets {
       }
     }
     set loads $rest
-    insert_buffer -buffer_cell $driver_master -net [get_nets $net_name] -load_pins [get_pins $group] \
+    # each pin is looked up on its own, since a list of names with escaped brackets reaches get_pins as one name
+    insert_buffer -buffer_cell $driver_master -net [get_nets $net_name] -load_pins [lmap pin_name $group {get_pins $pin_name}] \
       -location $driver_location -buffer_name ${net_name}_split_buffer_ -net_name ${net_name}_split_
     set first [sta::sta_to_db_pin [get_pins [lindex $group 0]]]
     lappend groups [list [[[$first getNet] getFirstOutput] getInst] $group]
