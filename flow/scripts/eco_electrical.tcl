@@ -80,7 +80,23 @@ proc sram_offsets {sram_pins} {
   return [lmap pin_name $sram_pins {expr {[slow_arrival $pin_name] - $mean}}]
 }
 
+# takes a delay buffer out of the tree again: its loads go back to its input net, and the buffer and its output net
+# are removed
+proc undo_delay_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 set radius [ord::microns_to_dbu $clock_group_radius]
+set taken_out 0
 set delay_master [lindex $port_delay_buffers 0]
 set delay_buffers 0
 dict for {net_name net} $slow_clock_nets {
@@ -160,15 +176,26 @@ dict for {net_name net} $slow_clock_nets {
           }
         }
         set shift [expr {[llength $shifts] ? [tcl::mathop::+ {*}$shifts] / [llength $shifts] : 0.0}]
+        # a delay buffer that left the loads farther from where they were than before it is taken out again: the
+        # first stage is only estimated, and the real one is about twice that at ss
+        if {$added > 0 && abs($shift) > abs($previous_shift)} {
+          undo_delay_buffer $last_delay
+          incr added -1
+          incr taken_out
+          set shift $previous_shift
+          break
+        }
         if {$shift > -$stage_delay / 2 || $added >= 8} {
           break
         }
+        set previous_shift $shift
       }
       set input [$buffer findITerm A]
       insert_buffer -buffer_cell $delay_master -load_pins [get_pins "[$buffer getName]/A"] -location $driver_location \
         -buffer_name ${net_name}_delay_buffer_ -net_name ${net_name}_delay_
       set delay [[$input getNet] getFirstOutput]
       set delay_name [[$delay getInst] getName]
+      set last_delay [$delay getInst]
       set stage_delay [expr {[slow_arrival $delay_name/X] - [slow_arrival $delay_name/A]}]
       incr added
     }
@@ -183,15 +210,17 @@ dict for {net_name net} $slow_clock_nets {
     }
   }
 }
-puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffers"
+puts "clock nets split: [dict size $slow_clock_nets], delay buffers $delay_buffers, taken out again $taken_out"
 
 # register clock pins over the clock-pin slew limit at the typical corner (sign-off's 150 ps), with a tenth of it as
 # margin
 # such a register hangs at the far end of a long clock wire, or on a weak driver. A driver of the clkbuf family
-# below clkbuf_8 is resized to clkbuf_8; on a net with a stronger driver the slow registers get a clock buffer of
-# their own at their centre, which gives them a fresh edge over a short wire
+# below clkbuf_8 is resized to clkbuf_8; on a net with a stronger driver the slow registers get clock buffers of
+# their own beside them, which give them a fresh edge over a short wire
 set clock_pin_limit 0.150
 set clock_pin_target [expr {0.9 * $clock_pin_limit}]
+# slow registers within this distance of the farthest one share a pin buffer
+set pin_group_radius [ord::microns_to_dbu 25]
 set ::typical [sta::find_scene typical]
 proc typical_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -243,23 +272,49 @@ dict for {net_name pins} $slow_pins {
       $net_name [llength $pins] $worst [$driver_inst getName] $driver_master]
     continue
   }
-  set x 0
-  set y 0
+  # the slow registers of a net lie apart, so they are taken in groups that lie close together, each with a clock
+  # buffer of its own at the group's centre, farthest from the driver first: one buffer at the centre of registers
+  # far apart drives the same long wire as the net's driver did, with a weaker cell
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set located {}
   foreach pin $pins {
-    lassign [[sta::sta_to_db_pin [get_pins [lindex $pin 0]]] getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+    set pin_name [lindex $pin 0]
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found pin_x pin_y
+    lappend located [list $pin_name [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}] $pin_x $pin_y]
   }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
-    [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
-  # each pin is looked up on its own, since a list of names with escaped brackets reaches get_pins as one name
-  set load_pins [lmap pin $pins {get_pins [lindex $pin 0]}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net_name] \
-    -load_pins $load_pins -location $location \
-    -buffer_name ${net_name}_pin_buffer_ -net_name ${net_name}_pin_
-  incr pin_buffers
-  puts [format "clock net %s: %d register pins up to %.3f ns at typical, a clkbuf_8 at their centre (%.1f, %.1f)" \
-    $net_name [llength $pins] $worst {*}$location]
+  set located [lsort -real -decreasing -index 1 $located]
+  while {[llength $located]} {
+    lassign [lindex $located 0] seed_name seed_distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $located {
+      lassign $entry pin_name distance pin_x pin_y
+      if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $pin_group_radius} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set located $rest
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 2]
+      incr y [lindex $entry 3]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+    # each pin is looked up on its own, since a list of names with escaped brackets reaches get_pins as one name
+    set load_pins [lmap entry $group {get_pins [lindex $entry 0]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net_name] \
+      -load_pins $load_pins -location $location \
+      -buffer_name ${net_name}_pin_buffer_ -net_name ${net_name}_pin_
+    incr pin_buffers
+    set group_worst [tcl::mathfunc::max {*}[lmap entry $group {
+      lindex [lsearch -inline -index 0 -exact $pins [lindex $entry 0]] 1}]]
+    puts [format "clock net %s: %d register pins up to %.3f ns at typical, %.0f um from the driver, a clkbuf_8 at their centre (%.1f, %.1f)" \
+      $net_name [llength $group] $group_worst [ord::dbu_to_microns $seed_distance] {*}$location]
+  }
 }
 set left [slow_register_pins $clock_pin_target]
 set left_pins [tcl::mathop::+ 0 {*}[lmap {net pins} $left {llength $pins}]]

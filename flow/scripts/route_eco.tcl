@@ -108,10 +108,29 @@ proc settle_changes {cells_before nets_before} {
   if {[llength $changed]} {
     set_placement_padding -instances [get_cells -quiet $changed] -left 1 -right 1
   }
+  set wanted {}
+  foreach name $changed {
+    dict set wanted $name [[$block findInst $name] getLocation]
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # how far legalization moved each new or resized cell from where the edits put it
+  set displaced {}
+  dict for {name location} $wanted {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    lappend displaced [list $name [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+  }
+  set displaced [lsort -real -decreasing -index 1 $displaced]
+  set far 0
+  foreach entry $displaced {
+    if {[lindex $entry 1] > 10.0} {
+      incr far
+    }
+  }
+  puts "legalized cells: [llength $displaced], moved over 10 um: $far, farthest: [join [lmap entry [lrange $displaced 0 4] {format {%s %.1f um} {*}$entry}] {, }]"
 
   set added 0
   set resized 0
