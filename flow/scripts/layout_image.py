@@ -99,7 +99,7 @@ with open(f"{build}/{stage}.def") as design:
 
 # flow cells
 flow_classes = [
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)|^port_leaf_\d+$|_pin_buffer$|_(split|delay)_buffer_\d+$"), "#333333"),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)|^port_leaf_\d+$|_pin_buffer(_\d+)?$|_(split|delay)_buffer_\d+$"), "#333333"),
     ("hold buffers", re.compile(r"^hold"), "#b09a7c"),
     ("repair buffers", re.compile(r"^(place|wire|rebuffer|split|load_slew|max_cap|max_length)\d+$"), "#6b645c"),
     ("port buffers", re.compile(r"^(input|output)\d+$|^port_delay_[\d_]+$|^scan_in_buffer"), "#8f8f8f"),
