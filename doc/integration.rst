@@ -10,12 +10,14 @@ and the internal design in *Variable-data print verifier specification*.
 
 The block comes in two revisions with the same RTL, outline, pins, macros,
 power grid and clock tree: the base at 84 MHz (``vdv``) and the ECO revision
-at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run, which
-built the views of the base from the routed layout of flow ``e8d5966`` (RTL
-``3da8cf5``), unless another run is named. The sign-off runs of flow
-``892e36d`` built the views of both revisions again; their figures are not
-yet carried into the tables here. On that layout the ECO rounds made no edit,
-so the ECO revision's layout is the base's, timed at 11.428 ns.
+at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run in
+which ``make signoff-base`` at ``fa67268`` built the views of the base from
+the routed layout of flow ``fa67268`` (RTL ``3da8cf5``), unless another run is
+named. On that layout the ECO rounds have so far made no edit (the first round
+added, resized, moved and removed no cell), so the ECO revision's layout is
+the base's, timed at 11.428 ns. The earlier sign-off runs of flow ``892e36d``
+built the views of both revisions, and their figures are not carried into the
+tables here.
 
 Clocks and resets
 -----------------
@@ -57,20 +59,20 @@ block's registers (see `Port timing`_).
      - ``hclk``, earliest to latest register
      - ``hclk``, mean
    * - ss_100C_1v60
-     - 3.044 to 4.561
-     - 3.973
-     - 1.655 to 2.359
-     - 2.367
+     - 3.173 to 4.657
+     - 4.143
+     - 1.685 to 2.351
+     - 2.333
    * - tt_025C_1v80
-     - 1.680 to 2.533
-     - 2.207
-     - 0.940 to 1.306
-     - 1.324
+     - 1.794 to 2.601
+     - 2.321
+     - 0.962 to 1.304
+     - 1.306
    * - ff_n40C_1v95
-     - 1.102 to 1.656
-     - 1.455
-     - 0.631 to 0.870
-     - 0.885
+     - 1.208 to 1.727
+     - 1.545
+     - 0.645 to 0.869
+     - 0.873
 
 The earliest and latest figures are the models' clock tree paths. The means
 are those that the functional constraints measured in the hand-off run, and
@@ -161,9 +163,11 @@ nets and the uncertainty of the specification.
 
 ``test_mode`` and ``scan_en`` are static in each mode and carry no budget.
 The slack that the block leaves inside each budget, in the functional mode
-with the extracted parasitics of each corner, is below. The ``hresetn`` paths
-into the core are counted with the AHB-Lite inputs. The ECO revision's port
-slack is not yet measured.
+with the extracted parasitics of each corner, is below. Each row gives the
+worst path of its ports. ``vdv_func_ports.rpt`` times ``hresetn`` together
+with the ``ahb_*`` inputs, so the row of those inputs covers every path from
+``hresetn``, the paths into the core included. The ECO revision's port slack
+is not yet measured.
 
 .. list-table:: Port slack in the functional mode, base revision, hand-off run, in ns
    :header-rows: 1
@@ -173,41 +177,41 @@ slack is not yet measured.
      - hold, ss_100C_1v60
      - hold, ff_n40C_1v95
    * - ``cam_*`` inputs
-     - +4.073
-     - +0.936
-     - +0.218
+     - +3.996
+     - +0.521
+     - +0.097
    * - ``axi_*`` inputs
-     - +0.954
-     - +1.445
-     - +0.367
+     - +2.495
+     - +0.531
+     - +0.060
    * - ``axi_*`` outputs
-     - +3.782
-     - +0.870
-     - +0.302
+     - +3.890
+     - +0.852
+     - +0.275
    * - ``rec_ready``
-     - +0.671
-     - +1.811
-     - +0.473
+     - +1.813
+     - +0.614
+     - +0.107
    * - ``rec_valid``, ``rec_data``
-     - +4.718
-     - +0.814
-     - +0.227
+     - +4.751
+     - +0.676
+     - +0.185
    * - ``ahb_*`` inputs, ``hresetn``
-     - +6.035
-     - +0.904
-     - +0.318
+     - +6.449
+     - +0.740
+     - +0.267
    * - ``ahb_*`` outputs
-     - +4.109
-     - +1.133
-     - +0.350
+     - +3.708
+     - +1.183
+     - +0.359
    * - ``scan_in``
-     - +3.710
-     - +0.813
-     - +0.176
+     - +4.111
+     - +0.903
+     - +0.232
    * - ``scan_out``
-     - +3.964
-     - +1.698
-     - +0.555
+     - +4.022
+     - +1.482
+     - +0.492
 
 The scan ports are timed against their 40% share of their clock's functional
 period here, and against 40% of the 40 ns shift period in ``vdv_shift_ports.rpt``.
@@ -336,7 +340,7 @@ share and adds to it, so the chip must budget it separately.
      - 6.0 mV (0.33%)
      - 143.6 mW at the workload, tt
      - sign-off run of the converged route
-   * - flow ``e8d5966`` (these views)
+   * - flow ``fa67268`` (these views)
      - not yet measured
      - not yet measured
      - not yet measured
@@ -443,25 +447,25 @@ model check, with each model instantiated in a top level.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``cam_valid`` setup to ``clk``
-     - -1.287
-     - -0.861
-     - -0.618
+     - -1.588
+     - -0.990
+     - -0.714
    * - ``rec_ready`` setup to ``clk``
-     - 1.045
-     - 0.303
-     - 0.118
+     - -0.238
+     - -0.340
+     - -0.311
    * - ``rec_ready`` hold to ``clk``
-     - 1.516
-     - 1.013
-     - 0.697
+     - 2.912
+     - 1.709
+     - 1.160
    * - ``clk`` to ``axi_arvalid``
-     - 5.316
-     - 2.886
-     - 1.905
+     - 5.313
+     - 2.895
+     - 1.915
    * - ``hclk`` to ``ahb_hreadyout``
-     - 3.348
-     - 1.810
-     - 1.193
+     - 3.500
+     - 1.889
+     - 1.242
 
 Choosing a revision
 -------------------
@@ -582,5 +586,5 @@ database.
    * - netlists
      - each links against the kit's cells and the SRAM, and the one with
        supply pins connects every supply pin
-     - 63,904 instances without supply pins, 487,598 with them, 8 SRAMs
-       in each, and all 1,854,142 supply pins connected, passed
+     - 63,530 instances without supply pins, 487,449 with them, 8 SRAMs
+       in each, and all 1,853,546 supply pins connected, passed
