@@ -298,11 +298,9 @@ handoff: $(HANDOFF_DIR)/checks.log
 # (make signoff SIGNOFF_FLAGS=--release applies the release bars to both)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base signoff-eco
+# the two revisions' sign-off runs go side by side once the base's layout is built, since each takes over an hour
 signoff: final
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) -j2 -k signoff-base signoff-eco
 
 signoff-base: final
 	status=0; \
