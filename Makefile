@@ -62,9 +62,11 @@ views: $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 # orfs copies the sdc elsewhere, so flow/synth.sdc finds the real one through the environment
 export VDV_FUNC_SDC := $(abspath flow/constraints/vdv_func.sdc)
 
+# orfs runs alone: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets, so under make -j the same synthesis
+# ran twice at once and one run read the other's half-written mem.json
 $(ORFS_RESULTS)/1_synth.odb: $(BUILD)/hash/synth.md5 $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 	rm -rf $(BUILD)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
 	  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath flow/synth.sdc) \
 	  VIEWS=$(abspath $(VIEWS)) synth
 
