@@ -241,6 +241,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 63,534 placed
      - 2.74
+   * - `Clock-pin slew at tt and port skew in the ECO rounds <closure-tt-clock-pins.rst>`_
+     - ``3da8cf5`` RTL, ``fa67268`` flow
+     - rebuilt from synthesis, GDS through both ECO rounds, then the complete sign-off (``make signoff-base``)
+     - +1.813 final (kit extraction), +1.823 sign-off
+     -
+     - 0
+     - +0.194 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 63,530 in the netlist
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.
