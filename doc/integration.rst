@@ -13,9 +13,9 @@ power grid and clock tree: the base at 84 MHz (``vdv``) and the ECO revision
 at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run in
 which ``make signoff-base`` at ``fa67268`` built the views of the base from
 the routed layout of flow ``fa67268`` (RTL ``3da8cf5``), unless another run is
-named. On that layout the ECO rounds have so far made no edit (the first round
-added, resized, moved and removed no cell), so the ECO revision's layout is
-the base's, timed at 11.428 ns. The earlier sign-off runs of flow ``892e36d``
+named. On that layout both ECO rounds made no edit (no cell added, resized,
+moved or removed), so the ECO revision's layout is the base's, timed at
+11.428 ns. The earlier sign-off runs of flow ``892e36d``
 built the views of both revisions, and their figures are not carried into the
 tables here.
 
@@ -166,8 +166,10 @@ The slack that the block leaves inside each budget, in the functional mode
 with the extracted parasitics of each corner, is below. Each row gives the
 worst path of its ports. ``vdv_func_ports.rpt`` times ``hresetn`` together
 with the ``ahb_*`` inputs, so the row of those inputs covers every path from
-``hresetn``, the paths into the core included. The ECO revision's port slack
-is not yet measured.
+``hresetn``, the paths into the core included. In the ECO revision's
+hand-off run (``make signoff-eco`` at ``fa67268``) the hold slack is the
+same, and the setup slack of the core ports is lower by about the change of
+period, worst +1.552 ns on ``rec_ready`` at ss.
 
 .. list-table:: Port slack in the functional mode, base revision, hand-off run, in ns
    :header-rows: 1
@@ -341,15 +343,15 @@ share and adds to it, so the chip must budget it separately.
      - 143.6 mW at the workload, tt
      - sign-off run of the converged route
    * - flow ``fa67268`` (these views)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
-   * - ECO revision
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
+     - 6.56 mV (0.365%)
+     - 6.10 mV (0.339%)
+     - 147.0 mW at the workload, tt
+     - sign-off run of ``fa67268`` (``make signoff-base``)
+   * - ECO revision on flow ``fa67268``
+     - 6.73 mV (0.374%)
+     - 6.26 mV (0.348%)
+     - 151.1 mW at the workload at 11.428 ns, tt
+     - sign-off run of ``fa67268`` (``make signoff-eco``)
 
 Routing over the block
 ----------------------

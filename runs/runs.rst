@@ -252,6 +252,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 63,530 in the netlist
      - 2.74
+   * - `ECO sign-off on the base of fa67268 <eco-signoff-fa67268.rst>`_
+     - ``3da8cf5`` RTL, base of ``fa67268``, project ``fa67268``
+     - two ECO rounds (no edit), GDS, views and the complete sign-off (``make signoff-eco``)
+     -
+     - +1.561 sign-off
+     - 0
+     - +0.194 slow, +0.050 fast (sign-off)
+     -
+     - 0 (sign-off DRC)
+     - 0 touched
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

@@ -9,87 +9,70 @@ record for every failing tile. One instance serves a 4,096-pixel, 300 dpi,
 8-bit gray camera segment at 84 MHz, with eight 512x32 SRAMs as its line
 ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
-<img src="runs/closure-kit-extraction.png" width="640" alt="final vdv layout of flow 6a79bd8: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
+<img src="runs/closure-tt-clock-pins.png" width="640" alt="final vdv layout of flow fa67268: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
 The block is **not signed off**, in either revision, and release 1.0 is not
 declared. The RTL is frozen at commit `3da8cf5`.
 
-Both revisions had complete sign-off runs on the layout of flow `892e36d`,
-made side by side with `make signoff-base` and `make signoff-eco` at
-project commit `f5e269e`, and the base had one more on the committed flow,
-`6a79bd8`, described further down (records
-[runs/closure-signoff-892e36d.rst](runs/closure-signoff-892e36d.rst) and
-[runs/eco-signoff-892e36d.rst](runs/eco-signoff-892e36d.rst); figures in
-runs/signoff.csv under `vdv_eco`; the `vdv` rows are from the later run of
-`6a79bd8` below).
+The latest layout is that of flow `fa67268`, built from synthesis in an
+empty build folder and run through `make signoff-base` and `make
+signoff-eco` side by side at project commit `fa67268` (records
+[runs/closure-tt-clock-pins.rst](runs/closure-tt-clock-pins.rst) and
+[runs/eco-signoff-fa67268.rst](runs/eco-signoff-fa67268.rst); figures in runs/signoff.csv).
 
-- **Base, 84 MHz**: SIGNOFF FAIL, 26 checks passed. DRC, LVS, routing,
-  antennas, equivalence, crossings, the bench, gate-level simulation,
-  coverage, mutants, power (146.7 mW), IR drop (0.36% on VPWR, 0.34% on
-  VGND), port skew (0.375 ns of 0.5 at ss) and setup and hold in all three
-  modes at all three corners (setup +1.823 ns at ss, hold +0.050 ns at ff)
-  passed, and each of the routed check's four faults was caught. The
-  scan-shift run, the four-state check and the routed check (the 16 SRAM
-  clock pins -0.351 to +0.158 ns from the registers' mean at ss, window
-  0.5) passed. The groups that failed failed only on pending rows under
-  which nothing failed any more; those rows are removed. Open: 28 pins over
-  the 0.75 ns slew limit at ss (by at most 0.046 ns, on two level-3 nets of
-  the `clk` tree), and 18 register clock pins over 150 ps at tt (worst 302
-  ps).
-- **ECO revision, 87.5 MHz**: SIGNOFF FAIL, 27 checks passed, among them
-  `frozen` (6 of 6 against the base), equivalence and RTL checks of each
-  round's netlist, setup +1.561 ns at 11.428 ns and hold +0.050 ns, and the
-  touch limit. Both rounds found nothing to repair, so the revision is the
-  base's layout timed at the new period, with 0 instances touched. It
-  shares the base's two open classes, and its power and IR-drop checks
-  failed because the power workload ran at the base's period; its
-  configuration now runs it at 11.428 ns, which no run has used yet.
+- **Base, 84 MHz**: every check of the sign-off command passed. The run
+  still ended in SIGNOFF FAIL (30 passed, clocks failed) because two
+  pending rows, for port skew at ss and for clock-pin slew at tt, had
+  nothing failing under them any more. Both rows are removed, and no
+  complete run has been made since. Setup is +1.823 ns at ss and hold
+  +0.050 ns at ff, the worst core port register is 0.377 ns from the mean
+  (window 0.5 ns), the worst register clock pin at tt is 145.71 ps (limit
+  150), and no pin misses its slew, capacitance or fanout limit at any
+  corner. Power is 147.0 mW and the static IR drop 0.365% on VPWR and
+  0.339% on VGND. DRC, LVS, routing, antennas, equivalence, crossings, the
+  bench, gate-level simulation, coverage, mutants and the four faults of
+  the routed check passed. The scan-shift run, the four-state check and the
+  routed check (SRAM clock pins -0.272 to +0.282 ns from the registers'
+  mean at ss) passed.
+- **ECO revision, 87.5 MHz**: both ECO rounds found nothing to repair at
+  11.428 ns, so the revision is the base's layout timed at the new period,
+  with 0 of 63,530 instances touched (limit 1,905). The rounds' own timing
+  gives setup +1.552 ns at ss and hold +0.050 ns at ff.
+  In the sign-off run every check passed, among them `frozen` (6 of 6),
+  the touch limit, equivalence and RTL checks of each round's netlist,
+  setup +1.561 ns at 11.428 ns, hold +0.050 ns, power 151.1 mW on the
+  workload at 11.428 ns, IR drop 0.374% on VPWR and 0.348% on VGND, DRC and
+  the two ECO faults. It ended in SIGNOFF FAIL (27 passed) only on four
+  pending rows under which nothing failed any more, and they are removed.
 
-After those runs the flow's ECO rounds changed at a cause that the base's
-sign-off run found: the flow now extracts each routed stage with the kit's
-rules for its corner and the kit's contact and via resistances, where it
-used the platform's nominal rules without via resistance, so the rounds see
-the slow pins of the sign-off run before they split nets. The committed
-flow (`6a79bd8`) was built to GDS and signed off with `make signoff-base`
-(record [runs/closure-kit-extraction.rst](runs/closure-kit-extraction.rst)).
-It ended in SIGNOFF FAIL with 29 checks passed. The slew class is closed:
-no slew, capacitance or fanout miss at any corner. Setup is +1.809 ns and
-hold +0.050 ns, and the faults, the scan-shift run and the four-state run
-pass, as does the routed check (SRAM clock pins -0.288 to +0.268 ns at ss). Open: the tt clock-pin slew, still 18 pins, and one port
-register 0.573 ns from the mean at ss, past the 0.5 ns window, which the
-splits of these rounds caused. Its figures are the base's rows in
-runs/signoff.csv. The 87.5 MHz revision has not been built on this base.
-
-A trial repair of the tt clock-pin slew in the ECO rounds was built to GDS
-twice and is not in the committed flow (record
-[runs/closure-kit-extraction.rst](runs/closure-kit-extraction.rst), last
-section). It resized four weak port delay buffers, which mended 21 of the
-40 register clock pins over 135 ps at tt. A clock buffer beside a single
-slow register mended that register. A clock buffer at the centre of a
-spread group of six or seven registers made them slower, 0.200 to 0.220
-ns at tt against 0.153 to 0.173 before.
+The ECO rounds of the base now time the typical corner and mend register
+clock pins over 135 ps there: a weak clock buffer is resized, and slow
+registers get a clock buffer beside each close group of them. They also
+look up each load pin of a split clock net by itself, which put back the
+two clock-gate pins that the run of `6a79bd8` had left on the slow net,
+and with them the port registers inside the window.
 
 ## Targets and results
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +1.809 and +0.050 ns at `6a79bd8`; +0.679 ns at the closure baseline | sign-off runs of `892e36d` and `6a79bd8` (complete); closure baseline (`e8d5966`) |
-| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | ECO sign-off run on the base of `892e36d` (complete) |
+| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +0.679 ns at the closure baseline | sign-off run of `fa67268` (complete); closure baseline (`e8d5966`) |
+| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | ECO sign-off run on the base of `fa67268` (complete) |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | converged route |
 | reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | testbench `workload` and `axi +latency=64` on `3da8cf5` |
 | outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | floorplan check in the full pass |
 | pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check in the full pass |
-| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 over at every corner, worst 0.375 ns at ss; at `6a79bd8` 1 of 176 over, 0.573 ns at ss | sign-off runs of `892e36d` and `6a79bd8` |
-| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.067 ns at ss, 32 tied off | routed check on the final database of `892e36d` |
-| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.351 to +0.158 ns at ss | routed check in the sign-off run of `892e36d` |
-| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.549 m of wire | sign-off run of `892e36d` |
-| static IR drop | 3% per rail | 0.36% on VPWR, 0.34% on VGND (static, tt) | sign-off run of `892e36d` |
-| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold in both runs; 28 slew misses at ss at `892e36d`, none at `6a79bd8`; 18 clock pins over 150 ps at tt in both (signoff/pending) | sign-off runs of `892e36d` and `6a79bd8` |
-| ECO touch | 3% of instances | 0 of 63,431 instances (fill and taps left out), limit 1,902 | ECO sign-off run on the base of `892e36d` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off run of `892e36d` |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off run of `892e36d` |
+| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 core and 0 of 482 fabric port registers over at every corner, worst 0.377 ns at ss (core) | sign-off run of `fa67268` |
+| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.069 ns at ss, 32 tied off | routed check in the sign-off run of `fa67268` |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.272 to +0.282 ns at ss | routed check in the sign-off run of `fa67268` |
+| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.551 m of wire | sign-off run of `fa67268` |
+| static IR drop | 3% per rail | 0.365% on VPWR, 0.339% on VGND (static, tt, 147.0 mW) | sign-off run of `fa67268` |
+| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold; no slew, capacitance or fanout miss; register clock pins at tt at most 145.71 ps of 150 | sign-off run of `fa67268` |
+| ECO touch | 3% of instances | 0 of 63,530 instances (fill and taps left out), limit 1,905 | ECO sign-off run on the base of `fa67268` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off run of `fa67268` |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off run of `fa67268` |
 
 Run records are in [runs/](runs/runs.rst). Timing figures are at
 ss_100C_1v60 with 5% derates and the SRAMs' 10%, on their typical-only
@@ -104,39 +87,33 @@ caught); the full-size RTL, frozen at `3da8cf5` as the specification
 states; constraints for the `func`, `capture` and `shift` modes; the flow
 from synthesis through the L floorplan, power grid, scan, placement, clock
 trees, global and detailed route, the routed ECO rounds, fill and GDS; the
-placed-timing and freeze gates at both periods; complete sign-off runs of
-both revisions on the layout of `892e36d`, with each miss listed in
-signoff/pending and the figures in runs/signoff.csv; the hand-off views of
-both revisions, built by `make signoff`; and the pin order
-(doc/pin_order.txt), renewed from that layout and held to it by the
-sign-off command's `rebuilt` check. The closure classes of setup margin
-(+1.823 ns against an aim of about +1.0), hold, antennas, SRAM clock pins
-and the routed check's faults pass in the sign-off run. The scan chains are
-stitched by placement (seven of 1,731 or 1,732 flip-flops on `core_clk`, one
-of 870 on `fabric_clk`), and the scan-shift run and the four-state check
-pass on the final netlist.
+placed-timing and freeze gates at both periods; the hand-off views of both
+revisions, built by `make signoff`; and the pin order (doc/pin_order.txt),
+held to the rebuilt layout by the sign-off command's `rebuilt` check, which
+passed on the layout of `fa67268`. Every closure class of the base passes
+in the sign-off run of `fa67268`: electrical, clocks (clock-pin slew at tt,
+port registers and SRAM clock pins), antennas, setup margin (+1.823 ns
+against an aim of about +1.0), hold and the routed check's faults. The scan
+chains are stitched by placement (seven of 1,731 or 1,732 flip-flops on
+`core_clk`, one of 870 on `fabric_clk`), and the scan-shift run and the
+four-state check pass on the final netlist.
 
 Open:
 
-- Clock-pin slew at tt: 18 register clock pins over 150 ps, worst 302 ps
-  (sign-off runs of `892e36d` and `6a79bd8`). The flow times no typical
-  corner; the trial repair above mended the single registers and the weak
-  drivers, not the spread groups.
-- Port skew at ss: at flow `6a79bd8` one port register
-  (`u_cdc.status_held[78]`) is +0.573 ns from the mean, outside the 0.5 ns
-  window, because splitting `clknet_3_3_0_clk` made the groups under it
-  0.065 to 0.140 ns later. Keeping the nearest group on the original driver
-  and a take-back that cannot overshoot are the next steps.
-- The ECO rounds pass each split group's pins to get_pins as one list, and
-  names with escaped brackets in it match no pin (STA-0363): in the run of
-  `6a79bd8` two clock-gate pins stayed on the split net. The trial above
-  looked each pin up by itself.
-- The 87.5 MHz revision: its power and IR-drop checks, which need the
-  workload at 11.428 ns that its configuration now names, and a build and
-  sign-off run on the base of `6a79bd8`; its slew misses are those of the
-  base of `892e36d`.
+- SIGNOFF PASS for the base: its last run failed only on the two pending
+  rows that it asked to remove, and no complete run has been made without
+  them.
+- SIGNOFF PASS for the ECO revision: its last run failed only on the four
+  pending rows that it asked to remove (slew at ss, clock-pin slew at tt,
+  power period and IR drop, all the base's or the workload's old misses),
+  and no complete run has been made without them.
 - Release 1.0, which needs SIGNOFF PASS for both revisions from one `make
-  signoff SIGNOFF_FLAGS=--release` on a clean checkout.
+  signoff SIGNOFF_FLAGS=--release` on a clean checkout. `make signoff` now
+  runs the two revisions' sign-off side by side once the base's layout is
+  built; the rebuild from synthesis took 107 minutes in this run, the
+  base's ECO rounds and final stage 59, and the base's sign-off 79.
+- The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
+  registers that the second round's pin buffers on their net made slower.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
 the lowest `H_OFFSETS` setting. A zero-delay RTL
@@ -186,8 +163,15 @@ clean clone of `23be773` passed `.ci/run` with an empty HOME in 29 minutes.
 The function checks took 14 of them, and the flow to detailed placement with
 its two checks the rest. A clean clone of `9ba921d` passed in 25.8 minutes
 (1,550 s), beside a clock stage, a global route and an ECO round of other builds,
-and a clean clone of `a243ca6` in 39 minutes (2,340 s) beside a sign-off
-run and two flow runs of other builds.
+a clean clone of `a243ca6` in 39 minutes (2,340 s) beside a sign-off
+run and two flow runs of other builds, and a clean clone of `12083e9` in 27
+minutes (1,607 s) beside a rebuild of the flow from synthesis. A clean
+clone of `5a0bc1e` then failed after 509 s: under `make ci`'s `-j3`, the
+flow's synthesis rule of OpenROAD-flow-scripts, which names two targets,
+ran yosys twice at once, and one run read the other's half-written
+memory report. Synthesis now runs its sub-make serially (`a198c68`), and a
+clean clone of `a198c68` passed `.ci/run` with an empty HOME in 26 minutes
+(1,579 s), beside the sign-off run of the ECO revision.
 
 Other targets: `make synth`, `make place`, `make scan`, `make cts`, `make
 route` and `make final` (each stage redone only when its inputs change),
@@ -202,7 +186,7 @@ which builds both revisions: `make signoff-base` rebuilds the base's layout
 to GDS, builds its hand-off views and runs the sign-off command and the
 project's own checks on it, and `make signoff-eco` runs the 87.5 MHz
 revision's ECO rounds on that layout, streams the last round's GDS, builds
-its views in build/handoff/vdv_eco and runs the sign-off command on it.
+its views in build/handoff/vdv_eco and runs the sign-off command on it. The two run side by side once the base's layout is built.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both. Results go to `build/`, which
 is never committed.
 
