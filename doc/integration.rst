@@ -219,6 +219,17 @@ The scan ports are timed against their 40% share of their clock's functional
 period here, and against 40% of the 40 ns shift period in ``vdv_shift_ports.rpt``.
 No port path passes through an SRAM in any mode.
 
+``vdv_capture_ports.rpt`` and ``vdv_shift_ports.rpt`` are equal line for
+line in the hand-off of ``fa67268``, although their constraints differ in
+``scan_en`` (0 in capture, 1 in shift). The two modes share their clocks and
+budgets, and the kit's scan flip-flops (``sdfxtp``) give their setup and hold
+checks on ``D`` and ``SCD`` no ``when`` condition in the Liberty views, so
+case analysis on ``SCE`` switches off neither check. Each report therefore
+times both the functional and the scan data inputs of every register, and
+the shift figures include paths that capture nothing in shift; they are
+pessimistic, not missing. This was read from the reports and the kit's
+Liberty views, not measured by a separate run.
+
 AXI4 signals that are not ports
 -------------------------------
 
