@@ -299,6 +299,9 @@ handoff: $(HANDOFF_DIR)/checks.log
 # command on the last round
 # (make signoff SIGNOFF_FLAGS=--release applies the release bars to both)
 SIGNOFF_FLAGS ?=
+# a run writes its figures to runs/signoff.csv, except a release run, which the sign-off command compares with that
+# record instead and refuses to give --record
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 .PHONY: signoff signoff-base signoff-eco
 # the two revisions' sign-off runs go side by side once the base's layout is built, since each takes over an hour
 signoff: final
@@ -307,7 +310,7 @@ signoff: final
 signoff-base: final
 	status=0; \
 	$(MAKE) -j3 handoff || status=1; \
-	signoff run signoff/vdv.toml -j $(THREADS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vdv.toml -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-routed || status=1; \
@@ -324,7 +327,7 @@ signoff-eco: final
 	status=0; \
 	$(MAKE) eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
 	$(MAKE) -j3 handoff $(ECO_HANDOFF) || status=1; \
-	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(ECO_FINAL) -j $(THREADS) --record $(SIGNOFF_FLAGS) \
+	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(ECO_FINAL) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) \
 	  || status=1; \
 	exit $$status
 
