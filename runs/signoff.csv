@@ -1,7 +1,19 @@
 name,figure,value
 vdv,bench_line_cycles,2064
 vdv,bench_page_start_margin,100
+vdv,cell_area_um2,763869
+vdv,core_area_um2,7.91259e+06
+vdv,die_area_um2,8.03553e+06
+vdv,excepted_endpoints,10414
+vdv,exceptions,13
+vdv,hold_slack_ns,0.050162
+vdv,max_delays_ns,135.474
+vdv,period_ns,11.904
+vdv,power_mw,147.023
+vdv,setup_slack_ns,1.82284
 vdv,synth_cells,49067
+vdv,timed_endpoints,89548
+vdv,wire_length_um,3.55065e+06
 vdv_eco,bench_line_cycles,2064
 vdv_eco,bench_page_start_margin,100
 vdv_eco,cell_area_um2,763869
