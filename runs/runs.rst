@@ -263,6 +263,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC)
      - 0 touched
      - 2.74
+   * - `First release run, on 7ea5304 <release-run-7ea5304.rst>`_
+     - ``3da8cf5`` RTL, ``fa67268`` flow, project ``7ea5304`` and ``5c6b8b2``
+     - clean clone rebuilt from synthesis to both revisions' GDS and views, then both sign-off runs with ``--release``
+     - +1.823 sign-off (base FAIL on ``record`` only)
+     - +1.561 sign-off
+     - 0
+     - +0.194 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 63,530 in the netlist, 0 touched
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

@@ -11,39 +11,52 @@ ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
 <img src="runs/closure-tt-clock-pins.png" width="640" alt="final vdv layout of flow fa67268: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
-The block is **not signed off**, in either revision, and release 1.0 is not
-declared. The RTL is frozen at commit `3da8cf5`.
+The 87.5 MHz revision (`vdv_eco`) is **signed off**: SIGNOFF PASS with
+the release bars, in the release run of `7ea5304`. The 84 MHz base (`vdv`)
+is **not signed off** yet, so release 1.0 is not declared. The RTL is
+frozen at commit `3da8cf5`.
 
-The latest layout is that of flow `fa67268`, built from synthesis in an
-empty build folder and run through `make signoff-base` and `make
-signoff-eco` side by side at project commit `fa67268` (records
-[runs/closure-tt-clock-pins.rst](runs/closure-tt-clock-pins.rst) and
-[runs/eco-signoff-fa67268.rst](runs/eco-signoff-fa67268.rst); figures in runs/signoff.csv).
+The latest layout is that of flow `fa67268`. A clean clone of project
+commit `7ea5304`, with an empty build folder, rebuilt it with `make signoff
+SIGNOFF_FLAGS=--release THREADS=8`: the routed, final and ECO round-2
+databases and the hand-off views of both revisions came out byte-identical
+to those of the build of `fa67268`, and the GDS files equal as layouts
+(KLayout `strmcmp`). The sign-off command then refused to run, since the
+Makefile gave it `--record` beside `--release`; after the fix (`5c6b8b2`)
+the two halves, `make signoff-base` and `make signoff-eco` with
+`SIGNOFF_FLAGS=--release`, ran again in the same checkout and build folder,
+rebuilding nothing (record
+[runs/release-run-7ea5304.rst](runs/release-run-7ea5304.rst)). Earlier
+records: [runs/closure-tt-clock-pins.rst](runs/closure-tt-clock-pins.rst)
+and [runs/eco-signoff-fa67268.rst](runs/eco-signoff-fa67268.rst); figures
+in runs/signoff.csv, from the sign-off runs of `fa67268`.
 
-- **Base, 84 MHz**: every check of the sign-off command passed. The run
-  still ended in SIGNOFF FAIL (30 passed, clocks failed) because two
-  pending rows, for port skew at ss and for clock-pin slew at tt, had
-  nothing failing under them any more. Both rows are removed, and no
-  complete run has been made since. Setup is +1.823 ns at ss and hold
-  +0.050 ns at ff, the worst core port register is 0.377 ns from the mean
-  (window 0.5 ns), the worst register clock pin at tt is 145.71 ps (limit
-  150), and no pin misses its slew, capacitance or fanout limit at any
-  corner. Power is 147.0 mW and the static IR drop 0.365% on VPWR and
-  0.339% on VGND. DRC, LVS, routing, antennas, equivalence, crossings, the
-  bench, gate-level simulation, coverage, mutants and the four faults of
-  the routed check passed. The scan-shift run, the four-state check and the
-  routed check (SRAM clock pins -0.272 to +0.282 ns from the registers'
-  mean at ss) passed.
-- **ECO revision, 87.5 MHz**: both ECO rounds found nothing to repair at
-  11.428 ns, so the revision is the base's layout timed at the new period,
-  with 0 of 63,530 instances touched (limit 1,905). The rounds' own timing
-  gives setup +1.552 ns at ss and hold +0.050 ns at ff.
-  In the sign-off run every check passed, among them `frozen` (6 of 6),
-  the touch limit, equivalence and RTL checks of each round's netlist,
-  setup +1.561 ns at 11.428 ns, hold +0.050 ns, power 151.1 mW on the
-  workload at 11.428 ns, IR drop 0.374% on VPWR and 0.348% on VGND, DRC and
-  the two ECO faults. It ended in SIGNOFF FAIL (27 passed) only on four
-  pending rows under which nothing failed any more, and they are removed.
+- **Base, 84 MHz**: in the release run every check passed except
+  `record`, and it ended in SIGNOFF FAIL (31 passed). runs/signoff.csv in
+  that checkout lacked twelve of the base's fifteen figures: a stray
+  sign-off run on an unrouted build had rewritten the file and commit
+  `5c6b8b2` took it in. The rows are restored (`b74d643`); a release run
+  with them is still to be made. 100 of the run's 101 figures equal those
+  of the sign-off run of `fa67268`: setup +1.823 ns at ss and hold
+  +0.050 ns at ff, the worst core port register 0.377 ns from the mean
+  (window 0.5 ns), the worst register clock pin at tt 145.71 ps (limit
+  150), no slew, capacitance or fanout miss at any corner, power 147.0 mW,
+  static IR drop 0.365% on VPWR and 0.339% on VGND. DRC, LVS, routing,
+  antennas, equivalence, crossings, the bench, gate-level simulation,
+  coverage, mutants and the four faults of the routed check passed. The
+  scan-shift run, the four-state check and the routed check (SRAM clock
+  pins -0.272 to +0.282 ns from the registers' mean at ss) passed.
+- **ECO revision, 87.5 MHz**: **SIGNOFF PASS** for `vdv_eco` with `--release` (32 passed;
+  `rebuilt` and `levels` not applicable), from `make signoff-eco
+  SIGNOFF_FLAGS=--release` on the build of the clean clone. Both ECO
+  rounds found nothing to repair at 11.428 ns, so the revision is the
+  base's layout timed at the new period, with 0 of 63,530 instances
+  touched (limit 1,905). Setup is +1.561 ns at 11.428 ns and hold
+  +0.050 ns; `frozen` 6 of 6, goals 4 of 4, the equivalence and RTL
+  checks of both rounds' netlists, power 151.1 mW on the workload at
+  11.428 ns, IR drop 0.374% on VPWR and 0.348% on VGND, DRC, LVS, the two
+  ECO faults and the record check passed. 107 of its 108 figures equal
+  those of the ECO sign-off run on the base of `fa67268`.
 
 The ECO rounds of the base now time the typical corner and mend register
 clock pins over 135 ps there: a weak clock buffer is resized, and slow
@@ -56,8 +69,8 @@ and with them the port registers inside the window.
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +0.679 ns at the closure baseline | sign-off run of `fa67268` (complete); closure baseline (`e8d5966`) |
-| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | ECO sign-off run on the base of `fa67268` (complete) |
+| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +0.679 ns at the closure baseline | sign-off run of `fa67268` (complete) and equal in the release run of `7ea5304`; closure baseline (`e8d5966`) |
+| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | release run of `7ea5304` (SIGNOFF PASS); equal in the ECO sign-off run on the base of `fa67268` |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
 | cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | converged route |
@@ -100,18 +113,19 @@ four-state check pass on the final netlist.
 
 Open:
 
-- SIGNOFF PASS for the base: its last run failed only on the two pending
-  rows that it asked to remove, and no complete run has been made without
-  them.
-- SIGNOFF PASS for the ECO revision: its last run failed only on the four
-  pending rows that it asked to remove (slew at ss, clock-pin slew at tt,
-  power period and IR drop, all the base's or the workload's old misses),
-  and no complete run has been made without them.
-- Release 1.0, which needs SIGNOFF PASS for both revisions from one `make
-  signoff SIGNOFF_FLAGS=--release` on a clean checkout. `make signoff` now
-  runs the two revisions' sign-off side by side once the base's layout is
-  built; the rebuild from synthesis took 107 minutes in this run, the
-  base's ECO rounds and final stage 59, and the base's sign-off 79.
+- SIGNOFF PASS for the base: its release run failed only on the record
+  check, against a runs/signoff.csv that lacked twelve of its figures
+  (restored since); it needs one more release run of the sign-off command,
+  about 80 minutes, on the same build.
+- The ECO revision is signed off with the release bars (SIGNOFF PASS in
+  the release run of `7ea5304`); it ships with the base, so release 1.0
+  waits for the base's pass.
+- Release 1.0, which needs SIGNOFF PASS for both revisions with
+  `--release` after one `make signoff` on a clean checkout. Times in the
+  release run of `7ea5304` at 8 threads: synthesis to detailed route 111
+  minutes, the base's ECO rounds, final stage and GDS 80, the ECO
+  revision's rounds, GDS and views 65, the base's sign-off command 78 and
+  the ECO revision's 62 side by side.
 - The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
   registers that the second round's pin buffers on their net made slower.
 
@@ -187,7 +201,10 @@ to GDS, builds its hand-off views and runs the sign-off command and the
 project's own checks on it, and `make signoff-eco` runs the 87.5 MHz
 revision's ECO rounds on that layout, streams the last round's GDS, builds
 its views in build/handoff/vdv_eco and runs the sign-off command on it. The two run side by side once the base's layout is built.
-`make signoff SIGNOFF_FLAGS=--release` applies the release bars to both. Results go to `build/`, which
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars to both; such a run compares its figures with
+runs/signoff.csv and does not rewrite it. Do not dry-run the sign-off targets: their recipes call `$(MAKE)`,
+so `make -n signoff-base` runs the sign-off command for real (and, outside a release, rewrites
+runs/signoff.csv from whatever build folder is linked). Results go to `build/`, which
 is never committed.
 
 Tools the project needs, as installed on the build machine: the `signoff`
