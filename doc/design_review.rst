@@ -115,8 +115,9 @@ records in runs/.
      - A strong last driver within a few um of each limited pin. The pins are
        listed under ``[[timing.macro_pin]]`` with this reason and an SDC
        maximum transition that the drivers meet.
-     - The SRAM pin drivers placed by the floorplan stage. The routed slew
-       report, not yet run
+     - The SRAM pin drivers placed by the floorplan stage. The routed check
+       in the release 1.0 run (``14a4b77``): 144 switching pins within
+       0.069 ns at ss, 32 tied off
    * - R9
      - Placed WNS of -0.6 ns at 11.904 ns, the limit first set before
        routing, is -1.08 ns at the frozen ECO period. A miss on the
@@ -145,7 +146,8 @@ records in runs/.
        ``scan_en`` and ``test_mode`` held at 0, so equivalence compares the
        functional mode.
      - The scan ports' ``[[inserted]]`` entry in the sign-off
-       configuration. Equivalence not yet run
+       configuration. Equivalence passed (6 of 6) on both revisions'
+       netlists in the release 1.0 run (``14a4b77``)
    * - R12
      - The 70-cycle registration deadline was planned as a testbench figure,
        but a testbench may not look inside the design, so it could not be
@@ -165,8 +167,10 @@ records in runs/.
      - The block is the project's only level and keeps its 3%. The
        integration notes state the chip-side assumption of nominal supply at
        the strap ends, and the ECO revision checks the drop again.
-     - The sign-off ir check with feed points at the met5 strap ends, not
-       yet run. The integration notes state the assumption
+     - The sign-off ir check with feed points at the met5 strap ends:
+       0.365% on VPWR for the base and 0.374% for the ECO revision in the
+       release 1.0 run (``14a4b77``). The integration notes state the
+       assumption
    * - R14
      - The rule that read ports face one channel and write ports face the
        write bus cannot hold for both rows with the macro's pin sides

@@ -15,7 +15,11 @@ which ``make signoff-base`` at ``fa67268`` built the views of the base from
 the routed layout of flow ``fa67268`` (RTL ``3da8cf5``), unless another run is
 named. On that layout both ECO rounds made no edit (no cell added, resized,
 moved or removed), so the ECO revision's layout is the base's, timed at
-11.428 ns. The earlier sign-off runs of flow ``892e36d``
+11.428 ns. The clean-clone build of project commit ``7ea5304`` rebuilt the
+views of both revisions byte for byte (except the write dates inside the
+GDS), and the release make of ``14a4b77`` gave SIGNOFF PASS for both with
+the release bars: these are the views of release 1.0. The earlier sign-off
+runs of flow ``892e36d``
 built the views of both revisions, and their figures are not carried into the
 tables here.
 
@@ -493,11 +497,11 @@ Choosing a revision
    * - ``vdv`` (base)
      - 84.0 MHz (11.904 ns)
      - 200 m/min, 2,134 cycles per line
-     - routed and through a complete sign-off run, not signed off
+     - signed off: SIGNOFF PASS with the release bars in the release make of ``14a4b77`` (release 1.0)
    * - ``vdv_eco``
      - 87.5 MHz (11.428 ns)
      - 208 m/min, 2,137 cycles per line
-     - built and through a complete sign-off run, not signed off
+     - signed off: SIGNOFF PASS with the release bars in the release make of ``14a4b77`` (release 1.0)
 
 The 208 m/min speed grade awaits its customer's qualification, so the base
 is the choice unless the chip must run the press at 208 m/min. The ECO revision only

@@ -124,6 +124,8 @@ drop 0.374%, 0 DRC violations.
 
 This is the 87.5 MHz revision's SIGNOFF PASS with ``--release``. Release
 1.0 also needs the base's, which this run did not give.
+The base's release run with the restored record, and release 1.0, are in
+`Release 1.0 <release-1.0.rst>`_.
 
 Times
 -----

@@ -274,6 +274,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 63,530 in the netlist, 0 touched
      - 2.74
+   * - `Release 1.0 <release-1.0.rst>`_
+     - ``3da8cf5`` RTL, ``fa67268`` flow, project ``14a4b77``
+     - the build of the first release run, nothing rebuilt; both sign-off runs with ``--release`` (SIGNOFF PASS for ``vdv`` and ``vdv_eco``), four-state, scan-shift and routed checks
+     - +1.823 sign-off
+     - +1.561 sign-off
+     - 0
+     - +0.194 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 63,530 in the netlist, 0 touched
+     - 2.74
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

@@ -11,52 +11,57 @@ ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
 <img src="runs/closure-tt-clock-pins.png" width="640" alt="final vdv layout of flow fa67268: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
-The 87.5 MHz revision (`vdv_eco`) is **signed off**: SIGNOFF PASS with
-the release bars, in the release run of `7ea5304`. The 84 MHz base (`vdv`)
-is **not signed off** yet, so release 1.0 is not declared. The RTL is
-frozen at commit `3da8cf5`.
+**Release 1.0** is project commit `14a4b77`. Both revisions are **signed
+off**: SIGNOFF PASS with the release bars for the 84 MHz base (`vdv`) and
+for the 87.5 MHz revision (`vdv_eco`), in the release make of `14a4b77`
+(record [runs/release-1.0.rst](runs/release-1.0.rst)). The RTL is frozen
+at commit `3da8cf5`, and the layout is that of flow `fa67268`.
 
-The latest layout is that of flow `fa67268`. A clean clone of project
-commit `7ea5304`, with an empty build folder, rebuilt it with `make signoff
-SIGNOFF_FLAGS=--release THREADS=8`: the routed, final and ECO round-2
-databases and the hand-off views of both revisions came out byte-identical
-to those of the build of `fa67268`, and the GDS files equal as layouts
-(KLayout `strmcmp`). The sign-off command then refused to run, since the
-Makefile gave it `--record` beside `--release`; after the fix (`5c6b8b2`)
-the two halves, `make signoff-base` and `make signoff-eco` with
-`SIGNOFF_FLAGS=--release`, ran again in the same checkout and build folder,
-rebuilding nothing (record
-[runs/release-run-7ea5304.rst](runs/release-run-7ea5304.rst)). Earlier
-records: [runs/closure-tt-clock-pins.rst](runs/closure-tt-clock-pins.rst)
-and [runs/eco-signoff-fa67268.rst](runs/eco-signoff-fa67268.rst); figures
-in runs/signoff.csv, from the sign-off runs of `fa67268`.
+How the release was made: a clean clone of project commit `7ea5304`, with
+an empty build folder, rebuilt both revisions from synthesis to GDS and
+their hand-off views with `make signoff SIGNOFF_FLAGS=--release
+THREADS=8`. The routed, final and ECO round-2 databases and the views of
+both revisions came out byte-identical to those of the build of `fa67268`,
+and the GDS files equal as layouts (KLayout `strmcmp`). The sign-off
+command did not run in that make, since the Makefile gave it `--record`
+beside `--release` (fixed in `5c6b8b2`), and a release run of the base then
+failed only its record check, against a runs/signoff.csv that a stray run
+had cut (restored in `b74d643`); record
+[runs/release-run-7ea5304.rst](runs/release-run-7ea5304.rst). The same
+checkout, pulled to `14a4b77`, ran `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` again in the same build folder: no stage input had changed, so
+nothing was rebuilt, and both sign-off runs passed. The release therefore
+rests on two makes in one clean checkout and build folder, the second of
+which rebuilt nothing.
 
-- **Base, 84 MHz**: in the release run every check passed except
-  `record`, and it ended in SIGNOFF FAIL (31 passed). runs/signoff.csv in
-  that checkout lacked twelve of the base's fifteen figures: a stray
-  sign-off run on an unrouted build had rewritten the file and commit
-  `5c6b8b2` took it in. The rows are restored (`b74d643`); a release run
-  with them is still to be made. 100 of the run's 101 figures equal those
-  of the sign-off run of `fa67268`: setup +1.823 ns at ss and hold
-  +0.050 ns at ff, the worst core port register 0.377 ns from the mean
+- **Base, 84 MHz**: **SIGNOFF PASS** for `vdv` with `--release` (32
+  passed; `frozen` and `levels` not applicable). Setup +1.823 ns at ss and
+  hold +0.050 ns at ff, the worst core port register 0.377 ns from the mean
   (window 0.5 ns), the worst register clock pin at tt 145.71 ps (limit
   150), no slew, capacitance or fanout miss at any corner, power 147.0 mW,
-  static IR drop 0.365% on VPWR and 0.339% on VGND. DRC, LVS, routing,
+  static IR drop 0.365% on VPWR and 0.339% on VGND; DRC, LVS, routing,
   antennas, equivalence, crossings, the bench, gate-level simulation,
-  coverage, mutants and the four faults of the routed check passed. The
-  scan-shift run, the four-state check and the routed check (SRAM clock
-  pins -0.272 to +0.282 ns from the registers' mean at ss) passed.
-- **ECO revision, 87.5 MHz**: **SIGNOFF PASS** for `vdv_eco` with `--release` (32 passed;
-  `rebuilt` and `levels` not applicable), from `make signoff-eco
-  SIGNOFF_FLAGS=--release` on the build of the clean clone. Both ECO
-  rounds found nothing to repair at 11.428 ns, so the revision is the
-  base's layout timed at the new period, with 0 of 63,530 instances
-  touched (limit 1,905). Setup is +1.561 ns at 11.428 ns and hold
-  +0.050 ns; `frozen` 6 of 6, goals 4 of 4, the equivalence and RTL
-  checks of both rounds' netlists, power 151.1 mW on the workload at
-  11.428 ns, IR drop 0.374% on VPWR and 0.348% on VGND, DRC, LVS, the two
-  ECO faults and the record check passed. 107 of its 108 figures equal
-  those of the ECO sign-off run on the base of `fa67268`.
+  coverage, mutants, the four faults of the routed check and the record
+  (17 of 17) passed. The scan-shift run, the four-state check and the
+  routed check (SRAM clock pins -0.272 to +0.282 ns from the registers'
+  mean at ss) passed in the same make. 100 of the run's 101 figures equal
+  those of the sign-off run of `fa67268` (the other is the RTL
+  simulation's run time).
+- **ECO revision, 87.5 MHz**: **SIGNOFF PASS** for `vdv_eco` with
+  `--release` (32 passed; `rebuilt` and `levels` not applicable), in the
+  same make and in the release run of `7ea5304` before it. Both ECO rounds
+  found nothing to repair at 11.428 ns, so the revision is the base's
+  layout timed at the new period, with 0 of 63,530 instances touched
+  (limit 1,905). Setup is +1.561 ns at 11.428 ns and hold +0.050 ns;
+  `frozen` 6 of 6, goals 4 of 4, the equivalence and RTL checks of both
+  rounds' netlists, power 151.1 mW on the workload at 11.428 ns, IR drop
+  0.374% on VPWR and 0.348% on VGND, DRC, LVS, the two ECO faults and the
+  record check (19 of 19) passed.
+
+The two revisions share one layout and netlist, since the ECO rounds edited
+nothing; their views differ in the period they are timed at. The base is
+the choice unless the chip must run the press at 208 m/min (Integration
+notes, section Choosing a revision).
 
 The ECO rounds of the base now time the typical corner and mend register
 clock pins over 135 ps there: a weak clock buffer is resized, and slow
@@ -69,23 +74,23 @@ and with them the port registers inside the window.
 
 | target | specified | measured | run (commit) |
 |---|---|---|---|
-| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +0.679 ns at the closure baseline | sign-off run of `fa67268` (complete) and equal in the release run of `7ea5304`; closure baseline (`e8d5966`) |
-| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | release run of `7ea5304` (SIGNOFF PASS); equal in the ECO sign-off run on the base of `fa67268` |
+| core clock, base | 84.0 MHz (11.904 ns) | sign-off setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner; +0.679 ns at the closure baseline | release 1.0 run (`14a4b77`), SIGNOFF PASS; equal in the sign-off run of `fa67268`; closure baseline (`e8d5966`) |
+| core clock, ECO | 87.5 MHz (11.428 ns) | sign-off setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | release 1.0 run (`14a4b77`), SIGNOFF PASS; equal in the release run of `7ea5304` |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | converged route |
-| cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,075 at 7 offsets (46,624 without buffers and ties); 7 is the nearest setting of 7, 9 and 11 | converged route; size bracket (`292f013`) |
+| cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,067 synthesized at 7 offsets (46,616 logic cells by the sign-off command's count); 7 is the nearest setting of 7, 9 and 11 | release 1.0 run (`14a4b77`); size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | converged route |
 | reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 at read latency 32, 2,061 at 64 | testbench `workload` and `axi +latency=64` on `3da8cf5` |
 | outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | floorplan check in the full pass |
 | pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | floorplan check in the full pass |
-| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 core and 0 of 482 fabric port registers over at every corner, worst 0.377 ns at ss (core) | sign-off run of `fa67268` |
-| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.069 ns at ss, 32 tied off | routed check in the sign-off run of `fa67268` |
-| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.272 to +0.282 ns at ss | routed check in the sign-off run of `fa67268` |
-| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.551 m of wire | sign-off run of `fa67268` |
-| static IR drop | 3% per rail | 0.365% on VPWR, 0.339% on VGND (static, tt, 147.0 mW) | sign-off run of `fa67268` |
-| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold; no slew, capacitance or fanout miss; register clock pins at tt at most 145.71 ps of 150 | sign-off run of `fa67268` |
-| ECO touch | 3% of instances | 0 of 63,530 instances (fill and taps left out), limit 1,905 | ECO sign-off run on the base of `fa67268` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off run of `fa67268` |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off run of `fa67268` |
+| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 core and 0 of 482 fabric port registers over at every corner, worst 0.377 ns at ss (core) | release 1.0 run (`14a4b77`) |
+| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.069 ns at ss, 32 tied off | routed check in the release 1.0 run (`14a4b77`) |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.272 to +0.282 ns at ss | routed check in the release 1.0 run (`14a4b77`) |
+| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.551 m of wire | release 1.0 run (`14a4b77`) |
+| static IR drop | 3% per rail | 0.365% on VPWR, 0.339% on VGND (static, tt, 147.0 mW) | release 1.0 run (`14a4b77`) |
+| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold; no slew, capacitance or fanout miss; register clock pins at tt at most 145.71 ps of 150 | release 1.0 run (`14a4b77`) |
+| ECO touch | 3% of instances | 0 of 63,530 instances (fill and taps left out), limit 1,905 | release 1.0 run (`14a4b77`) |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | release 1.0 run (`14a4b77`) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | release 1.0 run (`14a4b77`) |
 
 Run records are in [runs/](runs/runs.rst). Timing figures are at
 ss_100C_1v60 with 5% derates and the SRAMs' 10%, on their typical-only
@@ -103,8 +108,9 @@ trees, global and detailed route, the routed ECO rounds, fill and GDS; the
 placed-timing and freeze gates at both periods; the hand-off views of both
 revisions, built by `make signoff`; and the pin order (doc/pin_order.txt),
 held to the rebuilt layout by the sign-off command's `rebuilt` check, which
-passed on the layout of `fa67268`. Every closure class of the base passes
-in the sign-off run of `fa67268`: electrical, clocks (clock-pin slew at tt,
+passed on the layout of `fa67268`. Both revisions are signed off with the
+release bars (SIGNOFF PASS in the release make of `14a4b77`), which is
+release 1.0. Every closure class of the base passes in that run: electrical, clocks (clock-pin slew at tt,
 port registers and SRAM clock pins), antennas, setup margin (+1.823 ns
 against an aim of about +1.0), hold and the routed check's faults. The scan
 chains are stitched by placement (seven of 1,731 or 1,732 flip-flops on
@@ -113,21 +119,18 @@ four-state check pass on the final netlist.
 
 Open:
 
-- SIGNOFF PASS for the base: its release run failed only on the record
-  check, against a runs/signoff.csv that lacked twelve of its figures
-  (restored since); it needs one more release run of the sign-off command,
-  about 80 minutes, on the same build.
-- The ECO revision is signed off with the release bars (SIGNOFF PASS in
-  the release run of `7ea5304`); it ships with the base, so release 1.0
-  waits for the base's pass.
-- Release 1.0, which needs SIGNOFF PASS for both revisions with
-  `--release` after one `make signoff` on a clean checkout. Times in the
-  release run of `7ea5304` at 8 threads: synthesis to detailed route 111
-  minutes, the base's ECO rounds, final stage and GDS 80, the ECO
-  revision's rounds, GDS and views 65, the base's sign-off command 78 and
-  the ECO revision's 62 side by side.
 - The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
   registers that the second round's pin buffers on their net made slower.
+  It passes, and the layout is frozen for both revisions.
+- The bench case `page_alias` fails, as listed in signoff/pending (see the
+  known weaknesses below).
+
+Times of the release, at 8 threads on the 15-core build machine: in the
+clean-clone make of `7ea5304`, synthesis to detailed route 111 minutes,
+the base's ECO rounds, final stage and GDS 80, the ECO revision's rounds,
+GDS and views 65; in the release make of `14a4b77`, the base's sign-off
+command 68 minutes and the ECO revision's 56, side by side, and the base's
+netlist runs 8 more.
 
 Known weaknesses: the cell count exceeds the estimate of about 36,000 at
 the lowest `H_OFFSETS` setting. A zero-delay RTL
