@@ -11,8 +11,8 @@ ring. The registers sit on a 50 MHz AHB-Lite fabric clock.
 
 <img src="runs/closure-tt-clock-pins.png" width="640" alt="final vdv layout of flow fa67268: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
-**Release 1.0** is project commit `14a4b77`. Both revisions are **signed
-off**: SIGNOFF PASS with the release bars for the 84 MHz base (`vdv`) and
+**Release 1.0** is project commit `14a4b77` (tag `v1.0`); the commits after
+it change only records and documents. Both revisions are **signed off**: SIGNOFF PASS with the release bars for the 84 MHz base (`vdv`) and
 for the 87.5 MHz revision (`vdv_eco`), in the release make of `14a4b77`
 (record [runs/release-1.0.rst](runs/release-1.0.rst)). The RTL is frozen
 at commit `3da8cf5`, and the layout is that of flow `fa67268`.
