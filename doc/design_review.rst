@@ -9,7 +9,8 @@ the failing case, its severity, the fix now in the specification or in
 the testbench run or flow run that covers it. Rows R25 to R28, and the new
 form of R24, come from a second review of the plan, which worked cases
 through the page sequencing, the crossings and the record port after the
-first layout pass. Testbench runs are named by their plusargs (``+test=``
+first layout pass. Row R29 comes from a failing testbench case on release
+1.0. Testbench runs are named by their plusargs (``+test=``
 and, where given, ``+latency=`` and ``+then=``), and flow runs by their
 records in runs/.
 
@@ -362,6 +363,20 @@ records in runs/.
      - ``records +then=record_stall``: a stall of 13 cycles from the first
        ``rec_valid`` without loss, one cycle longer losing one record, and a
        stall over the whole walk that keeps 16 records and drops 112
+   * - R29
+     - After the fetcher's last take, for page 0, 255 pages start with no base.
+       Page 256 carries the number 0 again, finds page 0's last lines still
+       ready in the ring and page 0's length in the page table, and is
+       tracked and compared against them. A base armed for page 256 before
+       it starts is discarded as taken before.
+     - high
+     - The fetcher's page counts as passed once the scan is more than one
+       page beyond it, until the next take, and a passed page holds no slot,
+       page-table entry or base decision (specification, sections Passed
+       pages and Page fix). Release 1.1 carries the fix as a functional ECO
+       on the layout of release 1.0.
+     - ``page_alias`` and the wrap cases chained with it (see the testbench
+       runs in design.json)
 
 Budgets recomputed
 ------------------

@@ -10,18 +10,44 @@ and the internal design in *Variable-data print verifier specification*.
 
 The block comes in two revisions with the same RTL, outline, pins, macros,
 power grid and clock tree: the base at 84 MHz (``vdv``) and the ECO revision
-at 87.5 MHz (``vdv_eco``). Figures below come from the hand-off run in
-which ``make signoff-base`` at ``fa67268`` built the views of the base from
-the routed layout of flow ``fa67268`` (RTL ``3da8cf5``), unless another run is
-named. On that layout both ECO rounds made no edit (no cell added, resized,
-moved or removed), so the ECO revision's layout is the base's, timed at
-11.428 ns. The clean-clone build of project commit ``7ea5304`` rebuilt the
-views of both revisions byte for byte (except the write dates inside the
-GDS), and the release make of ``14a4b77`` gave SIGNOFF PASS for both with
-the release bars: these are the views of release 1.0. The earlier sign-off
-runs of flow ``892e36d``
-built the views of both revisions, and their figures are not carried into the
-tables here.
+at 87.5 MHz (``vdv_eco``). Release 1.1 differs
+from release 1.0 by the page fix (*Variable-data print verifier
+specification*, sections Passed pages and Page fix), a functional ECO on
+release 1.0's routed layout, and the ECO revision's timing rounds start from
+the fixed base. Figures below come from the hand-off run of release 1.0
+(``make signoff-base`` at ``fa67268`` on the routed layout of flow
+``fa67268``, RTL ``3da8cf5``) unless another run is named.
+
+Release 1.1 for chip integration
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or behaviour
+     - change from release 1.0
+   * - function
+     - a page that starts 256 pages or more after the last take, with no
+       base in between, is no longer tracked and compared against the old
+       page's lines. It underruns every line, as a page without a base does,
+       and a base armed for it is taken instead of discarded. Every other
+       behaviour at the ports and registers is unchanged
+   * - netlists (``vdv.v``, ``vdv_pg.v``)
+     - one flip-flop (``u_fetch.page_passed``) and 19 gates added, and the
+       repair's buffers and antenna diodes if any. No cell of release 1.0 is
+       moved, resized or removed
+   * - scan chains (``scan_chains.txt``)
+     - chain 2 has one flip-flop more (1,732), inserted after
+       ``u_fetch.has_page``. The other chains are unchanged
+   * - timing models, SPEF, mode constraints
+     - written again from the fixed layout
+   * - GDS
+     - the new cells and their wires, with fill placed again around them
+   * - LEF, pins, pin order, outline, supply pins, power grid, clock tree
+     - unchanged, except one new sink on a leaf of the ``clk`` tree
+
+Release 1.0 is rebuilt by its own checkout (tag ``v1.0``), whose views stay
+valid for a chip that ships release 1.0.
 
 Clocks and resets
 -----------------
@@ -523,7 +549,7 @@ folder, database and functional constraints, as ``make signoff-eco`` does::
 
    make handoff HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco \
      HANDOFF_FROM=build/eco/round-2 HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc \
-     HANDOFF_CHAINS=build/flow/scan_chains.txt
+     HANDOFF_CHAINS=build/fix/repair/scan_chains.txt
 
 .. list-table::
    :header-rows: 1

@@ -321,10 +321,13 @@ of eight 4-bit pixels, pixel 8w+i in bits 4i+3:4i of word w. The fetcher
 renders the lines of a page in order from its first needed line (see
 Registration), each as soon as a slot is free. A
 slot is freed when the scan has passed its line (its line is below
-``n + v - 2`` for scan line ``n`` of the same page), when the scan has
-ended its page with ``cam_eop``, or when its page is neither the scan's
-page nor the fetcher's. At most eight lines are held, so the renderer runs
-up to three lines ahead of the five that the current scan line needs.
+``n + v - 2`` for scan line ``n`` of the same page), or when its page is
+neither the scan's page in progress nor the page that the fetcher holds.
+The fetcher holds a page from the take of its base until the scan starts
+the second page after it, so the slots of a page that has ended with
+``cam_eop`` are kept while no later base has been taken. At most eight
+lines are held, so the renderer runs up to three lines ahead of the five
+that the current scan line needs.
 
 Pages and the next base
 -----------------------
@@ -349,9 +352,9 @@ progress (if any) is ``s - 1``. An armed base for page ``p`` is
   it finishes the line in progress and renders no more of that page,
 * held while ``p = s`` and the fetcher is rendering page ``s - 1``, and
   while ``p`` lies 1 to 127 pages after ``s``,
-* discarded when the fetcher already has page ``p``, when ``p`` lies 128
-  to 255 pages after ``s``, or when ``p = s - 1`` and no page is in
-  progress.
+* discarded when the fetcher holds page ``p`` (see Reference rendering and
+  the line ring), when ``p`` lies 128 to 255 pages after ``s``, or when
+  ``p = s - 1`` and no page is in progress.
 
 Taking a base clears ``COMMAND.NEXT_ARMED`` and sets ``STATUS.NEXT_TAKEN``.
 Discarding it clears ``COMMAND.NEXT_ARMED`` and sets
@@ -737,7 +740,15 @@ Requests that meet
        second base is for the following page unless software writes
        ``NEXT_PAGE`` back first to correct a base
    * - an apply whose copy still carries a base that the core has taken
-     - the core discards it, because the fetcher already has its page
+     - the core discards it, because the fetcher holds its page
+   * - a base whose page number is that of the fetcher's last take, 256
+       pages or more later
+     - taken for the new page, because the fetcher no longer holds the old
+       one. The old page's lines and line count are never used for it
+   * - a base armed within two cycles of a page start
+     - judged against ``s`` before or after the start, so a base for the
+       page that the start has ended may be taken, and is then dropped at
+       once, instead of discarded
    * - status read during a snapshot
      - each register returns either the old or the new snapshot as a whole
    * - write and W1C of ``STATUS`` in the cycle that a snapshot sets a bit

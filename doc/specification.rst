@@ -269,6 +269,41 @@ The tracker finds the scan page's length in the entry whose page number
 matches. With no match the page's length is unknown, and every line of the
 page counts as on the page and not ready, so it is an underrun.
 
+Passed pages
+~~~~~~~~~~~~
+
+The fetcher's page is passed once the scan has moved more than one page
+beyond it, that is when ``fetch_page - scan_seq`` (8 bits) is neither 0 nor
+255. The fetcher never holds a page more than one page ahead of the scan, so
+any other difference means that the scan has started a later page. The passed
+flag is set at any clock edge without a take at which the fetcher has a page
+with such a difference, which is the edge after the page start that causes
+it, and it is cleared only by the next take, however often the page numbers
+wrap.
+
+While the flag is set the fetcher holds no page, as after a core reset:
+
+* its ready slots are freed as those of any other page, three cycles after
+  the flag is set
+* both page-table entries are dropped one cycle after the flag is set, and
+  stay empty until the next take's header is written
+* an armed base with the passed page's number is not discarded as taken
+  before, and it does not hold the start registration
+* the fetcher reads nothing more of the page, although a line whose reads
+  have started still finishes, and its slot is freed once it is ready
+
+This ends the alias of page numbers that come round again after 256 pages.
+The fetcher's page is the only page whose slots outlive the scan, since the
+slots of any other page are freed once the scan is not on it. The older
+page-table entry belongs to the previous take, which can be any earlier page,
+but a page can only be skipped by the takes if the fetcher's page has passed
+in between, and that drops both entries. A valid entry therefore belongs to
+the last take or, when the takes were consecutive, to the page before it. A
+page that starts 256 pages after the last take finds neither slots nor an
+entry of the page with its number, and it counts every line as an underrun
+and holds the registration until its own base is taken. From that take on,
+only the new base's entry is found.
+
 Underruns
 ~~~~~~~~~
 
@@ -989,6 +1024,64 @@ violation, and the sign-off command ran on it. Its measured figures are:
 Slew, clock slew, one late port register, four antenna nets and eight early
 SRAM clock pins remain open on that layout. They are listed with their
 figures in the sign-off configuration's pending list.
+
+Page fix
+--------
+
+Release 1.1 ends the alias of page numbers that wrap after 256 pages (see
+Passed pages) by a functional ECO on the final database of release 1.0. The
+RTL change lies in the fetcher, which keeps the passed flag and drops its
+page-table entries with it, and in the tracker, whose fetcher-page freeing
+takes the fetcher's page only while it is held. It is kept as a patch on the frozen sources, so
+that the frozen RTL still builds the layout of release 1.0, which the ECO
+starts from, and the fixed RTL is synthesized as the base was for the
+equivalence proof.
+
+The layout keeps release 1.0's ports, pin shapes and pin order, die and core
+outline, macros, power grid and clock tree, and no start cell is moved,
+resized or removed. The fix adds one flip-flop and 20 gates in free rows next
+to the registers that they join. The gates read nets that the layout already
+has and the new flag, and each chain of them ends at the D pin of a register
+whose next state the rule changes, so no start cell is left without a load
+and none is removed. The flip-flop (``u_fetch.page_passed``) is a scan
+flip-flop on the clock leaf and reset of ``u_fetch.has_page``. It is inserted
+after that register in scan chain 2, whose next flip-flop
+(``u_fetch.arm_own``) takes its scan input from the new flip-flop instead,
+and it is the one new sink of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state with the fix
+   * - ``u_fetch.page_passed``
+     - not take, and either the flag or a held page whose distance is neither
+       0 nor 255
+   * - ``fetch_holds_next``, ``fetch_on_scan``, ``arm_own``
+     - the old next state, and not passed
+   * - ``u_fetch.page_open``
+     - take, or the old next state and not passed
+   * - ``u_fetch.page_lines_valid``
+     - the old next state, and not passed
+   * - ``u_track.free_fetch``
+     - the old next state, and the fetcher's page held
+
+The take is formed from the take counter's low bit, whose next state differs
+from its state exactly at a take, and the distances from the D pins of the two
+distance flags, which are ``has_page`` with each distance compare.
+
+The round runs the routed ECO stage with the edits, then a timing repair at
+the base's period on the edited layout's own extraction. Repair may add
+buffers and resize the fix's own cells only, because a resized start cell
+would be moved by legalization. The touch budget is the fix's 21 cells and
+three more instances (two repair buffers and one antenna diode) for each of
+its 21 new nets, 84 instances in all, counted against release 1.0 as the touch
+count below counts. Both rounds are proved equivalent to the fixed RTL,
+synthesized and as written.
+
+The 87.5 MHz revision of release 1.1 is made by the timing rounds described
+next, started from the fixed base's final database, with the 3% touch limit
+taken from the fixed base.
 
 ECO revision
 ------------

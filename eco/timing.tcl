@@ -5,11 +5,9 @@ set report $::env(ECO_REPORT)
 set views $::env(BUILD)/views
 
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set mode_sdc {
-  func flow/constraints/vdv_eco_func.sdc
-  capture flow/constraints/vdv_capture.sdc
-  shift flow/constraints/vdv_shift.sdc
-}
+# the fix's rounds time the base's period
+set func_sdc [expr {[info exists ::env(ECO_FUNC_SDC)] ? $::env(ECO_FUNC_SDC) : "flow/constraints/vdv_eco_func.sdc"}]
+set mode_sdc [list func $func_sdc capture flow/constraints/vdv_capture.sdc shift flow/constraints/vdv_shift.sdc]
 set corners {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 
 # timing views, the sram by its typical view at every corner

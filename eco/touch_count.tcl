@@ -75,11 +75,18 @@ dict for {name was} $base {
 close $listing
 
 set touched [tcl::mathop::+ {*}[dict values $counts]]
-set limit [expr {int(floor([dict size $base] * $touch_limit_pct / 100.0))}]
 puts [format "touch count: %d base instances, fill and tap cells left out" [dict size $base]]
 puts [format "touch count: added %d, removed %d, resized %d, moved %d" {*}[dict values $counts]]
-puts [format "touch count: %d touched, %.2f%% of the base, limit %d (%.1f%%)" $touched \
-  [expr {100.0 * $touched / [dict size $base]}] $limit $touch_limit_pct]
+# a functional fix has a budget of its own, from its cells and their repair
+if {[info exists ::env(TOUCH_BUDGET)]} {
+  set limit $::env(TOUCH_BUDGET)
+  puts [format "touch count: %d touched, %.2f%% of the base, budget %d" $touched \
+    [expr {100.0 * $touched / [dict size $base]}] $limit]
+} else {
+  set limit [expr {int(floor([dict size $base] * $touch_limit_pct / 100.0))}]
+  puts [format "touch count: %d touched, %.2f%% of the base, limit %d (%.1f%%)" $touched \
+    [expr {100.0 * $touched / [dict size $base]}] $limit $touch_limit_pct]
+}
 puts [format "touch count: %d clock-tree cells touched" $clock_cells]
 if {$touched > $limit || $clock_cells > 0} {
   puts "touch count: FAIL"

@@ -112,3 +112,40 @@ second rebuilt nothing.
 Times at 8 threads each, side by side on the 15-core build machine: 68
 minutes for the base's sign-off command, 56 for the ECO revision's, 77 for
 the whole make.
+
+How the release was made
+------------------------
+
+The release rests on two makes of ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` in one clean checkout and one build folder. The first, in a
+clean clone of project commit ``7ea5304`` with an empty build folder,
+rebuilt both revisions from synthesis to GDS and their hand-off views. Its
+routed, final and ECO round-2 databases and the views of both revisions
+came out byte-identical to those of the build of ``fa67268``, and KLayout's
+``strmcmp`` found the GDS files equal as layouts. The sign-off command did
+not run in that make, because the Makefile gave it ``--record`` beside
+``--release``, which ``5c6b8b2`` fixed. A release run of the base in the
+same build folder then failed only its ``record`` check, against a
+runs/signoff.csv that a stray sign-off run had cut, and ``b74d643``
+restored the file (record `First release run, on 7ea5304
+<release-run-7ea5304.rst>`_).
+
+The second make, in the same checkout pulled to ``14a4b77``, found no stage
+input changed and rebuilt nothing, and both sign-off runs passed, as given
+above. The times of the first make, at 8 threads on the 15-core build
+machine, were:
+
+.. list-table:: the clean-clone make of ``7ea5304``
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis to detailed route
+     - 111 minutes
+   * - the base's ECO rounds, final stage and GDS
+     - 80 minutes
+   * - the ECO revision's rounds, GDS and views
+     - 65 minutes
+
+In the second make the two sign-off runs took 68 and 56 minutes side by
+side, and the base's netlist runs 8 more.

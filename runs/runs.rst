@@ -285,6 +285,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 63,530 in the netlist, 0 touched
      - 2.74
+   * - `CI history <ci-history.rst>`_
+     - ``50d65aa`` to ``a198c68``
+     - ``.ci/run`` in clean clones, through detailed placement, one failure in synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

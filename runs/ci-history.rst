@@ -1,0 +1,73 @@
+CI history
+==========
+
+Each run here is ``.ci/run`` in a clean clone of the commit named, on the
+shared 15-core build machine, where other builds often ran beside it. The
+function checks start at once, beside synthesis and the flow to detailed
+placement, and the early check and the floorplan check then run on the
+placed database.
+
+Before the bench's faster build, the bench's C++ compile set the CI time.
+Verilator inlines every task of the test program into the coroutine of its
+``initial`` block, one C++ function of 118,817 lines, and that file alone
+took 31 CPU minutes to compile (record `Reproducible build and CI
+time <reproducible-build.rst>`_). Clean clones of ``50d65aa`` and
+``99c3d15`` passed in 66 and 52 minutes. Once the bench built in seconds, a
+clean clone of ``23be773`` passed with an empty HOME in 29 minutes, of which
+the function checks took 14 and the flow to detailed placement with its two
+checks the rest. Later runs took 25.8 to 39 minutes, depending on what ran
+beside them.
+
+A clean clone of ``5a0bc1e`` failed after 509 s. Under ``make ci``'s
+``-j3``, the synthesis rule of OpenROAD-flow-scripts, which names two
+targets (``1_2_yosys.v`` and ``1_2_yosys.sdc``), ran yosys twice at once, and one
+run's memory report step (``mem_dump.py``) read the other's half-written
+``mem.json``. Synthesis now runs its sub-make serially (``a198c68``), and a
+clean clone of ``a198c68`` passed.
+
+In the run of ``50d65aa``, at a load of up to 43, the mutants check passed
+with 19 of 20 control mutants. Mutant 92 (``u_cdc.u_status_ack_sync.stage2``
+is never reset) was left as a survivor, where the function checks before it
+and the clone of ``99c3d15``, on the same RTL and bench, set it aside or
+proved it equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+     - time
+     - load and notes
+   * - ``50d65aa``
+     - passed
+     - 66.2 min
+     - load 12 to 43 (22 on average), set by the bench's compile, control
+       mutant 92 survived (19 of 20)
+   * - ``99c3d15``
+     - passed
+     - 52.3 min
+     - load 6 to 26 (18 on average), set by the bench's compile
+   * - ``23be773``
+     - passed
+     - 29 min
+     - empty HOME, the bench's faster build, function checks 14 min
+   * - ``9ba921d``
+     - passed
+     - 25.8 min (1,550 s)
+     - beside a clock stage, a global route and an ECO round of other builds
+   * - ``a243ca6``
+     - passed
+     - 39 min (2,340 s)
+     - beside a sign-off run and two flow runs of other builds
+   * - ``12083e9``
+     - passed
+     - 27 min (1,607 s)
+     - beside a rebuild of the flow from synthesis
+   * - ``5a0bc1e``
+     - failed
+     - 509 s
+     - two yosys runs at once under ``-j3``, fixed in ``a198c68``
+   * - ``a198c68``
+     - passed
+     - 26 min (1,579 s)
+     - empty HOME, beside the ECO revision's sign-off run
