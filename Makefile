@@ -339,8 +339,7 @@ SIGNOFF_LOCK = $(if $(SIGNOFF_RECORD),flock $(BUILD)/signoff-record.lock,)
 
 signoff-base: fix
 	status=0; \
-	$(MAKE) fix-equiv || status=1; \
-	$(MAKE) -j3 handoff || status=1; \
+	$(MAKE) -j4 handoff fix-equiv || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/vdv.toml -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) x-after-reset RESET_NETLIST=$(FIX_FINAL)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -356,7 +355,7 @@ ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco HANDOFF_FRO
   HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(FIX_FINAL)/scan_chains.txt
 signoff-eco: fix
 	status=0; \
-	$(MAKE) eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
+	$(MAKE) -j3 eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
 	$(MAKE) -j3 handoff $(ECO_HANDOFF) || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(ECO_FINAL) -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) \
 	  || status=1; \

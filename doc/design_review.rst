@@ -375,8 +375,14 @@ records in runs/.
        page-table entry or base decision (specification, sections Passed
        pages and Page fix). Release 1.1 carries the fix as a functional ECO
        on the layout of release 1.0.
-     - ``page_alias`` and the wrap cases chained with it (see the testbench
-       runs in design.json)
+     - ``fabric_reset +then=reset_commit,page_alias``: page 256 without a
+       base underruns and makes no record. ``limits +then=wrap_base_before``:
+       pages 255 and 256 back to back, page 256's base written before it
+       starts is taken and the page judged by its own length.
+       ``page_carry +then=wrap_late_base``: a base just after page 256
+       starts. ``core_reset +then=page_wrap,wrap_fabric_reset``: a fabric
+       reset during the wrap and a late base several lines in.
+       ``drift +then=wrap_core_reset``: a core reset after the pass
 
 Budgets recomputed
 ------------------

@@ -22,10 +22,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the antenna diodes that the edit round put on the fix's nets may be moved behind a new buffer too
+set fix_diodes {}
+dict for {name dummy} $fix_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      dict set fix_diodes [[$iterm getInst] getName] 1
+    }
+  }
+}
 set kept_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match page_fix_* $name] || $name eq {u_fetch.page_passed$_DFF_PN0_}} {
+  if {[string match page_fix_* $name] || $name eq {u_fetch.page_passed$_DFF_PN0_} || [dict exists $fix_diodes $name]} {
     continue
   }
   $inst setDoNotTouch 1
@@ -38,7 +47,7 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
-puts "page fix repair: $fix_cells cells and [dict size $fix_nets] nets of the fix free, [llength $kept_cells] cells and\
+puts "page fix repair: $fix_cells cells, [dict size $fix_diodes] diodes and [dict size $fix_nets] nets of the fix free, [llength $kept_cells] cells and\
  [llength $kept_nets] nets kept"
 
 # slew, capacitance and fanout, then setup and hold
