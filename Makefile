@@ -437,6 +437,7 @@ eco-gds-$(1): $(ECO)/round-$(1)/final.gds
 # the proofs are run again only when the round's netlist, the fixed rtl or the configuration change
 $(eval $(call fingerprint,eco_equiv_$(1),$(ECO)/round-$(1)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv_eco.toml \
   signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
+$(BUILD)/hash/eco_equiv_$(1).md5: $(ECO)/round-$(1)/final.odb
 $(ECO)/round-$(1)/equiv.txt: $(BUILD)/hash/eco_equiv_$(1).md5
 	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(1) -j $(THREADS) --only equiv,rtl \
 	  --out $(ECO)/round-$(1)/signoff-equiv > $(ECO)/round-$(1)/logs/equiv.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/equiv.log)
@@ -528,6 +529,7 @@ fix-edit: $(FIX_EDIT)/final.odb
 # the edit round is proved on its own netlist too, as each timing round is
 $(eval $(call fingerprint,fix_equiv,$(FIX_EDIT)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv.toml \
   signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
+$(BUILD)/hash/fix_equiv.md5: $(FIX_EDIT)/final.odb
 $(FIX_EDIT)/equiv.txt: $(BUILD)/hash/fix_equiv.md5
 	signoff run signoff/vdv.toml -D round=$(FIX_EDIT) -j $(THREADS) --only equiv,rtl --out $(FIX_EDIT)/signoff-equiv \
 	  > $(FIX_EDIT)/logs/equiv.log 2>&1 || $(call fix_log,$(FIX_EDIT)/logs/equiv.log)
