@@ -541,9 +541,13 @@ fix-equiv: $(FIX_EDIT)/equiv.txt
 $(FIX_FINAL)/final.png: $(FIX_FINAL)/final.def $(BUILD)/hash/image.md5
 	BUILD=$(FIX_FINAL) LAYOUT_STAGE=final klayout -b -r flow/scripts/layout_image.py
 
-fix-image: $(FIX_FINAL)/final.png
+# the fix's cells in their rows, coloured by the touch count's list
+$(FIX_FINAL)/page_fix.png: $(FIX_FINAL)/final.def $(FIX_FINAL)/touch.txt eco/page_fix_image.py
+	BUILD=$(FIX_FINAL) klayout -b -r eco/page_fix_image.py
+
+fix-image: $(FIX_FINAL)/final.png $(FIX_FINAL)/page_fix.png
 
 # the fixed base: both rounds, their timing and counts, and its gds
 fix: $(foreach round,$(FIX)/before $(FIX_EDIT) $(FIX_FINAL),$(foreach mode,$(ECO_MODES),$(round)/timing/$(mode).txt)) \
-  $(FIX_EDIT)/touch.txt $(FIX_FINAL)/touch.txt $(FIX_FINAL)/final.gds $(FIX_FINAL)/final.png
+  $(FIX_EDIT)/touch.txt $(FIX_FINAL)/touch.txt $(FIX_FINAL)/final.gds $(FIX_FINAL)/final.png $(FIX_FINAL)/page_fix.png
 	@grep -h -e 'setup:' -e 'hold:' $(foreach mode,$(ECO_MODES),$(FIX_FINAL)/timing/$(mode).txt)

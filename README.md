@@ -121,7 +121,7 @@ decision until the next take. The rule reaches the layout as a functional
 ECO on release 1.0's routed database (specification, section Page fix). Its
 RTL is a patch, [eco/page_alias.patch](eco/page_alias.patch), which make
 applies to a copy of the frozen sources, so the frozen RTL still builds
-release 1.0. The ECO adds one flip-flop (`u_fetch.page_passed`) and 19 gates
+release 1.0. The ECO adds one flip-flop (`u_fetch.page_passed`) and 20 gates
 in free rows, and the new flip-flop follows `u_fetch.has_page` in its scan
 chain, so the scan chain list is written again. The hand-off views of both
 revisions are built again from the fixed layout, and the 87.5 MHz
@@ -138,12 +138,15 @@ the new flip-flop as the one exception.
 1.0's checksums (eco/release-1.0.md5), runs the page fix's rounds (`make
 fix`) and then signs off the fixed base and the 87.5 MHz revision on it,
 side by side. `make signoff-base` and `make signoff-eco` do the same for
-one revision. Such a run records its figures in runs/signoff.csv. `make
+one revision. Such a run records its figures in runs/signoff.csv, and each
+of the two sign-off commands holds a lock file in the build folder while it runs,
+so that one never rewrites the file with the other's rows missing. `make
 signoff SIGNOFF_FLAGS=--release` applies the release bars to both
 revisions, and it compares its figures with runs/signoff.csv and does not
 rewrite it.
 
-Release 1.0 is rebuilt by `git checkout v1.0 && make signoff`. Its release
+Release 1.0 is rebuilt by `git checkout v1.0 && make signoff` (tag `v1.0`
+is project commit `14a4b77`). Its release
 make was `make signoff SIGNOFF_FLAGS=--release THREADS=8`.
 
 ## Building and testing
@@ -177,10 +180,10 @@ sky130A kit in `$PDK_ROOT`, including `sky130_sram_macros`.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file, `vdv` at the top |
-| model/, tb/ | reference model and self-checking testbench |
+| rtl/ | SystemVerilog of release 1.0, one module per file, `vdv` at the top |
+| model/, tb/ | reference model and self-checking testbench of release 1.0 |
 | flow/ | constraints by mode, ORFS configuration, Tcl stages |
-| eco/ | ECO scripts and the page fix's patch |
+| eco/ | ECO scripts, and the page fix's patch of rtl/, model/, tb/ and design.json for release 1.1 |
 | scripts/ | the floorplan and routed checks, the scan-shift and four-state netlist runs |
 | signoff/ | sign-off configuration, locked limits, feed points |
 | doc/ | specification, interface, design review, integration notes |
