@@ -103,6 +103,11 @@ fix-source: $(FIX)/design.json
 fix-synth: $(FIX)/design.json
 	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
 
+# the equivalence runs, which may run side by side, find the netlist by its date once the sign-off targets have
+# made fix-synth, so that no two synthesis runs share its folder
+$(FIX)/flow/synth.v: $(FIX)/design.json
+	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
+
 # own stages after synthesis
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(BUILD)/hash/floorplan.md5
@@ -331,13 +336,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 .PHONY: signoff signoff-base signoff-eco
 # the two revisions' sign-off runs go side by side once the base's layout is built, since each takes over an hour
-signoff: fix
+signoff: fix fix-synth
 	$(MAKE) -j2 -k signoff-base signoff-eco
 
 # two runs that record both write runs/signoff.csv, so each holds a lock for its whole run and the second waits
 SIGNOFF_LOCK = $(if $(SIGNOFF_RECORD),flock $(BUILD)/signoff-record.lock,)
 
-signoff-base: fix
+signoff-base: fix fix-synth
 	status=0; \
 	$(MAKE) -j4 handoff fix-equiv || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/vdv.toml -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
@@ -353,7 +358,7 @@ ECO_EARLIER = $(addprefix eco-equiv-,$(wordlist 2,$(ECO_FINAL),x 1 2))
 # the folder is named too, since the base's HANDOFF_DIR reaches the sub-make through the environment
 ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco HANDOFF_FROM=$(ECO)/round-$(ECO_FINAL) \
   HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(FIX_FINAL)/scan_chains.txt
-signoff-eco: fix
+signoff-eco: fix fix-synth
 	status=0; \
 	$(MAKE) -j3 eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
 	$(MAKE) -j3 handoff $(ECO_HANDOFF) || status=1; \
@@ -437,7 +442,7 @@ eco-gds-$(1): $(ECO)/round-$(1)/final.gds
 # the proofs are run again only when the round's netlist, the fixed rtl or the configuration change
 $(eval $(call fingerprint,eco_equiv_$(1),$(ECO)/round-$(1)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv_eco.toml \
   signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
-$(BUILD)/hash/eco_equiv_$(1).md5: $(ECO)/round-$(1)/final.odb
+$(BUILD)/hash/eco_equiv_$(1).md5: $(ECO)/round-$(1)/final.odb $(FIX)/flow/synth.v
 $(ECO)/round-$(1)/equiv.txt: $(BUILD)/hash/eco_equiv_$(1).md5
 	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(1) -j $(THREADS) --only equiv,rtl \
 	  --out $(ECO)/round-$(1)/signoff-equiv > $(ECO)/round-$(1)/logs/equiv.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/equiv.log)
@@ -529,7 +534,7 @@ fix-edit: $(FIX_EDIT)/final.odb
 # the edit round is proved on its own netlist too, as each timing round is
 $(eval $(call fingerprint,fix_equiv,$(FIX_EDIT)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv.toml \
   signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
-$(BUILD)/hash/fix_equiv.md5: $(FIX_EDIT)/final.odb
+$(BUILD)/hash/fix_equiv.md5: $(FIX_EDIT)/final.odb $(FIX)/flow/synth.v
 $(FIX_EDIT)/equiv.txt: $(BUILD)/hash/fix_equiv.md5
 	signoff run signoff/vdv.toml -D round=$(FIX_EDIT) -j $(THREADS) --only equiv,rtl --out $(FIX_EDIT)/signoff-equiv \
 	  > $(FIX_EDIT)/logs/equiv.log 2>&1 || $(call fix_log,$(FIX_EDIT)/logs/equiv.log)

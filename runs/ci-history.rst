@@ -31,6 +31,29 @@ is never reset) was left as a survivor, where the function checks before it
 and the clone of ``99c3d15``, on the same RTL and bench, set it aside or
 proved it equivalent.
 
+Mutant 92 leaves ``stage2`` of the synchronizer that brings the fabric's
+status acknowledge into the core domain without its reset. Read from the RTL
+(``vdv_cdc`` and ``vdv_sync``), it cannot change what the block does, so no
+bench case can catch it, under any load:
+
+* ``stage2`` feeds only ``status_ack_core``, which feeds only
+  ``status_capture`` and ``status_ack_history``.
+* ``status_capture`` is gated by ``fabric_ready``. During a core reset and
+  for at least 17 core cycles after it, ``fabric_ready`` is 0: the
+  ``fabric_running`` synchronizer needs two cycles from its reset and the
+  4-bit ``fabric_settle`` count 15 more. ``status_toggle`` is held at 0
+  over the same time.
+* One cycle after the reset ends, ``stage2`` takes ``stage1``, which is
+  reset, so the mutant's state equals the design's from then on except in
+  ``status_ack_history``, which has shifted the old value out three cycles
+  later. Both are equal again long before ``fabric_ready`` can rise.
+
+The clean clone of ``50d65aa`` left it a survivor, and the other runs set it
+aside or proved it equivalent: the sign-off command's mutants check decides
+it, and under that run's load it did not. The control bar (70% of 20) passes
+with it counted as a survivor, as in that run. It stays listed in the
+README's known weaknesses.
+
 .. list-table::
    :header-rows: 1
 
@@ -71,3 +94,11 @@ proved it equivalent.
      - passed
      - 26 min (1,579 s)
      - empty HOME, beside the ECO revision's sign-off run
+   * - ``c9674aa``
+     - passed
+     - 21.8 min (1,309 s)
+     - empty HOME, page fix's patch applied by ``make fix-source``
+   * - ``c267984``
+     - passed
+     - 22.0 min (1,319 s)
+     - empty HOME
