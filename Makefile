@@ -104,9 +104,12 @@ fix-synth: $(FIX)/design.json
 	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
 
 # the equivalence runs, which may run side by side, find the netlist by its date once the sign-off targets have
-# made fix-synth, so that no two synthesis runs share its folder
+# made fix-synth, so that no two synthesis runs share its folder; inside fix-synth's own make, whose BUILD is that
+# folder, the synthesis rule above makes it
+ifneq ($(BUILD),$(FIX)/flow)
 $(FIX)/flow/synth.v: $(FIX)/design.json
 	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
+endif
 
 # own stages after synthesis
 
