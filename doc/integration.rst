@@ -33,9 +33,9 @@ Release 1.1 for chip integration
        and a base armed for it is taken instead of discarded. Every other
        behaviour at the ports and registers is unchanged
    * - netlists (``vdv.v``, ``vdv_pg.v``)
-     - one flip-flop (``u_fetch.page_passed``) and 19 gates added, and the
-       repair's buffers and antenna diodes if any. No cell of release 1.0 is
-       moved, resized or removed
+     - one flip-flop (``u_fetch.page_passed``) and 20 gates added, with 16
+       antenna diodes and the repair's 2 buffers (39 instances in all). No
+       cell of release 1.0 is moved, resized or removed
    * - scan chains (``scan_chains.txt``)
      - chain 2 has one flip-flop more (1,732), inserted after
        ``u_fetch.has_page``. The other chains are unchanged

@@ -70,12 +70,30 @@ stitched by placement (seven of 1,731 or 1,732 flip-flops on `core_clk`, one
 of 870 on `fabric_clk`), and the scan-shift run and the four-state check
 pass on the final netlist.
 
-Release 1.1 is not signed off. Its sign-off has not been run.
+Release 1.1 is not declared and not signed off. The first release make from
+an empty build folder (clean clone of `36b24f4`) built every layout and view
+and passed the four-state, scan-shift and routed checks, but its sign-off
+commands failed for want of the fixed RTL's copy and netlist, a make defect
+fixed in `9f34217` and `29acdb0`. Run with `--release` on that build, both
+revisions then passed every check but `record`, which fails on one figure
+(10,418 excepted endpoints against release 1.0's recorded 10,414): setup
++1.823 ns (base) and +1.561 ns (87.5 MHz), hold +0.050 ns, 48,695 cells
+synthesized from the fixed RTL (record
+[runs/release-run-1.1.rst](runs/release-run-1.1.rst)). Still to do for
+release 1.1: a `--record` run on the fixed design to renew runs/signoff.csv,
+then one clean `make signoff SIGNOFF_FLAGS=--release` and the tag `v1.1`.
 
 Open items:
 
 - The bench case `page_alias` (design review row R29) is fixed in the RTL
-  patch for release 1.1, sign-off of 1.1 not yet run.
+  patch for release 1.1; it and the four wrap cases passed in the bench
+  check of the sign-off runs on the first release make's build, but release
+  1.1 is not signed off (above).
+- Control mutant 92 can't be caught by any bench: it is equivalent from reset,
+  as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
+  command has once left it a survivor (19 of 20, still above the bar).
+- The page fix's hand mutants: one survivor (the `fetch_on_scan` gating
+  removed), which needs an AXI4 read stall over 256 pages to show.
 - The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
   registers that the pin buffers of the base's second routed ECO round made
   slower. It passes, and the layout is frozen for both revisions.
