@@ -102,3 +102,7 @@ README's known weaknesses.
      - passed
      - 22.0 min (1,319 s)
      - empty HOME
+   * - ``a448c72``
+     - passed
+     - 11.9 min (712 s)
+     - the CI run of the landing, as its report gives it

@@ -285,6 +285,28 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 63,530 in the netlist, 0 touched
      - 2.74
+   * - `Page fix on the layout of release 1.0 <page-fix.rst>`_
+     - ``3da8cf5`` RTL with the page fix's patch, base of ``fa67268``, project ``cad8fda`` and ``c9674aa``
+     - the edit round and the repair round on release 1.0's final database (``make fix``), extraction and timing of each
+     - +1.813 before, +1.706 after the edits, +1.814 after repair (kit extraction)
+     -
+     - 0
+     - +0.194 slow, +0.050 fast (kit extraction)
+     -
+     - 0 (router)
+     - 39 touched, budget 84
+     - 2.74
+   * - `First release make of release 1.1 <release-run-1.1.rst>`_
+     - page fix, project ``36b24f4``; sign-off runs at ``9f34217``
+     - clean clone rebuilt from synthesis through the page fix and both revisions' views; both sign-off runs with ``--release`` on that build (FAIL on ``record`` only)
+     - +1.823 sign-off
+     - +1.561 sign-off
+     - 0
+     - +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 48,695 synthesized (fixed RTL), 39 touched by the fix, 0 by the 87.5 MHz rounds
+     - 2.74
    * - `CI history <ci-history.rst>`_
      - ``50d65aa`` to ``a198c68``
      - ``.ci/run`` in clean clones, through detailed placement, one failure in synthesis
