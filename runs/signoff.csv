@@ -1,33 +1,33 @@
 name,figure,value
 vdv,bench_line_cycles,2064
 vdv,bench_page_start_margin,100
-vdv,cell_area_um2,763869
+vdv,cell_area_um2,764117
 vdv,core_area_um2,7.91259e+06
 vdv,die_area_um2,8.03553e+06
-vdv,excepted_endpoints,10414
+vdv,excepted_endpoints,10418
 vdv,exceptions,13
 vdv,hold_slack_ns,0.050162
 vdv,max_delays_ns,135.474
 vdv,period_ns,11.904
-vdv,power_mw,147.023
-vdv,setup_slack_ns,1.82284
-vdv,synth_cells,49067
-vdv,timed_endpoints,89548
-vdv,wire_length_um,3.55065e+06
+vdv,power_mw,147.033
+vdv,setup_slack_ns,1.82303
+vdv,synth_cells,48695
+vdv,timed_endpoints,89557
+vdv,wire_length_um,3.55223e+06
 vdv_eco,bench_line_cycles,2064
 vdv_eco,bench_page_start_margin,100
-vdv_eco,cell_area_um2,763869
+vdv_eco,cell_area_um2,764117
 vdv_eco,core_area_um2,7.91259e+06
 vdv_eco,die_area_um2,8.03553e+06
 vdv_eco,eco_touched_cells,0
 vdv_eco,eco_touched_pct,0
-vdv_eco,excepted_endpoints,10414
+vdv_eco,excepted_endpoints,10418
 vdv_eco,exceptions,13
 vdv_eco,hold_slack_ns,0.050162
 vdv_eco,max_delays_ns,134.522
 vdv_eco,period_ns,11.428
-vdv_eco,power_mw,151.063
-vdv_eco,setup_slack_ns,1.56104
-vdv_eco,synth_cells,49067
-vdv_eco,timed_endpoints,89548
-vdv_eco,wire_length_um,3.55065e+06
+vdv_eco,power_mw,151.073
+vdv_eco,setup_slack_ns,1.56123
+vdv_eco,synth_cells,48695
+vdv_eco,timed_endpoints,89557
+vdv_eco,wire_length_um,3.55223e+06
