@@ -20,11 +20,11 @@ export BUILD THREADS PDK_ROOT FLOW_HOME
 all: place
 
 # stages are redone only when the content of their inputs changes
+# the sign-off targets' two sub-makes check the same fingerprints at once, so each writes its own scratch file
 define fingerprint
 $(BUILD)/hash/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scratch=$$@.$$$$$$$$; md5sum $(2) > $$$$scratch; if cmp -s $$$$scratch $$@; then rm -f $$$$scratch; else mv -f $$$$scratch $$@; fi
 endef
 .PHONY: FORCE
 FORCE:
