@@ -7,7 +7,7 @@ diff -ruN a/design.json b/design.json
        "+test=workload",
 -      "+test=drift",
 -      "+test=limits",
-+      "+test=drift +then=wrap_core_reset",
++      "+test=drift +then=wrap_core_reset,wrap_read_stall",
 +      "+test=limits +then=wrap_base_before",
        "+test=missed_base +then=late_band",
 -      "+test=core_reset +then=page_wrap",
@@ -260,7 +260,12 @@ diff -ruN a/rtl/vdv_track.sv b/rtl/vdv_track.sv
 diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
 --- a/tb/vdv_tb.sv
 +++ b/tb/vdv_tb.sv
-@@ -754,6 +754,10 @@
+@@ -751,9 +751,15 @@
+   longint beat_arrival[int unsigned];
+   bit [31:0] delayed_address = 32'd1;
+   int delayed_cycles = 0;
++  bit [31:0] held_address = 32'd1;
++  bit hold_reads = 1'b0;
    bit [31:0] measure_address[8];
    longint measure_cycle[8];
    int measured_lines = 0;
@@ -271,7 +276,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
  
    always @(posedge clk) begin
      bit [31:0] address;
-@@ -807,6 +811,10 @@
+@@ -807,9 +813,13 @@
            measure_cycle[measured_lines] = cycle;
            measured_lines++;
          end
@@ -281,8 +286,12 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
 +        end
        end
  
-       if (bursts.size() > 0 && bursts[0].due <= cycle + 1) begin
-@@ -1047,6 +1055,7 @@
+-      if (bursts.size() > 0 && bursts[0].due <= cycle + 1) begin
++      if (bursts.size() > 0 && bursts[0].due <= cycle + 1 && !(hold_reads && bursts[0].address == held_address)) begin
+         address = bursts[0].address + 32'(8 * beat_index);
+         if (!memory.mapped(address) && !(axi_rvalid && !axi_rready))
+           stray_beats++;
+@@ -1047,6 +1057,7 @@
  
    // camera
    int camera_page = -1;
@@ -290,7 +299,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
    int camera_line = -1;
    int camera_beat = -1;
    bit camera_ignored = 1'b0;
-@@ -1184,6 +1193,7 @@
+@@ -1184,6 +1195,7 @@
        end
  
        if (feed && sop) begin
@@ -298,7 +307,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
          model.start_page();
          if (image.expect_base && model.page_base() != image.base)
            fail($sformatf("stimulus: page %0d starts with base 0x%08h, planned 0x%08h", model.pages - 1,
-@@ -1296,7 +1306,7 @@
+@@ -1296,7 +1308,7 @@
      $finish;
    endtask
  
@@ -307,7 +316,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
    string then_name = "";
  
    task automatic run_case(string name);
-@@ -1324,6 +1334,10 @@
+@@ -1324,6 +1336,11 @@
        "ready_edge": test_ready_edge();
        "page_wrap": test_page_wrap();
        "page_alias": test_page_alias();
@@ -315,10 +324,11 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
 +      "wrap_late_base": test_wrap_late_base();
 +      "wrap_fabric_reset": test_wrap_fabric_reset();
 +      "wrap_core_reset": test_wrap_core_reset();
++      "wrap_read_stall": test_wrap_read_stall();
        default: fail($sformatf("unknown test %s", name));
      endcase
      check_notes();
-@@ -1337,8 +1351,16 @@
+@@ -1337,8 +1354,16 @@
      string names[$];
      start_bench();
      names.push_back(test_name);
@@ -337,7 +347,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
      foreach (names[k])
        run_case(names[k]);
      finish_run();
-@@ -2465,8 +2487,7 @@
+@@ -2465,8 +2490,7 @@
    endtask
  
    // a page that starts 256 pages after the fetcher's last take, with none between, has no base of its own, so its
@@ -347,7 +357,7 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
    task automatic test_page_alias();
      configuration source = press_settings();
      page_image anchor = new(211, 16, 2);
-@@ -2493,6 +2514,513 @@
+@@ -2493,6 +2517,609 @@
      drive_page(again, index);
    endtask
  
@@ -856,6 +866,102 @@ diff -ruN a/tb/vdv_tb.sv b/tb/vdv_tb.sv
 +    repeat (200) @(posedge hclk);
 +    reg_read(ADDR_LINE_COUNTS, value);
 +    expect_equal(value[15:0], model.underruns, "LINE_COUNTS.UNDERRUNS after the core reset");
++  endtask
++
++  // the memory holds back the anchor's last line from before the pass until its page number is in progress again,
++  // so the fetcher still has bursts of that line to issue. The anchor is no longer the fetcher's page, so a base for
++  // the page after it is taken at once
++  bit wrap_stall_done = 1'b0;
++
++  task automatic test_wrap_read_stall();
++    configuration source = wrap_settings();
++    page_image anchor = new(271, 4, 2);
++    page_image again = new(272, 2, 2);
++    page_image next = narrow_page(273, 6, 4, 3);
++    bit [31:0] address;
++    bit [31:0] last_word;
++    bit [31:0] value;
++    int index;
++    int wrapped;
++    int number;
++    int takes;
++    int compared;
++    int underruns;
++    longint passed;
++    longint since;
++    longint released;
++    set_watchdog(40);
++    anchor.add_blob(0, 1, 36, 55, MISSING_INK);
++    anchor.set_line(0, LINE_SHORT, 63, MIN_LINE_GAP);
++    anchor.set_line(1, LINE_SHORT, 63, MIN_LINE_GAP);
++    again.expect_base = 1'b0;
++    again.blank_scan = 1'b1;
++    again.set_line(0, LINE_SHORT, 63, 1500);
++    again.set_line(1, LINE_SHORT, 0, MIN_LINE_GAP);
++    next.add_blob(0, 2, 68, 87, MISSING_INK);
++    next.add_blob(1, 2, 100, 120, EXTRA_INK);
++    address = anchor.build(memory, 32'h7f80_0000);
++    watch_first = anchor.base;
++    watch_last = address;
++    void'(next.build(memory, address));
++    if (anchor.run_words[3] <= 8 * MAX_BURSTS)
++      fail($sformatf("stimulus: the anchor's last line has %0d run words, too few to outlast the bursts in flight",
++                     anchor.run_words[3]));
++    last_word = anchor.run_address[3] + 32'(8 * (anchor.run_words[3] - 1));
++    held_address = anchor.run_address[3];
++    hold_reads = 1'b1;
++    use_settings(source);
++    load_registers(source);
++    apply_registers();
++    clear_status();
++    index = camera_page + 1;
++    take_anchor(anchor, anchor, 1'(model.taken % 2), index, number, passed);
++
++    // the held burst heads the read queue, and the line's last run word is still to be requested
++    blank_pages(number, index);
++    if (bursts.size() == 0 || bursts[0].address != held_address)
++      fail("stimulus: the anchor's first run burst of line 3 is not held at the head of the reads");
++    foreach (bursts[k])
++      if (last_word >= bursts[k].address && last_word < bursts[k].address + 32'(8 * bursts[k].beats))
++        fail("stimulus: the anchor's last run burst was requested before the page numbers came round");
++
++    wrapped = index;
++    wrap_stall_done = 1'b0;
++    compared = model.compared_lines;
++    underruns = model.underruns;
++    fork
++      begin
++        wait_camera(wrapped, 0, 30);
++        set_next_page((number + 1) % 256);
++        takes = model.taken;
++        since = cycle;
++        arm_base(next);
++        check_take(next, takes, "the next page's base while a read of the passed anchor is held");
++        if (camera_page != wrapped || camera_line != 0)
++          fail("stimulus: the take was not checked within the first line of page 256 pages after the anchor");
++        hold_reads = 1'b0;
++        released = cycle;
++        wrap_stall_done = 1'b1;
++      end
++    join_none
++    drive_page(again, index);
++    index++;
++    while (!wrap_stall_done)
++      @(posedge clk);
++
++    // the anchor's started line still finishes, then the next page is rendered and compared
++    wait_reference(next, 0, 2, since);
++    if (!beat_arrival.exists(last_word[31:3]) || beat_arrival[last_word[31:3]] < released)
++      fail("the passed anchor's started line was not read to its end after the held burst");
++    drive_page(next, index);
++    index++;
++    if (model.compared_lines - compared != next.scan_lines || model.underruns - underruns != 1)
++      fail($sformatf("stimulus: %0d lines compared and %0d underruns after the held read, %0d and 1 planned",
++                     model.compared_lines - compared, model.underruns - underruns, next.scan_lines));
++    repeat (200) @(posedge hclk);
++    reg_read(ADDR_LINE_COUNTS, value);
++    expect_equal(value[15:0], model.underruns % 65536, "LINE_COUNTS.UNDERRUNS after the held read");
++    check_passed_reads(anchor, passed);
 +  endtask
 +
    // two writes whose address phases lie gap fabric cycles apart
