@@ -382,7 +382,9 @@ records in runs/.
        ``page_carry +then=wrap_late_base``: a base just after page 256
        starts. ``core_reset +then=page_wrap,wrap_fabric_reset``: a fabric
        reset during the wrap and a late base several lines in.
-       ``drift +then=wrap_core_reset``: a core reset after the pass
+       ``drift +then=wrap_core_reset,wrap_read_stall``: a core reset after
+       the pass, and a read of the passed page held until its number is in
+       progress again, with the next page's base taken at once
 
 Budgets recomputed
 ------------------

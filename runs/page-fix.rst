@@ -130,6 +130,39 @@ RTL) and ``frozen`` (7 of 7, the new flip-flop allowed as the clock tree's
 one change). On the routed edit round, ``make fix-equiv`` passed ``equiv``
 6 of 6 and ``rtl`` 6 of 6. The repair round is proved by the sign-off run.
 
+Bench case for a held read of the passed page
+---------------------------------------------
+
+A hand mutant of the fixed RTL that takes ``has_page`` in place of the held
+page in ``u_fetch.fetch_on_scan`` passed every bench run. The flag differs
+only when the fetcher's page has been passed, its number has come round
+again with the scan one page beyond it, and a read burst of its started
+line is still to be issued. The fetcher then still counts as rendering, and
+the mutant holds back a base that the passed-page rule takes at once.
+
+The case ``wrap_read_stall``, chained onto the drift run, makes that state.
+The bench's memory holds the first run burst of the anchor page's last line
+while blank pages carry the page count round, the base for the page after
+page 256 is armed within that page's first line, and the case expects it
+to be taken at once (``STATUS.NEXT_TAKEN``, ``COMMAND.NEXT_ARMED``,
+``CUR_BASE``). The held read is then released, the anchor's started line
+must be read to its end, and the next page is compared against the model.
+The case checks its own stimulus: the held burst heads the read queue and
+the line's last run word is still to be requested when the numbers come
+round.
+
+On the fixed RTL the bench check passed 16 of 16 (``signoff run --only
+bench``), with the line::
+
+   CASE wrap_read_stall PASS in 27554 cycles
+
+With the mutant written into the patch's line, ``make fix-source`` and the
+same check failed the drift run alone (15 of 16 items passed)::
+
+   fail run/test=drift,then=wrap_core_reset,wrap_read_stall: BENCH FAIL STATUS.NEXT_TAKEN for the next page's base while a read of the passed anchor is held: got 0 (0x0), expected 1 (0x1)
+
+The case adds 27,553 cycles to the drift run, about 0.3 s of wall time.
+
 Attempts that failed
 --------------------
 

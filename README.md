@@ -19,7 +19,7 @@ layout.
 Every figure below is release 1.0's (project commit `14a4b77`), from its
 release make unless the run column names another run.
 
-**Figures of release 1.0 (release 1.1: not yet run)**
+**Figures of release 1.0** (release 1.1 is not declared, and its figures so far are in the next section)
 
 | target | specified | base (84 MHz) | ECO revision (87.5 MHz) | run (commit) |
 |---|---|---|---|---|
@@ -74,14 +74,20 @@ Release 1.1 is not declared and not signed off. The first release make from
 an empty build folder (clean clone of `36b24f4`) built every layout and view
 and passed the four-state, scan-shift and routed checks, but its sign-off
 commands failed for want of the fixed RTL's copy and netlist, a make defect
-fixed in `9f34217` and `29acdb0`. Run with `--release` on that build, both
-revisions then passed every check but `record`, which fails on one figure
-(10,418 excepted endpoints against release 1.0's recorded 10,414): setup
-+1.823 ns (base) and +1.561 ns (87.5 MHz), hold +0.050 ns, 48,695 cells
-synthesized from the fixed RTL (record
-[runs/release-run-1.1.rst](runs/release-run-1.1.rst)). Still to do for
-release 1.1: a `--record` run on the fixed design to renew runs/signoff.csv,
-then one clean `make signoff SIGNOFF_FLAGS=--release` and the tag `v1.1`.
+fixed in `9f34217` and `29acdb0` (record
+[runs/release-run-1.1.rst](runs/release-run-1.1.rst)). The record of
+figures, runs/signoff.csv, was then renewed by `make signoff THREADS=8` at
+`99a4b12` from an empty build folder (record
+[runs/record-run-1.1.rst](runs/record-run-1.1.rst)), whose two sign-off runs gave SIGNOFF
+PASS for `vdv` (32 checks) and `vdv_eco` (31 checks), with setup +1.823 ns
+(base) and +1.561 ns (87.5 MHz), hold +0.050 ns, 147.03 and 151.07 mW and
+48,695 cells synthesized from the fixed RTL. Its four-state, scan-shift and
+routed checks passed as well. That make still ended in an error, because
+its two sub-makes checked one fingerprint at once, and it left the round-1
+equivalence run of the 87.5 MHz revision undone (fixed in `64ecf87`). The
+bench case `wrap_read_stall` came after it (`0737fc8`). Still to do for
+release 1.1: one clean `make signoff SIGNOFF_FLAGS=--release` and the tag
+`v1.1`.
 
 Open items:
 
@@ -92,8 +98,6 @@ Open items:
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
   as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
   command has once left it a survivor (19 of 20, still above the bar).
-- The page fix's hand mutants: one survivor (the `fetch_on_scan` gating
-  removed), which needs an AXI4 read stall over 256 pages to show.
 - The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
   registers that the pin buffers of the base's second routed ECO round made
   slower. It passes, and the layout is frozen for both revisions.
@@ -113,9 +117,21 @@ Known weaknesses:
 - The page-start margin that `page_carry` checks (100 cycles at v = +10,
   against the specification's 48) is timed by the render bound of 512 + R
   cycles from the AXI4 read data, not by the renderer's own speed.
-- The bench's twelve runs took 37.6 s in the sign-off run of `51d12a1`,
-  against the command's 40 s budget, and the time moves with the load on the
-  build machine. The bench check passed in both sign-off runs of `892e36d`.
+- The bench's twelve runs simulated for 21.8 s in the sign-off run that
+  renewed the record (`rtl_simulation_s`, commit `99a4b12`), against the
+  command's 40 s budget, and the time moves with the load on the build
+  machine.
+- In hand runs of the bench's `camera` case on the fixed RTL, Verilator's
+  all-ones initial state (`+verilator+rand+reset+1`) fired the tracker's
+  deadline assertion at the first clock edge (6 ns), and one of five random
+  initial states (seeds 2 to 6) did the same. The bench holds
+  `rst_n` low from time zero without an edge, so the reset synchronizers keep
+  their initial ones until that edge and the core domain runs one cycle from
+  its initial state. The sign-off runs give no `+verilator+rand+reset` and
+  start from zeros, which don't show it, and the four-state check passes.
+- The page fix's twelve antenna diodes on clock leaf nets are new loads of
+  release 1.0's clock tree. The sign-off command's `frozen` check judges
+  them and passes.
 - The layout picture colours each cell by its unit. Most gates carry no
   hierarchical name after synthesis and take the unit of the cells they
   drive, so the borders between units are approximate.
