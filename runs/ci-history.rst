@@ -106,3 +106,7 @@ README's known weaknesses.
      - passed
      - 11.9 min (712 s)
      - the CI run of the landing, as its report gives it
+   * - ``059d528``
+     - passed
+     - 15.7 min (944 s)
+     - empty HOME, first run with ``wrap_read_stall``: mutants 30 of 30 and 20 of 20
