@@ -110,3 +110,7 @@ README's known weaknesses.
      - passed
      - 15.7 min (944 s)
      - empty HOME, first run with ``wrap_read_stall``: mutants 30 of 30 and 20 of 20
+   * - ``11c2313``
+     - passed
+     - 15.0 min (901 s)
+     - the CI run of the landing, as its report gives it

@@ -318,6 +318,17 @@ of the synthesized netlist.
      - 0 (sign-off DRC and router check)
      - 48,695 synthesized (fixed RTL), 39 touched by the fix, 0 by the 87.5 MHz rounds
      - 2.74
+   * - `Release 1.1 <release-1.1.rst>`_
+     - page fix, project ``11c2313`` (tag ``v1.1``)
+     - clean clone, empty build folder, one make through both revisions' views and both sign-off runs with ``--release`` (SIGNOFF PASS for ``vdv`` and ``vdv_eco``), four-state, scan-shift and routed checks; exit status 0
+     - +1.823 sign-off
+     - +1.561 sign-off
+     - 0
+     - +0.194 slow, +0.050 fast (sign-off)
+     - 0
+     - 0 (sign-off DRC and router check)
+     - 48,695 synthesized (fixed RTL), 39 touched by the fix, 0 by the 87.5 MHz rounds
+     - 2.74
    * - `CI history <ci-history.rst>`_
      - ``50d65aa`` to ``a198c68``
      - ``.ci/run`` in clean clones, through detailed placement, one failure in synthesis
