@@ -384,7 +384,8 @@ records in runs/.
        reset during the wrap and a late base several lines in.
        ``drift +then=wrap_core_reset,wrap_read_stall``: a core reset after
        the pass, and a read of the passed page held until its number is in
-       progress again, with the next page's base taken at once
+       progress again, with the next page's base taken at once. All passed
+       in both sign-off runs of release 1.1's release make (``11c2313``)
 
 Budgets recomputed
 ------------------

@@ -14,9 +14,12 @@ at 87.5 MHz (``vdv_eco``). Release 1.1 differs
 from release 1.0 by the page fix (*Variable-data print verifier
 specification*, sections Passed pages and Page fix), a functional ECO on
 release 1.0's routed layout, and the ECO revision's timing rounds start from
-the fixed base. Figures below come from the hand-off run of release 1.0
-(``make signoff-base`` at ``fa67268`` on the routed layout of flow
-``fa67268``, RTL ``3da8cf5``) unless another run is named.
+the fixed base. Figures below come from release 1.1's hand-off views, built
+and read back in its release make (``make signoff
+SIGNOFF_FLAGS=--release`` at ``11c2313``, tag ``v1.1``), unless another run
+is named. Where they differ from release 1.0's hand-off run (``make
+signoff-base`` at ``fa67268``), the difference is 1 ps or less, and the
+release 1.0 figure is given beside the new one.
 
 Release 1.1 for chip integration
 --------------------------------
@@ -197,11 +200,11 @@ with the extracted parasitics of each corner, is below. Each row gives the
 worst path of its ports. ``vdv_func_ports.rpt`` times ``hresetn`` together
 with the ``ahb_*`` inputs, so the row of those inputs covers every path from
 ``hresetn``, the paths into the core included. In the ECO revision's
-hand-off run (``make signoff-eco`` at ``fa67268``) the hold slack is the
+hand-off views (release make of ``11c2313``) the hold slack is the
 same, and the setup slack of the core ports is lower by about the change of
-period, worst +1.552 ns on ``rec_ready`` at ss.
+period, worst +1.552 ns on ``rec_ready`` at ss, as in release 1.0.
 
-.. list-table:: Port slack in the functional mode, base revision, hand-off run, in ns
+.. list-table:: Port slack in the functional mode, base revision, release 1.1 hand-off, in ns
    :header-rows: 1
 
    * - ports
@@ -215,17 +218,17 @@ period, worst +1.552 ns on ``rec_ready`` at ss.
    * - ``axi_*`` inputs
      - +2.495
      - +0.531
-     - +0.060
+     - +0.059 (release 1.0: +0.060)
    * - ``axi_*`` outputs
-     - +3.890
+     - +3.889 (release 1.0: +3.890)
      - +0.852
      - +0.275
    * - ``rec_ready``
-     - +1.813
+     - +1.814 (release 1.0: +1.813)
      - +0.614
      - +0.107
    * - ``rec_valid``, ``rec_data``
-     - +4.751
+     - +4.750 (release 1.0: +4.751)
      - +0.676
      - +0.185
    * - ``ahb_*`` inputs, ``hresetn``
@@ -250,7 +253,8 @@ period here, and against 40% of the 40 ns shift period in ``vdv_shift_ports.rpt`
 No port path passes through an SRAM in any mode.
 
 ``vdv_capture_ports.rpt`` and ``vdv_shift_ports.rpt`` are equal line for
-line in the hand-off of ``fa67268``, although their constraints differ in
+line in the hand-off of ``fa67268`` and in both revisions' hand-off of
+release 1.1, although their constraints differ in
 ``scan_en`` (0 in capture, 1 in shift). The two modes share their clocks and
 budgets, and the kit's scan flip-flops (``sdfxtp``) give their setup and hold
 checks on ``D`` and ``SCD`` no ``when`` condition in the Liberty views, so
@@ -383,7 +387,7 @@ share and adds to it, so the chip must budget it separately.
      - 6.0 mV (0.33%)
      - 143.6 mW at the workload, tt
      - sign-off run of the converged route
-   * - flow ``fa67268`` (these views)
+   * - flow ``fa67268`` (release 1.0)
      - 6.56 mV (0.365%)
      - 6.10 mV (0.339%)
      - 147.0 mW at the workload, tt
@@ -393,6 +397,16 @@ share and adds to it, so the chip must budget it separately.
      - 6.26 mV (0.348%)
      - 151.1 mW at the workload at 11.428 ns, tt
      - sign-off run of ``fa67268`` (``make signoff-eco``)
+   * - release 1.1, base (these views)
+     - 6.56 mV (0.365%)
+     - 6.10 mV (0.339%)
+     - 147.0 mW at the workload, tt
+     - release make of ``11c2313``
+   * - release 1.1, ECO revision
+     - 6.73 mV (0.374%)
+     - 6.26 mV (0.348%)
+     - 151.1 mW at the workload at 11.428 ns, tt
+     - release make of ``11c2313``
 
 Routing over the block
 ----------------------
@@ -479,8 +493,8 @@ The arcs of the models start or end at the clock pins, so each includes the
 block's clock insertion delay. A setup arc is the time after the clock edge
 at the pin by which an input must have settled, and a hold arc the time after
 it for which the input must stay. The chip's own tree, which delivers the
-pin early, takes the difference up. The figures below are the hand-off run's
-model check, with each model instantiated in a top level.
+pin early, takes the difference up. The figures below are the model check of
+release 1.1's hand-off, with each model instantiated in a top level.
 
 .. list-table:: Some arcs of the models, in ns
    :header-rows: 1
@@ -499,11 +513,11 @@ model check, with each model instantiated in a top level.
      - -0.311
    * - ``rec_ready`` hold to ``clk``
      - 2.912
-     - 1.709
+     - 1.710 (release 1.0: 1.709)
      - 1.160
    * - ``clk`` to ``axi_arvalid``
      - 5.313
-     - 2.895
+     - 2.896 (release 1.0: 2.895)
      - 1.915
    * - ``hclk`` to ``ahb_hreadyout``
      - 3.500
@@ -523,11 +537,11 @@ Choosing a revision
    * - ``vdv`` (base)
      - 84.0 MHz (11.904 ns)
      - 200 m/min, 2,134 cycles per line
-     - signed off: SIGNOFF PASS with the release bars in the release make of ``14a4b77`` (release 1.0)
+     - signed off: SIGNOFF PASS with the release bars in the release make of ``11c2313`` (release 1.1, tag ``v1.1``), as in that of ``14a4b77`` (release 1.0)
    * - ``vdv_eco``
      - 87.5 MHz (11.428 ns)
      - 208 m/min, 2,137 cycles per line
-     - signed off: SIGNOFF PASS with the release bars in the release make of ``14a4b77`` (release 1.0)
+     - signed off: SIGNOFF PASS with the release bars in the release make of ``11c2313`` (release 1.1, tag ``v1.1``), as in that of ``14a4b77`` (release 1.0)
 
 The 208 m/min speed grade awaits its customer's qualification, so the base
 is the choice unless the chip must run the press at 208 m/min. The ECO revision only
@@ -611,7 +625,7 @@ database.
 
    * - view
      - check
-     - hand-off run
+     - release 1.1 hand-off
    * - abstract
      - pins equal the database's ports in name, direction, layer and shape.
        Every met5 strap of each supply net is a pin shape. The obstruction
@@ -629,5 +643,6 @@ database.
    * - netlists
      - each links against the kit's cells and the SRAM, and the one with
        supply pins connects every supply pin
-     - 63,530 instances without supply pins, 487,449 with them, 8 SRAMs
-       in each, and all 1,853,546 supply pins connected, passed
+     - 63,569 instances without supply pins, 487,492 with them, 8 SRAMs
+       in each, and all 1,853,718 supply pins connected, passed (release
+       1.0: 63,530, 487,449 and 1,853,546)

@@ -12,50 +12,64 @@ in two revisions, the base (`vdv`) at 84 MHz and the ECO revision
 (`vdv_eco`) at 87.5 MHz, which is made by timing ECO rounds on the base's
 layout.
 
-<img src="runs/closure-tt-clock-pins.png" width="640" alt="final vdv layout of flow fa67268: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
+<img src="runs/page-fix-layout.png" width="640" alt="final layout of the fixed base of release 1.1, release make of 11c2313: standard cells coloured by unit, four SRAMs above the notch and four to its left, the legend in the notch">
 
 ## Targets and results
 
-Every figure below is release 1.0's (project commit `14a4b77`), from its
-release make unless the run column names another run.
+Every figure below is release 1.1's (project commit `11c2313`, tag `v1.1`),
+from its release make (record [runs/release-1.1.rst](runs/release-1.1.rst))
+unless the run column names another run. Release 1.0's figures are in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
-**Figures of release 1.0** (release 1.1 is not declared, and its figures so far are in the next section)
+**Figures of release 1.1**
 
 | target | specified | base (84 MHz) | ECO revision (87.5 MHz) | run (commit) |
 |---|---|---|---|---|
-| core clock | 84.0 MHz (11.904 ns) for the base, 87.5 MHz (11.428 ns) for the ECO revision | SIGNOFF PASS, setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner | SIGNOFF PASS, setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | release 1.0 run (`14a4b77`), equal to the sign-off run of `fa67268` (base) and the release run of `7ea5304` (ECO) |
+| core clock | 84.0 MHz (11.904 ns) for the base, 87.5 MHz (11.428 ns) for the ECO revision | SIGNOFF PASS, setup +1.823 ns (func, ss), hold +0.050 ns (ff), no failing endpoint in any mode or corner | SIGNOFF PASS, setup +1.561 ns (func, ss), hold +0.050 ns (ff), with no edit by the rounds | release 1.1 make (`11c2313`) |
 | accumulator paths at 11.904 ns | 0.5 ns of slack | 4.485 ns, placed | not applicable | converged route (`d26e8e2`) |
-| cells | about 36,000, `H_OFFSETS` 7 to 15 | 49,067 synthesized at 7 offsets (46,616 logic cells by the sign-off command's count), 7 being the nearest setting of 7, 9 and 11 | the base's netlist | release 1.0 run (`14a4b77`), size bracket (`292f013`) |
+| cells | about 36,000, `H_OFFSETS` 7 to 15 | 48,695 synthesized from the fixed RTL at 7 offsets (46,339 logic cells by the sign-off command's count), 7 being the nearest setting of 7, 9 and 11 | the base's netlist | release 1.1 make (`11c2313`), size bracket (`292f013`) |
 | SRAMs | eight 512x32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8` | the base's | converged route (`d26e8e2`) |
-| reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 cycles at read latency 32, 2,061 at 64 | 2,064 cycles at read latency 32 | testbench `workload` and `axi +latency=64` on `3da8cf5`, 2,064 also in both release 1.0 runs (`14a4b77`) |
-| outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | the base's (`frozen` check) | floorplan check in the full pass on the frozen RTL (`3da8cf5`), `frozen` 6 of 6 in the release 1.0 run (`14a4b77`) |
-| pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | the base's pins and pin order (`frozen` check) | floorplan check in the full pass on the frozen RTL (`3da8cf5`), `frozen` 6 of 6 in the release 1.0 run (`14a4b77`) |
-| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 core and 0 of 482 fabric port registers over at every corner, worst 0.377 ns at ss (core) | 0 of 176 core port registers over, worst 0.377 ns at ss | release 1.0 run (`14a4b77`), for the ECO revision equal to its sign-off run on the base of `fa67268` |
-| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.069 ns at ss, 32 tied off | not run, the base's layout | routed check in the release 1.0 run (`14a4b77`) |
-| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.272 to +0.282 ns at ss | not run, the base's layout | routed check in the release 1.0 run (`14a4b77`) |
-| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.551 m of wire | the base's wiring, 0 DRC violations, routing and antenna checks passed | release 1.0 run (`14a4b77`) |
-| static IR drop | 3% per rail | 0.365% on VPWR, 0.339% on VGND (static, tt, 147.0 mW) | 0.374% on VPWR, 0.348% on VGND (151.1 mW on the workload at 11.428 ns) | release 1.0 run (`14a4b77`) |
-| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold, no slew, capacitance or fanout miss, register clock pins at tt at most 145.71 ps of 150 | three modes at three corners pass, no slew miss at ss, register clock pins at tt at most 145.71 ps of 150 | release 1.0 run (`14a4b77`), for the ECO revision equal to its sign-off run on the base of `fa67268` |
-| ECO touch | 3% of instances | not applicable | 0 of 63,530 instances (fill and taps left out), limit 1,905 | release 1.0 run (`14a4b77`) |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | passed on the same RTL and bench | release 1.0 run (`14a4b77`) |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | passed on the same RTL and bench | release 1.0 run (`14a4b77`) |
+| reference rate | a 1,536-run line in 2,090 cycles or fewer | 2,064 cycles at read latency 32, 2,061 at 64 | 2,064 cycles at read latency 32 | testbench `workload` and `axi +latency=64` on `3da8cf5`, 2,064 also in both sign-off runs of the release 1.1 make (`11c2313`) |
+| outline | 1.6:1 less its lower-right quarter, 46% to start | 3,585.24 x 2,241.28 um, notch 1,792.62 x 1,120.64 um, 46.37% on the frozen RTL | the base's (`frozen` check) | floorplan check in the full pass on the frozen RTL (`3da8cf5`), `frozen` against release 1.0 in the release 1.1 make (`11c2313`) |
+| pins | camera on the notch edge, AXI4 on top, AHB-Lite and records on the left | every port on its side | the base's pins and pin order (`frozen` check) | floorplan check in the full pass on the frozen RTL (`3da8cf5`), `frozen` in the release 1.1 make (`11c2313`) |
+| port registers | within 3% of the period or 500 ps of the mean (with macros) | 0 of 176 core and 0 of 482 fabric port registers over at every corner, worst 0.377 ns at ss (core) | 0 of 176 core port registers over, worst 0.377 ns at ss | release 1.1 make (`11c2313`) |
+| SRAM pin slew (R8) | the SDC's limit, with a driver beside each pin | 144 switching pins within 0.069 ns at ss, 32 tied off | not run, the base's layout | routed check in the release 1.1 make (`11c2313`) |
+| clock at SRAM pins | within the port window of the registers' mean (own check) | all 16 inside at both corners, -0.272 to +0.282 ns at ss | not run, the base's layout | routed check in the release 1.1 make (`11c2313`) |
+| signal routing | met1 to met4 | met1 to met4, 0 router violations, 0 nets over the antenna ratio, 3.552 m of wire | the base's wiring, 0 DRC violations, routing and antenna checks passed | release 1.1 make (`11c2313`) |
+| static IR drop | 3% per rail | 0.365% on VPWR, 0.339% on VGND (static, tt, 147.0 mW) | 0.374% on VPWR, 0.348% on VGND (151.1 mW on the workload at 11.428 ns) | release 1.1 make (`11c2313`) |
+| corners | setup ss 100C 1.60 V, hold ss and ff | three modes at three corners pass setup and hold, no slew, capacitance or fanout miss, register clock pins at tt at most 145.71 ps of 150 | three modes at three corners pass, no slew miss at ss, register clock pins at tt at most 145.71 ps of 150 | release 1.1 make (`11c2313`) |
+| ECO touch | 3% of instances | not applicable (the page fix, a functional ECO, touched 39 of 63,530 instances, within its budget of 84) | 0 of 63,569 instances (fill and taps left out), limit 1,907 | release 1.1 make (`11c2313`) |
+| coverage | 90% of lines and branches | 99.869% of lines, 99.662% of branches | passed on the same RTL and bench | release 1.1 make (`11c2313`) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | passed on the same RTL and bench | release 1.1 make (`11c2313`) |
 
 Timing figures are at ss_100C_1v60 with 5% derates and the SRAMs' 10%, on
-their typical-only Liberty view, so SRAM arcs are estimates. In release 1.0
-the two revisions share one layout and netlist, since the ECO rounds edited
-nothing, and their views differ only in the period they are timed at. The
-base is the choice unless the chip must run the press at 208 m/min
-(Integration notes, section Choosing a revision). Run records are in
-[runs/](runs/runs.rst).
+their typical-only Liberty view, so SRAM arcs are estimates. In release 1.1,
+as in release 1.0, the two revisions share one layout and netlist, since the
+87.5 MHz rounds edited nothing, and their views differ only in the period
+they are timed at. The base is the choice unless the chip must run the press
+at 208 m/min (Integration notes, section Choosing a revision). Run records
+are in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
-Release 1.0 is project commit `14a4b77` (tag `v1.0`). Both of its revisions
-are signed off, with SIGNOFF PASS under the release bars for `vdv` and
-`vdv_eco` in the release make of `14a4b77` (record
-[runs/release-1.0.rst](runs/release-1.0.rst), which also tells how the
-release was made). Its RTL is frozen at commit `3da8cf5`, and its layout is
-that of flow `fa67268`.
+Release 1.1 is project commit `11c2313` (tag `v1.1`). Both of its revisions
+are signed off: one `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
+clean clone with an empty build folder and an empty HOME (22 December, 19:09
+to 22:18) rebuilt release 1.0's layout, found it equal to release 1.0,
+applied the page fix, built both revisions' views and gave SIGNOFF PASS
+under the release bars for `vdv` (33 checks passed) and `vdv_eco` (32
+passed), and the fixed base's four-state check, scan-shift run and routed
+check passed in the same make (record
+[runs/release-1.1.rst](runs/release-1.1.rst)). Every figure of both sign-off
+reports equals the record make's of `99a4b12`
+([runs/record-run-1.1.rst](runs/record-run-1.1.rst)) except the RTL
+simulation's run time.
+
+Release 1.0 is project commit `14a4b77` (tag `v1.0`), signed off in its
+release make (record [runs/release-1.0.rst](runs/release-1.0.rst)). Its RTL
+is frozen at commit `3da8cf5`, and its layout is that of flow `fa67268`.
+It stays buildable, and its one known functional miss is the page-number
+alias below.
 
 Closed in release 1.0 are the specification, interface and design review
 (doc/), with review cases R24 to R28 built and covered, the reference model
@@ -70,34 +84,19 @@ stitched by placement (seven of 1,731 or 1,732 flip-flops on `core_clk`, one
 of 870 on `fabric_clk`), and the scan-shift run and the four-state check
 pass on the final netlist.
 
-Release 1.1 is not declared and not signed off. The first release make from
-an empty build folder (clean clone of `36b24f4`) built every layout and view
-and passed the four-state, scan-shift and routed checks, but its sign-off
-commands failed for want of the fixed RTL's copy and netlist, a make defect
-fixed in `9f34217` and `29acdb0` (record
-[runs/release-run-1.1.rst](runs/release-run-1.1.rst)). The record of
-figures, runs/signoff.csv, was then renewed by `make signoff THREADS=8` at
-`99a4b12` from an empty build folder (record
-[runs/record-run-1.1.rst](runs/record-run-1.1.rst)), whose two sign-off runs gave SIGNOFF
-PASS for `vdv` (32 checks) and `vdv_eco` (31 checks), with setup +1.823 ns
-(base) and +1.561 ns (87.5 MHz), hold +0.050 ns, 147.03 and 151.07 mW and
-48,695 cells synthesized from the fixed RTL. Its four-state, scan-shift and
-routed checks passed as well. That make still ended in an error, because
-its two sub-makes checked one fingerprint at once, and it left the round-1
-equivalence run of the 87.5 MHz revision undone (fixed in `64ecf87`). The
-bench case `wrap_read_stall` came after it (`0737fc8`). Still to do for
-release 1.1: one clean `make signoff SIGNOFF_FLAGS=--release` and the tag
-`v1.1`.
+Closed in release 1.1 is the page fix (design review row R29): the
+passed-page rule in the specification, the RTL patch and the model, the
+bench case `page_alias` and the edge cases `wrap_base_before`, `wrap_core_reset`,
+`wrap_fabric_reset`, `wrap_late_base` and `wrap_read_stall` in the sign-off bench runs, and the functional ECO on
+release 1.0's routed layout, held to release 1.0 by the `frozen` check.
 
 Open items:
 
-- The bench case `page_alias` (design review row R29) is fixed in the RTL
-  patch for release 1.1; it and the four wrap cases passed in the bench
-  check of the sign-off runs on the first release make's build, but release
-  1.1 is not signed off (above).
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
   as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
-  command has once left it a survivor (19 of 20, still above the bar).
+  command has once left it a survivor (19 of 20, still above the bar). In
+  the release 1.1 make the mutants check caught 20 of 20 and proved one
+  control mutant equivalent.
 - The clock-pin margin at tt is 4 ps (145.71 ps against 150), on three
   registers that the pin buffers of the base's second routed ECO round made
   slower. It passes, and the layout is frozen for both revisions.
@@ -109,17 +108,18 @@ Known weaknesses:
 - A zero-delay RTL simulation cannot show a peer flag changing inside a
   setup window, so the fix for review row R26 rests on the cycle counts in
   the specification.
-- In release 1.0, a page that starts 256 pages after the fetcher's last
-  take, with no base written in between, is tracked and compared against the
-  lines that the page with the same 8-bit number left in the ring, where the
-  interface allows only underruns. The bench case `page_alias` shows it
-  outside the sign-off runs.
+- Release 1.0 only (fixed in release 1.1): a page that starts 256 pages
+  after the fetcher's last take, with no base written in between, is tracked
+  and compared against the lines that the page with the same 8-bit number
+  left in the ring, where the interface allows only underruns. The bench
+  case `page_alias` fails on release 1.0's RTL.
 - The page-start margin that `page_carry` checks (100 cycles at v = +10,
   against the specification's 48) is timed by the render bound of 512 + R
   cycles from the AXI4 read data, not by the renderer's own speed.
-- The bench's twelve runs simulated for 21.8 s in the sign-off run that
-  renewed the record (`rtl_simulation_s`, commit `99a4b12`), against the
-  command's 40 s budget, and the time moves with the load on the build
+- The bench's twelve runs simulated for 15.4 s (`vdv`) and 20.9 s
+  (`vdv_eco`) in the release 1.1 make (`rtl_simulation_s`, commit
+  `11c2313`), and for 21.8 s in the record make of `99a4b12`, against the
+  command's 40 s budget; the time moves with the load on the build
   machine.
 - In hand runs of the bench's `camera` case on the fixed RTL, Verilator's
   all-ones initial state (`+verilator+rand+reset+1`) fired the tracker's
@@ -130,7 +130,7 @@ Known weaknesses:
   its initial state. The sign-off runs give no `+verilator+rand+reset` and
   start from zeros, which don't show it, and the four-state check passes.
 - The page fix's twelve antenna diodes on clock leaf nets are new loads of
-  release 1.0's clock tree. The sign-off command's `frozen` check judges
+  release 1.0's clock tree in release 1.1. The sign-off command's `frozen` check judges
   them and passes.
 - The layout picture colours each cell by its unit. Most gates carry no
   hierarchical name after synthesis and take the unit of the cells they
@@ -179,9 +179,12 @@ signoff SIGNOFF_FLAGS=--release` applies the release bars to both
 revisions, and it compares its figures with runs/signoff.csv and does not
 rewrite it.
 
-Release 1.0 is rebuilt by `git checkout v1.0 && make signoff` (tag `v1.0`
-is project commit `14a4b77`). Its release
-make was `make signoff SIGNOFF_FLAGS=--release THREADS=8`.
+Release 1.1 is rebuilt by `git checkout v1.1 && make signoff
+SIGNOFF_FLAGS=--release THREADS=8` (tag `v1.1` is project commit
+`11c2313`), in a clean clone with an empty build folder, which took 3 hours
+9 minutes on the 15-core build machine. Release 1.0 is rebuilt by `git
+checkout v1.0 && make signoff` (tag `v1.0` is project commit `14a4b77`).
+Its release make was `make signoff SIGNOFF_FLAGS=--release THREADS=8`.
 
 ## Building and testing
 
