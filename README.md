@@ -86,8 +86,9 @@ pass on the final netlist.
 
 Closed in release 1.1 is the page fix (design review row R29): the
 passed-page rule in the specification, the RTL patch and the model, the
-bench case `page_alias` and the edge cases `wrap_base_before`, `wrap_core_reset`,
-`wrap_fabric_reset`, `wrap_late_base` and `wrap_read_stall` in the sign-off bench runs, and the functional ECO on
+bench case `page_alias` and the edge cases `wrap_base_before`,
+`wrap_core_reset`, `wrap_fabric_reset`, `wrap_late_base` and
+`wrap_read_stall` in the sign-off bench runs, and the functional ECO on
 release 1.0's routed layout, held to release 1.0 by the `frozen` check.
 
 Open items:
