@@ -114,3 +114,7 @@ README's known weaknesses.
      - passed
      - 15.0 min (901 s)
      - the CI run of the landing, as its report gives it
+   * - ``9996823``
+     - passed
+     - 11.5 min (687 s)
+     - empty HOME, clean clone of the release 1.1 declaration
