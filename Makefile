@@ -76,41 +76,6 @@ $(BUILD)/1_synth.odb $(BUILD)/synth.v &: $(ORFS_RESULTS)/1_synth.odb
 
 synth: $(BUILD)/synth.v
 
-# release 1.1: the page fix is a patch on a copy of the frozen sources, so that the frozen rtl still builds the
-# layout of release 1.0, which the fix's eco round starts from
-FIX := build/fix
-FIX_SRC := $(FIX)/src
-FIX_EDIT := $(FIX)/edit
-FIX_FINAL := $(FIX)/repair
-FIX_PATCH := eco/page_alias.patch
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-FIX_RTL := $(addprefix $(FIX_SRC)/,$(DESIGN_FILES))
-$(eval $(call fingerprint,fix_source,$(FIX_PATCH) design.json $(DESIGN_FILES) $(BENCH_FILES)))
-
-$(FIX)/design.json $(FIX_RTL) &: $(BUILD)/hash/fix_source.md5
-	rm -rf $(FIX_SRC)
-	mkdir -p $(FIX_SRC)
-	cp -a rtl model tb design.json $(FIX_SRC)
-	patch -s -d $(FIX_SRC) -p1 < $(FIX_PATCH)
-	python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
-	  d["files"] = [src + "/" + f for f in d["files"]]; d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-	  d["model"] = src + "/" + d["model"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $(FIX_SRC) $(FIX)/design.json
-
-.PHONY: fix-source fix-synth
-fix-source: $(FIX)/design.json
-
-# the fixed rtl synthesized as the base was, for the equivalence proof of the round and the cones it copies
-fix-synth: $(FIX)/design.json
-	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
-
-# the equivalence runs, which may run side by side, find the netlist by its date once the sign-off targets have
-# made fix-synth, so that no two synthesis runs share its folder; inside fix-synth's own make, whose BUILD is that
-# folder, the synthesis rule above makes it
-ifneq ($(BUILD),$(FIX)/flow)
-$(FIX)/flow/synth.v: $(FIX)/design.json
-	$(MAKE) synth BUILD=$(FIX)/flow RTL="$(FIX_RTL)"
-endif
-
 # own stages after synthesis
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(BUILD)/hash/floorplan.md5
@@ -147,18 +112,18 @@ image: $(BUILD)/placed.png
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-early: $(BUILD)/placed.odb fix-source
+early: $(BUILD)/placed.odb
 	signoff run signoff/vdv.toml --early $(BUILD)/placed.odb
 
 # every part runs, and any failure fails ci. The function checks go beside the flow, and the early run beside
 # the floorplan check
-ci: views fix-source
+ci: views
 	$(MAKE) -k -j3 signoff-function early placed-floorplan
 
 placed-floorplan: $(BUILD)/placed.odb
 	$(MAKE) check-floorplan
 
-signoff-function: views fix-source
+signoff-function: views
 	signoff lock
 	signoff run signoff/vdv.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
@@ -258,10 +223,10 @@ x-after-reset:
 
 # utilization over the l core, clock arrivals at registers and sram clock pins, and slew at the limited sram pins
 check-routed:
-	ROUTED=$(FIX_FINAL)/final.odb $(OPENROAD) scripts/check_routed.tcl
+	ROUTED=$(BUILD)/final.odb $(OPENROAD) scripts/check_routed.tcl
 
-SCAN_NETLIST ?= $(FIX_FINAL)/final.v
-SCAN_CHAINS ?= $(FIX_FINAL)/scan_chains.txt
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
 scan-shift:
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh
@@ -270,7 +235,7 @@ scan-shift:
 # (make handoff HANDOFF_NAME=vdv_eco HANDOFF_FROM=build/eco HANDOFF_FUNC_SDC=...)
 .PHONY: handoff
 HANDOFF_NAME ?= vdv
-HANDOFF_FROM ?= $(FIX_FINAL)
+HANDOFF_FROM ?= $(BUILD)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_NAME)
 HANDOFF_FUNC_SDC ?= flow/constraints/vdv_func.sdc
 HANDOFF_CAPTURE_SDC ?= flow/constraints/vdv_capture.sdc
@@ -339,17 +304,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 .PHONY: signoff signoff-base signoff-eco
 # the two revisions' sign-off runs go side by side once the base's layout is built, since each takes over an hour
-signoff: fix fix-synth
+signoff: final
 	$(MAKE) -j2 -k signoff-base signoff-eco
 
 # two runs that record both write runs/signoff.csv, so each holds a lock for its whole run and the second waits
 SIGNOFF_LOCK = $(if $(SIGNOFF_RECORD),flock $(BUILD)/signoff-record.lock,)
 
-signoff-base: fix fix-synth
+signoff-base: final
 	status=0; \
-	$(MAKE) -j4 handoff fix-equiv || status=1; \
+	$(MAKE) -j3 handoff || status=1; \
 	$(SIGNOFF_LOCK) signoff run signoff/vdv.toml -j $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) x-after-reset RESET_NETLIST=$(FIX_FINAL)/final.v || status=1; \
+	$(MAKE) x-after-reset RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-routed || status=1; \
 	exit $$status
@@ -360,8 +325,8 @@ ECO_FINAL ?= 2
 ECO_EARLIER = $(addprefix eco-equiv-,$(wordlist 2,$(ECO_FINAL),x 1 2))
 # the folder is named too, since the base's HANDOFF_DIR reaches the sub-make through the environment
 ECO_HANDOFF = HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco HANDOFF_FROM=$(ECO)/round-$(ECO_FINAL) \
-  HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(FIX_FINAL)/scan_chains.txt
-signoff-eco: fix fix-synth
+  HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc HANDOFF_CHAINS=$(BUILD)/scan_chains.txt
+signoff-eco: final
 	status=0; \
 	$(MAKE) -j3 eco-round-$(ECO_FINAL) eco-gds-$(ECO_FINAL) $(ECO_EARLIER) || status=1; \
 	$(MAKE) -j3 handoff $(ECO_HANDOFF) || status=1; \
@@ -369,7 +334,7 @@ signoff-eco: fix fix-synth
 	  || status=1; \
 	exit $$status
 
-# eco revision: timing rounds on the fixed base's routed database, each in a folder of its own
+# eco revision: timing rounds on the base's routed database, each in a folder of its own
 # a round copies its start, runs the routed eco stage with its edits and the base's final stage for fill and netlist,
 # extracts each corner with the kit's rules, times every mode at every corner and counts the touched instances against
 # the base
@@ -386,17 +351,17 @@ eco_log = { tail -n 40 $(1); exit 1; }
 # the rounds take the base's final database as it stands, by its content
 # a missing base is built, but one that exists is never remade from here, because the base's stage scripts may have
 # moved on since it was routed and a rebuild would replace the layout that the revision is frozen to
-$(ECO)/hash/base.md5: $(if $(wildcard $(FIX_FINAL)/final.odb),,$(FIX_FINAL)/final.odb) FORCE
+$(ECO)/hash/base.md5: $(if $(wildcard $(BUILD)/final.odb),,$(BUILD)/final.odb) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(FIX_FINAL)/final.odb $(FIX_FINAL)/final_slow.spef $(FIX_FINAL)/final_fast.spef $(FIX_FINAL)/final_typical.spef \
+	@md5sum $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final_typical.spef \
 	  > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 ECO_BASE := $(ECO)/hash/base.md5
-eco_start = $(if $(filter $(FIX_FINAL),$(1)),$(ECO_BASE),$(1)/final.odb)
+eco_start = $(if $(filter $(BUILD),$(1)),$(ECO_BASE),$(1)/final.odb)
 
 # the count fails when it passes the limit or finds a clock-tree cell changed
 touch_count = mkdir -p $(ECO)/round-$(1)/logs; \
-  TOUCH_BASE=$(FIX_FINAL)/final.odb TOUCH_ROUND=$(ECO)/round-$(1)/final.odb TOUCH_LIST=$(ECO)/round-$(1)/touched.txt \
+  TOUCH_BASE=$(BUILD)/final.odb TOUCH_ROUND=$(ECO)/round-$(1)/final.odb TOUCH_LIST=$(ECO)/round-$(1)/touched.txt \
   $(OPENROAD) eco/touch_count.tcl > $(ECO)/round-$(1)/logs/touch_count.log 2>&1; \
   status=$$?; grep '^touch count' $(ECO)/round-$(1)/logs/touch_count.log; \
   test $$status -eq 0 || { grep -q '^touch count' $(ECO)/round-$(1)/logs/touch_count.log || \
@@ -442,10 +407,10 @@ $(ECO)/round-$(1)/final.gds: $(ECO)/round-$(1)/final.def $(VIEWS)/$(SRAM).lef fl
 
 eco-gds-$(1): $(ECO)/round-$(1)/final.gds
 
-# the proofs are run again only when the round's netlist, the fixed rtl or the configuration change
-$(eval $(call fingerprint,eco_equiv_$(1),$(ECO)/round-$(1)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv_eco.toml \
+# the proofs are run again only when the round's netlist, the rtl or the configuration change
+$(eval $(call fingerprint,eco_equiv_$(1),$(ECO)/round-$(1)/final.odb $(BUILD)/synth.v $(RTL) signoff/vdv_eco.toml \
   signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
-$(BUILD)/hash/eco_equiv_$(1).md5: $(ECO)/round-$(1)/final.odb $(FIX)/flow/synth.v
+$(BUILD)/hash/eco_equiv_$(1).md5: $(ECO)/round-$(1)/final.odb $(BUILD)/synth.v
 $(ECO)/round-$(1)/equiv.txt: $(BUILD)/hash/eco_equiv_$(1).md5
 	signoff run signoff/vdv_eco.toml -D round=$(ECO)/round-$(1) -j $(THREADS) --only equiv,rtl \
 	  --out $(ECO)/round-$(1)/signoff-equiv > $(ECO)/round-$(1)/logs/equiv.log 2>&1 || $$(call eco_log,$(ECO)/round-$(1)/logs/equiv.log)
@@ -455,7 +420,7 @@ eco-equiv-$(1): $(ECO)/round-$(1)/equiv.txt
 	@cat $$<
 endef
 
-$(eval $(call eco_round,1,$(FIX_FINAL),eco/timing_repair.tcl))
+$(eval $(call eco_round,1,$(BUILD),eco/timing_repair.tcl))
 $(eval $(call eco_round,2,$(ECO)/round-1,eco/timing_repair.tcl))
 
 eco: eco-round-1
@@ -465,97 +430,3 @@ ECO_ROUND ?= 1
 .PHONY: eco-touch-count
 eco-touch-count:
 	$(call touch_count,$(ECO_ROUND))
-
-# release 1.1: the page fix's rounds on release 1.0's final database, the edits with their routing, then timing
-# repair on the edited layout's own extraction
-# the start is checked against release 1.0's layout, since the fix is drawn for that layout alone
-.PHONY: fix fix-edit fix-start fix-image fix-equiv
-FIX_BUDGET := 84
-FIX_STAGE := $(ROUTE_ECO_SCRIPT) flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl \
-  $(STAGE_COMMON) $(FUNC_SDC)
-fix_log = { tail -n 40 $(1); exit 1; }
-
-$(FIX)/start.txt: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/scan_chains.txt eco/release-1.0.md5
-	@mkdir -p $(@D)
-	cd $(BUILD) && md5sum -c $(abspath eco/release-1.0.md5) > $(abspath $@).new || { cat $(abspath $@).new; exit 1; }
-	mv $@.new $@
-
-fix-start: $(FIX)/start.txt
-
-# each corner extracted with the kit's rules, and every mode timed at every corner at the base's period
-define fix_timing
-$(1)/parasitics/%.spef: $(2) eco/extract.tcl flow/scripts/kit_rc.tcl
-	mkdir -p $$(@D) $(1)/logs
-	ECO_DATABASE=$(2) ECO_CORNER=$$* ECO_SPEF=$$@ \
-	  $(OPENROAD) eco/extract.tcl > $(1)/logs/extract_$$*.log 2>&1 || $$(call fix_log,$(1)/logs/extract_$$*.log)
-
-$(1)/timing/%.txt: $(2) $(foreach corner,$(ECO_CORNERS),$(1)/parasitics/$(corner).spef) eco/timing.tcl $(ECO_SDC)
-	BUILD=$(BUILD) ECO_DATABASE=$(2) ECO_SPEF='$(1)/parasitics/{corner}.spef' ECO_MODE=$$* \
-	  ECO_FUNC_SDC=flow/constraints/vdv_func.sdc ECO_REPORT=$(1)/timing/$$* $(OPENROAD) eco/timing.tcl \
-	  > $(1)/logs/timing_$$*.log 2>&1 || $$(call fix_log,$(1)/logs/timing_$$*.log)
-endef
-
-# a round copies its start with its extraction, runs the routed eco stage with its edits and the base's final stage
-define fix_round
-$(1)/final.odb $(1)/final.v $(1)/final.def $(1)/final_slow.spef $(1)/final_fast.spef $(1)/final_typical.spef \
-  $(1)/scan_chains.txt &: $(2)/final.odb $(3) $(4) $(FIX_STAGE)
-	rm -rf $(1)
-	mkdir -p $(1)/logs
-	ln -s $(abspath $(VIEWS)) $(1)/views
-	cp $(2)/final.odb $(1)/start.odb
-	cp $(2)/final_slow.spef $(1)/start_slow.spef
-	cp $(2)/final_fast.spef $(1)/start_fast.spef
-	cp $(2)/final_typical.spef $(1)/start_typical.spef
-	BUILD=$(1) ROUTE_ECO_INPUT=$(1)/start.odb ROUTE_ECO_SPEF=$(1)/start ROUTE_ECO_EDITS=$(3) \
-	  ROUTE_ECO_OUTPUT=$(1)/route_eco.odb FIX_CHAINS_IN=$(2)/scan_chains.txt \
-	  $(OPENROAD) $(ROUTE_ECO_SCRIPT) > $(1)/logs/route_eco.log 2>&1 || $$(call fix_log,$(1)/logs/route_eco.log)
-	test -f $(1)/scan_chains.txt || cp $(2)/scan_chains.txt $(1)/scan_chains.txt
-	BUILD=$(1) $(OPENROAD) flow/scripts/final.tcl > $(1)/logs/final.log 2>&1 || $$(call fix_log,$(1)/logs/final.log)
-
-# the count against release 1.0, within the fix's budget
-$(1)/touch.txt: $(1)/final.odb $(BUILD)/final.odb eco/touch_count.tcl
-	TOUCH_BASE=$(BUILD)/final.odb TOUCH_ROUND=$(1)/final.odb TOUCH_LIST=$(1)/touched.txt TOUCH_BUDGET=$(FIX_BUDGET) \
-	  $(OPENROAD) eco/touch_count.tcl > $(1)/logs/touch_count.log 2>&1; \
-	  status=$$$$?; grep '^touch count' $(1)/logs/touch_count.log > $$@.new; cat $$@.new; \
-	  test $$$$status -eq 0 || { grep -q '^touch count' $(1)/logs/touch_count.log || tail -n 20 $(1)/logs/touch_count.log; \
-	  exit 1; }
-	mv $$@.new $$@
-
-$(1)/final.gds: $(1)/final.def $(VIEWS)/$(SRAM).lef flow/scripts/stream_gds.py
-	BUILD=$(1) klayout -b -r flow/scripts/stream_gds.py > $(1)/logs/stream_gds.log 2>&1 \
-	  || $$(call fix_log,$(1)/logs/stream_gds.log)
-endef
-
-$(eval $(call fix_round,$(FIX_EDIT),$(BUILD),eco/page_fix.tcl,$(FIX)/start.txt))
-$(eval $(call fix_round,$(FIX_FINAL),$(FIX_EDIT),eco/page_fix_repair.tcl,))
-$(eval $(call fix_timing,$(FIX)/before,$(BUILD)/final.odb))
-$(eval $(call fix_timing,$(FIX_EDIT),$(FIX_EDIT)/final.odb))
-$(eval $(call fix_timing,$(FIX_FINAL),$(FIX_FINAL)/final.odb))
-
-fix-edit: $(FIX_EDIT)/final.odb
-
-# the edit round is proved on its own netlist too, as each timing round is
-$(eval $(call fingerprint,fix_equiv,$(FIX_EDIT)/final.odb $(FIX)/flow/synth.v $(FIX_RTL) signoff/vdv.toml \
-  signoff/vdv_common.toml signoff/vdv.limits.toml signoff/vdv_power.toml))
-$(BUILD)/hash/fix_equiv.md5: $(FIX_EDIT)/final.odb $(FIX)/flow/synth.v
-$(FIX_EDIT)/equiv.txt: $(BUILD)/hash/fix_equiv.md5
-	signoff run signoff/vdv.toml -D round=$(FIX_EDIT) -j $(THREADS) --only equiv,rtl --out $(FIX_EDIT)/signoff-equiv \
-	  > $(FIX_EDIT)/logs/equiv.log 2>&1 || $(call fix_log,$(FIX_EDIT)/logs/equiv.log)
-	tail -n 1 $(FIX_EDIT)/logs/equiv.log > $@
-
-fix-equiv: $(FIX_EDIT)/equiv.txt
-	@cat $<
-
-$(FIX_FINAL)/final.png: $(FIX_FINAL)/final.def $(BUILD)/hash/image.md5
-	BUILD=$(FIX_FINAL) LAYOUT_STAGE=final klayout -b -r flow/scripts/layout_image.py
-
-# the fix's cells in their rows, coloured by the touch count's list
-$(FIX_FINAL)/page_fix.png: $(FIX_FINAL)/final.def $(FIX_FINAL)/touch.txt eco/page_fix_image.py
-	BUILD=$(FIX_FINAL) klayout -b -r eco/page_fix_image.py
-
-fix-image: $(FIX_FINAL)/final.png $(FIX_FINAL)/page_fix.png
-
-# the fixed base: both rounds, their timing and counts, and its gds
-fix: $(foreach round,$(FIX)/before $(FIX_EDIT) $(FIX_FINAL),$(foreach mode,$(ECO_MODES),$(round)/timing/$(mode).txt)) \
-  $(FIX_EDIT)/touch.txt $(FIX_FINAL)/touch.txt $(FIX_FINAL)/final.gds $(FIX_FINAL)/final.png $(FIX_FINAL)/page_fix.png
-	@grep -h -e 'setup:' -e 'hold:' $(foreach mode,$(ECO_MODES),$(FIX_FINAL)/timing/$(mode).txt)

@@ -61,17 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=drift",
-      "+test=limits",
+      "+test=drift +then=wrap_core_reset,wrap_read_stall",
+      "+test=limits +then=wrap_base_before",
       "+test=missed_base +then=late_band",
-      "+test=core_reset +then=page_wrap",
-      "+test=fabric_reset +then=reset_commit",
+      "+test=core_reset +then=page_wrap,wrap_fabric_reset",
+      "+test=fabric_reset +then=reset_commit,page_alias",
       "+test=axi +latency=64",
       "+test=records +then=record_stall",
       "+test=camera",
       "+test=regs +then=rearm",
       "+test=exact +then=ready_edge",
-      "+test=page_carry"
+      "+test=page_carry +then=wrap_late_base"
     ]
   },
   "spec": "doc/specification.rst",

@@ -563,7 +563,7 @@ folder, database and functional constraints, as ``make signoff-eco`` does::
 
    make handoff HANDOFF_NAME=vdv_eco HANDOFF_DIR=build/handoff/vdv_eco \
      HANDOFF_FROM=build/eco/round-2 HANDOFF_FUNC_SDC=flow/constraints/vdv_eco_func.sdc \
-     HANDOFF_CHAINS=build/fix/repair/scan_chains.txt
+     HANDOFF_CHAINS=build/flow/scan_chains.txt
 
 .. list-table::
    :header-rows: 1

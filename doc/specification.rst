@@ -1032,10 +1032,13 @@ Release 1.1 ends the alias of page numbers that wrap after 256 pages (see
 Passed pages) by a functional ECO on the final database of release 1.0. The
 RTL change lies in the fetcher, which keeps the passed flag and drops its
 page-table entries with it, and in the tracker, whose fetcher-page freeing
-takes the fetcher's page only while it is held. It is kept as a patch on the frozen sources, so
-that the frozen RTL still builds the layout of release 1.0, which the ECO
-starts from, and the fixed RTL is synthesized as the base was for the
-equivalence proof.
+takes the fetcher's page only while it is held. In release 1.1 it was a
+patch on the frozen sources, so that the frozen RTL still built the layout of
+release 1.0, which the ECO started from, and the fixed RTL was synthesized as
+the base was for the equivalence proof. From release 1.2 on, the sources
+(rtl/, model/, tb/ and design.json) hold the fix, and the base is built from
+them by the full flow, so the rest of this section describes release 1.1's
+layout, which is rebuilt from its own commit.
 
 The layout keeps release 1.0's ports, pin shapes and pin order, die and core
 outline, macros, power grid and clock tree, and no start cell is moved,

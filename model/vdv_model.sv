@@ -209,6 +209,7 @@ package vdv_model;
     int armed_page;
     bit armed_due;
     bit fetch_valid;
+    bit fetch_passed;
     int fetch_page;
     int taken;
     int discarded;
@@ -263,6 +264,7 @@ package vdv_model;
       armed = 1'b0;
       armed_due = 1'b0;
       fetch_valid = 1'b0;
+      fetch_passed = 1'b0;
       taken = 0;
       discarded = 0;
       ready_from = 0;
@@ -299,6 +301,11 @@ package vdv_model;
       return (pages + PAGE_NUMBERS - 1) % PAGE_NUMBERS;
     endfunction
 
+    // once the scan is more than one page beyond the fetcher's page, the fetcher holds no page until its next take
+    function bit holds_page();
+      return fetch_valid && !fetch_passed;
+    endfunction
+
     // a pair (base, page) whose copy has reached the core
     function void arm(bit [31:0] base, int number);
       settle_waiting();
@@ -316,7 +323,7 @@ package vdv_model;
       if (!armed || armed_due)
         return;
       distance = page_distance(armed_page);
-      if (fetch_valid && armed_page == fetch_page) begin
+      if (holds_page() && armed_page == fetch_page) begin
         discard();
       end else if (distance == PAGE_NUMBERS - 1) begin
         if (page_open)
@@ -324,7 +331,7 @@ package vdv_model;
         else
           discard();
       end else if (distance == 0) begin
-        if (page_open && fetch_valid && fetch_page == current_number()) begin
+        if (page_open && holds_page() && fetch_page == current_number()) begin
           armed_due = 1'b1;
           if (!next_known) begin
             next_known = 1'b1;
@@ -373,6 +380,7 @@ package vdv_model;
       reference_page reference = new(memory, armed_base);
       taken_page[armed_page] = reference;
       fetch_valid = 1'b1;
+      fetch_passed = 1'b0;
       fetch_page = armed_page;
       taken++;
       armed = 1'b0;
@@ -402,6 +410,7 @@ package vdv_model;
       page = reference;
       ready_from = line + 1;
       fetch_valid = 1'b1;
+      fetch_passed = 1'b0;
       fetch_page = armed_page;
       taken++;
       armed = 1'b0;
@@ -427,8 +436,10 @@ package vdv_model;
       skip_first = page_open;
       pages++;
       number = current_number();
+      if (fetch_valid && page_distance(fetch_page) != 0 && page_distance(fetch_page) != PAGE_NUMBERS - 1)
+        fetch_passed = 1'b1;
       page = null;
-      if (taken_page.exists(number)) begin
+      if (holds_page() && fetch_page == number && taken_page.exists(number)) begin
         page = taken_page[number];
         taken_page.delete(number);
       end

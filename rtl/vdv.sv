@@ -205,6 +205,7 @@ module vdv
   logic [16:0] late_start_line;
   logic [6:0] next_start_line;
   logic [7:0] fetch_page;
+  logic fetch_page_valid;
   logic fetch_holds_next;
   logic [1:0][15:0] page_lines;
   logic [1:0][7:0] page_lines_tag;
@@ -249,6 +250,7 @@ module vdv
     .late_start_line(late_start_line),
     .next_start_line(next_start_line),
     .fetch_page(fetch_page),
+    .fetch_page_valid(fetch_page_valid),
     .fetch_holds_next(fetch_holds_next),
     .page_lines(page_lines),
     .page_lines_tag(page_lines_tag),
@@ -359,6 +361,7 @@ module vdv
     .stream_valid(stream_valid),
     .stream_word(stream_word),
     .fetch_page(fetch_page),
+    .fetch_page_valid(fetch_page_valid),
     .fetch_holds_next(fetch_holds_next),
     .page_lines(page_lines),
     .page_lines_tag(page_lines_tag),

@@ -46,6 +46,7 @@ module vdv_fetch
   input  logic [16:0] late_start_line,
   input  logic [6:0] next_start_line,
   output logic [7:0] fetch_page,
+  output logic fetch_page_valid,
   output logic fetch_holds_next,
   output logic [1:0][15:0] page_lines,
   output logic [1:0][7:0] page_lines_tag,
@@ -189,6 +190,8 @@ module vdv_fetch
 
   // armed page and own page against the scan, compared a cycle ahead of the decision
   logic has_page;
+  logic page_passed;
+  logic page_held;
   logic [7:0] arm_distance;
   logic [7:0] fetch_distance;
   logic arm_next;
@@ -201,6 +204,8 @@ module vdv_fetch
 
   assign arm_distance = next_page - scan_seq;
   assign fetch_distance = fetch_page - scan_seq;
+  assign page_held = has_page && !page_passed;
+  assign fetch_page_valid = page_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,9 +221,9 @@ module vdv_fetch
       arm_next <= arm_distance == 8'd0;
       arm_late <= arm_distance == 8'hff;
       arm_stale <= arm_distance[7];
-      arm_own <= has_page && next_page == fetch_page;
-      fetch_holds_next <= has_page && fetch_distance == 8'd0;
-      fetch_on_scan <= has_page && fetch_distance == 8'hff;
+      arm_own <= page_held && next_page == fetch_page;
+      fetch_holds_next <= page_held && fetch_distance == 8'd0;
+      fetch_on_scan <= page_held && fetch_distance == 8'hff;
       scan_open <= scan_active;
       // the flags lag a new armed page or a take by one cycle
       class_fresh <= !arm_load && !take;
@@ -263,6 +268,16 @@ module vdv_fetch
     end
   end
 
+  // the own page is passed once the scan is more than one page beyond it, and stays so until the next take,
+  // because the 8-bit numbers come round to it again after 256 pages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_passed <= 1'b0;
+    end else begin
+      page_passed <= !take && (page_passed || (has_page && fetch_distance != 8'd0 && fetch_distance != 8'hff));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_count <= '0;
@@ -304,7 +319,6 @@ module vdv_fetch
       entry_select <= 1'b0;
       page_lines <= '0;
       page_lines_tag <= '0;
-      page_lines_valid <= '0;
     end else if (take) begin
       header_wanted <= 1'b1;
     end else begin
@@ -319,8 +333,18 @@ module vdv_fetch
         entry_select <= !entry_select;
         page_lines[entry_select] <= header_lines;
         page_lines_tag[entry_select] <= fetch_page;
-        page_lines_valid[entry_select] <= 1'b1;
       end
+    end
+  end
+
+  // both entries go with a passed page, since the older one may be of any earlier take
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_lines_valid <= '0;
+    end else if (page_passed) begin
+      page_lines_valid <= '0;
+    end else if (!take && resp_header) begin
+      page_lines_valid[entry_select] <= 1'b1;
     end
   end
 
@@ -370,7 +394,7 @@ module vdv_fetch
       page_open <= 1'b0;
     end else if (take) begin
       page_open <= 1'b1;
-    end else if (header_done && line == lines_total) begin
+    end else if (page_passed || (header_done && line == lines_total)) begin
       page_open <= 1'b0;
     end
   end

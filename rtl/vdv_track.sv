@@ -33,6 +33,7 @@ module vdv_track
   input  logic [V_STREAMS-1:0][31:0] stream_word,
 
   input  logic [7:0] fetch_page,
+  input  logic fetch_page_valid,
   input  logic fetch_holds_next,
   input  logic [1:0][15:0] page_lines,
   input  logic [1:0][7:0] page_lines_tag,
@@ -694,7 +695,8 @@ module vdv_track
   end
 
   // slot freeing: compares split in bytes, decided a cycle later. A slot of the page in progress
-  // is freed once the window has passed its line, any other once it is not the fetcher's page
+  // is freed once the window has passed its line, any other once it is not the fetcher's page or that
+  // page has passed
   logic [SLOTS-1:0] free_scan;
   logic [SLOTS-1:0] free_fetch;
   logic [SLOTS-1:0] free_high_less;
@@ -716,7 +718,7 @@ module vdv_track
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         free_scan[i] <= slot_page[i] == scan_page;
-        free_fetch[i] <= slot_page[i] == fetch_page;
+        free_fetch[i] <= fetch_page_valid && slot_page[i] == fetch_page;
         free_high_less[i] <= slot_line[i][15:8] < plan_top[15:8];
         free_high_equal[i] <= slot_line[i][15:8] == plan_top[15:8];
         free_low_less[i] <= slot_line[i][7:0] < plan_top[7:0];

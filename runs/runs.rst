@@ -340,6 +340,17 @@ of the synthesized netlist.
      -
      -
      -
+   * - `Release 1.1's sources on main <release-1.2-sources.rst>`_
+     - this record's commit
+     - detailed placement (``make ci``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

@@ -1,22 +1,10 @@
 # the feed points follow the power grid, so a script writes them (make power-sources)
 include = ["signoff/vdv.limits.toml", "signoff/vdv_power.toml", "signoff/vdv_common.toml"]
 
-# the base is release 1.0's layout with the page fix, whose rounds are proved against the fixed rtl resynthesized
-# -D round=build/fix/edit judges the edit round before its repair
-[vars]
-round = "build/fix/repair"
-
 [files]
-synth = "build/fix/flow/synth.v"
-odb = "$round/final.odb"
-gds = "$round/final.gds"
-
-# the fix adds cells in free rows and one flip-flop on a clock leaf, and every other part of release 1.0 stays
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_fetch.page_passed$_DFF_PN0_"]
-reason = "the page fix's passed flag is a new flip-flop, a new sink of an existing clock leaf"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,18 +36,18 @@ name = "late_sram_clock"
 build = "openroad -exit -no_splash -no_init tests/faults/late_sram_clock.tcl"
 command = "make check-routed"
 says = "FAIL  u_ring.u_ram\\[0\\].u_line_ram.u_sram/clk1"
-needs = ["build/fix/repair/final.odb"]
+needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "cell_in_notch"
 build = "openroad -exit -no_splash -no_init tests/faults/cell_in_notch.tcl"
 command = "make check-routed"
 says = "FAIL  no instance in the notch"
-needs = ["build/fix/repair/final.odb"]
+needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "weak_sram_driver"
 build = "openroad -exit -no_splash -no_init tests/faults/weak_sram_driver.tcl"
 command = "make check-routed"
 says = "FAIL  switching limited pins"
-needs = ["build/fix/repair/final.odb"]
+needs = ["build/flow/final.odb"]

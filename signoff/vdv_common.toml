@@ -1,5 +1,4 @@
-# release 1.1: the page fix applied to a copy of the frozen sources (make fix-source)
-design = "build/fix/design.json"
+design = "design.json"
 # a 3.6 x 2.2 mm die with 49,000 cells and eight srams takes the decks and the gate-level runs past their default time
 patience = 3
 

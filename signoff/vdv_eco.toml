@@ -1,12 +1,12 @@
 # the 87.5 MHz revision, timing rounds on the base's routed database (make eco-round-N)
 include = ["signoff/vdv.limits.toml", "signoff/vdv_power.toml", "signoff/vdv_common.toml"]
 
-# the round under judgement; -D round=build/fix/repair times the base's own layout at the revision's period
+# the round under judgement; -D round=build/flow times the base's own layout at the revision's period
 [vars]
 round = "build/eco/round-1"
 
 [files]
-synth = "build/fix/flow/synth.v"
+synth = "build/flow/synth.v"
 odb = "$round/final.odb"
 gds = "$round/final.gds"
 
@@ -28,7 +28,7 @@ workload = "test=workload +period_ns=11.428"
 
 # rounds may resize, add or move cells, and every other part of the base stays as it was routed
 [frozen]
-start = "build/fix/repair/final.odb"
+start = "build/flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
@@ -54,11 +54,11 @@ name = "eco_moved_cells"
 build = "openroad -exit -no_splash -no_init tests/faults/eco_moved_cells.tcl"
 command = "make eco-touch-count"
 says = "touched, 4.00% of the base"
-needs = ["build/fix/repair/final.odb", "build/eco/round-1/final.odb"]
+needs = ["build/flow/final.odb", "build/eco/round-1/final.odb"]
 
 [[fault]]
 name = "eco_clock_buffer"
 build = "openroad -exit -no_splash -no_init tests/faults/eco_clock_buffer.tcl"
 command = "make eco-touch-count"
 says = "touch count: 1 clock-tree cells touched"
-needs = ["build/fix/repair/final.odb", "build/eco/round-1/final.odb"]
+needs = ["build/flow/final.odb", "build/eco/round-1/final.odb"]

@@ -1,6 +1,6 @@
 # deliberate test fault: one flip-flop of the final database moved into the notch,
 # which the routed check must reject
-read_db build/fix/repair/final.odb
+read_db build/flow/final.odb
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match *dfxtp* [[$inst getMaster] getName]]} {
@@ -9,4 +9,4 @@ foreach inst [$block getInsts] {
     break
   }
 }
-write_db build/fix/repair/final.odb
+write_db build/flow/final.odb

@@ -1,7 +1,7 @@
 # deliberate test fault: the base's final database with 4% of the counted instances moved one site, none of them on
 # the clock tree, written as the first round's database, so that the touch count must reject the round on its limit
 source flow/scripts/settings.tcl
-read_db build/fix/repair/final.odb
+read_db build/flow/final.odb
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 

@@ -1,6 +1,6 @@
 # deliberate test fault: ten weak buffers in front of one sram's read clock in the final database, about 1.3 ns
 # at ss, which the routed check must find outside the window
-read_db build/fix/repair/final.odb
+read_db build/flow/final.odb
 set block [ord::get_db_block]
 set sram [$block findInst {u_ring.u_ram\[0\].u_line_ram.u_sram}]
 set iterm [$sram findITerm clk1]
@@ -18,4 +18,4 @@ for {set i 0} {$i < 10} {incr i} {
 }
 $iterm disconnect
 $iterm connect $net
-write_db build/fix/repair/final.odb
+write_db build/flow/final.odb

@@ -52,6 +52,15 @@ are in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
+Release 1.1 is the current release. Main holds its function with the page
+fix folded into the sources (rtl/, model/, tb/ and design.json), so the
+base is built from them by the full flow, and work goes on toward release
+1.2, a new layout with a planned clock tree and at least 5% less power for
+both revisions. The figures above stay release 1.1's until release 1.2 is
+declared. On main as of this commit, the lock, design, bench (16 of 16),
+coverage and mutants checks and the placed checks pass in `make ci`
+(runs/ci-history.rst). No layout of main is signed off yet.
+
 Release 1.1 is project commit `11c2313` (tag `v1.1`). Both of its revisions
 are signed off: one `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
 clean clone with an empty build folder and an empty HOME (22 December, 19:09
@@ -169,29 +178,36 @@ the new flip-flop as the one exception.
 
 ## Rebuilding the revisions
 
-`make signoff` builds release 1.0's layout, checks it against release
-1.0's checksums (eco/release-1.0.md5), runs the page fix's rounds (`make
-fix`) and then signs off the fixed base and the 87.5 MHz revision on it,
-side by side. `make signoff-base` and `make signoff-eco` do the same for
-one revision. Such a run records its figures in runs/signoff.csv, and each
-of the two sign-off commands holds a lock file in the build folder while it runs,
-so that one never rewrites the file with the other's rows missing. `make
-signoff SIGNOFF_FLAGS=--release` applies the release bars to both
-revisions, and it compares its figures with runs/signoff.csv and does not
-rewrite it.
+Each release is rebuilt and signed off from its own commit, against that
+commit's limits and testbench. Tags do not travel with the repository, so
+the commits are given here.
 
-Release 1.1 is rebuilt by `git checkout v1.1 && make signoff
-SIGNOFF_FLAGS=--release THREADS=8` (tag `v1.1` is project commit
-`11c2313`), in a clean clone with an empty build folder, which took 3 hours
-9 minutes on the 15-core build machine. Release 1.0 is rebuilt by `git
-checkout v1.0 && make signoff` (tag `v1.0` is project commit `14a4b77`).
-Its release make was `make signoff SIGNOFF_FLAGS=--release THREADS=8`.
+| release | project commit | release make |
+|---|---|---|
+| 1.1 | `11c2313` | `git checkout 11c2313 && make signoff SIGNOFF_FLAGS=--release THREADS=8`, 3 hours 9 minutes on the 15-core build machine from an empty build folder |
+| 1.0 | `14a4b77` | `git checkout 14a4b77 && make signoff SIGNOFF_FLAGS=--release THREADS=8` |
+
+In a clone with no locked copy beside it, as any user of the repository has
+it, the sign-off command's `lock` check is not applicable. A `signoff run
+signoff/vdv.toml --only lock` in such clones of `11c2313` and `14a4b77`
+printed `N/A lock there is no ../shared/lock, so nothing was compared`
+(record [runs/release-1.2-sources.rst](runs/release-1.2-sources.rst)).
+
+On main, `make signoff` builds the base from synthesis to GDS, builds its
+hand-off views and signs it off, and makes the 87.5 MHz revision by timing
+rounds on the base's final database and signs it off, the two sign-off
+runs side by side. `make signoff-base` and `make signoff-eco` do the same
+for one revision. Such a run records its figures in runs/signoff.csv, and
+each of the two sign-off commands holds a lock file in the build folder
+while it runs, so that one never rewrites the file with the other's rows
+missing. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
+both revisions, and it compares its figures with runs/signoff.csv and does
+not rewrite it.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
-It applies the page fix's patch first (`make fix-source`), then starts the
-sign-off command's lock, design, bench, coverage and mutants checks beside
+It starts the sign-off command's lock, design, bench, coverage and mutants checks beside
 synthesis and the flow to detailed placement, which fails on an
 unconstrained endpoint or an unconnected supply. On the placed database,
 `signoff run --early` and the floorplan check run side by side. Past CI runs
@@ -202,8 +218,7 @@ Each flow stage (`make synth`, `place`, `scan`, `cts`, `route`,
 are `make check-floorplan`, `early`, `image`, `power-sources`,
 `x-after-reset`, `scan-shift` and `check-routed`, `make handoff` (GDS, LEF,
 Liberty at three corners, netlists, SPEF and SDC of one revision, read back
-and checked, in build/handoff/), `make fix-source`, `fix-synth`, `fix-edit`,
-`fix-equiv` and `fix`, and `make eco-round-N`, `eco-equiv-N` and
+and checked, in build/handoff/), and `make eco-round-N`, `eco-equiv-N` and
 `eco-touch-count` for the 87.5 MHz revision's rounds in build/eco/.
 
 Do not dry-run the sign-off targets. Their recipes call `$(MAKE)`, so `make
