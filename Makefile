@@ -136,7 +136,7 @@ power-sources: $(BUILD)/5_pdn.odb
 
 $(eval $(call fingerprint,scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,cts,flow/scripts/cts.tcl flow/scripts/weak_drivers.tcl flow/scripts/clock_report.tcl flow/scripts/clock_gates.tcl \
-  flow/scripts/clock_pin_buffer.tcl flow/scripts/port_registers.tcl $(STAGE_COMMON) $(FUNC_SDC)))
+  flow/scripts/clock_pin_buffer.tcl flow/scripts/clock_tree.tcl $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/scripts/weak_drivers.tcl flow/scripts/clock_report.tcl \
   $(STAGE_COMMON) $(FUNC_SDC)))
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
@@ -210,6 +210,49 @@ final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# clock figures at three corners against the clock targets, on the routed database with the kit's extraction
+# (clock-report) and on the clock tree stage with placement estimates (clock-report-cts)
+# each corner and mode is timed in a session of its own, since several loaded corners mix the clock latencies
+.PHONY: clock-report clock-report-cts
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES := func capture shift
+CLOCK_ROUTED ?= $(BUILD)/final
+CLOCK_CTS ?= $(BUILD)/cts.odb
+CLOCK_VIEWS ?= $(VIEWS)
+CLOCK_DIR ?= $(BUILD)/reports/clock
+clock_sessions = $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_MODES:%=$(CLOCK_DIR)/$(1)/$(corner).%))
+clock_rc = $(if $(filter ss_%,$(1)),slow,$(if $(filter tt_%,$(1)),typical,fast))
+clock_run = CLOCK_CORNER=$(basename $*) CLOCK_MODE=$(subst .,,$(suffix $*)) CLOCK_VIEWS=$(CLOCK_VIEWS) CLOCK_OUTPUT=$@ \
+  $(OPENROAD) scripts/clock_figures.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+clock_table = for corner in $(CLOCK_CORNERS); do cat $(CLOCK_MODES:%=$(CLOCK_DIR)/$(1)/$$corner.%) > $(CLOCK_DIR)/$(1)/$$corner.txt || exit 1; done; \
+  python3 scripts/clock_figures.py --stage $(1) $(CLOCK_DIR)/$(1) > $(CLOCK_DIR)/$(1).txt; status=$$?; cat $(CLOCK_DIR)/$(1).txt; exit $$status
+
+$(CLOCK_DIR)/routed/%: FORCE
+	@mkdir -p $(@D)
+	CLOCK_DATABASE=$(CLOCK_ROUTED).odb CLOCK_SPEF=$(CLOCK_ROUTED)_$(call clock_rc,$*).spef $(clock_run)
+
+$(CLOCK_DIR)/cts/%: FORCE
+	@mkdir -p $(@D)
+	CLOCK_DATABASE=$(CLOCK_CTS) CLOCK_ESTIMATE=placement $(clock_run)
+
+clock-report: $(call clock_sessions,routed)
+	@$(call clock_table,routed)
+
+clock-report-cts: $(call clock_sessions,cts)
+	@$(call clock_table,cts)
+
+# power budget of a sign-off run, from its power and activity folders (specification, section Power)
+POWER_BUDGET_SIGNOFF ?= build/signoff/vdv
+POWER_BUDGET_NAME ?= $(notdir $(POWER_BUDGET_SIGNOFF))
+.PHONY: power-budget
+power-budget:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	POWER_BUDGET_SIGNOFF=$(POWER_BUDGET_SIGNOFF) POWER_BUDGET_OUTPUT=$(BUILD)/reports/power_budget_$(POWER_BUDGET_NAME).tsv \
+	  $(OPENROAD) scripts/power_budget.tcl > $(BUILD)/logs/power_budget_$(POWER_BUDGET_NAME).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/power_budget_$(POWER_BUDGET_NAME).log; exit 1; }
+	python3 scripts/power_budget.py $(POWER_BUDGET_SIGNOFF) $(BUILD)/reports/power_budget_$(POWER_BUDGET_NAME).tsv \
+	  | tee $(BUILD)/reports/power_budget_$(POWER_BUDGET_NAME).txt
 
 # own netlist simulations
 .PHONY: x-after-reset scan-shift check-routed

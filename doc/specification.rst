@@ -155,7 +155,11 @@ Line ring
 Each slot holds one reference line in one SRAM, 512 words of eight 4-bit
 pixels. The renderer writes port 0 of the slot being filled, and the tracker
 reads port 1 of ready slots only, so no SRAM is ever written and read at the
-same time.
+same time. Each port's clock runs only in the cycles that access it (a clock
+gate enabled by the port's write or read select), because the SRAM's timing
+view charges the same energy for every clock edge whether the port is
+selected or not (see Power). ``dout1`` then holds the last word read until the
+next read.
 
 Slot states and tags
 ~~~~~~~~~~~~~~~~~~~~
@@ -749,6 +753,874 @@ met5 strap on the block boundary (the notch edge included for the lower
 straps), never at every strap crossing. The drop estimated at planning is about
 12 mV. The ECO revision checks the drop again at its own activity.
 
+Power
+-----
+
+Sign-off power is the power of the final netlist at the typical corner
+(``tt_025C_1v80``), with its extracted parasitics and the activity of the
+testbench's workload run at the signed-off period. Release 1.1 (project commit
+``11c2313``, release make) gives 147.03 mW for the base at 84 MHz and
+151.07 mW for the 87.5 MHz revision. The sign-off command adds the
+specification's 6 mW for each SRAM, 48 mW in all, to the power of the cells,
+and no change to the design moves that share. A cut of 5% (7.35 mW at 84 MHz
+and 7.55 mW at 87.5 MHz) must therefore come out of the other 99.03 mW and
+103.07 mW.
+
+Every figure in this section comes from the sign-off power runs of the release
+1.1 make, the base's (``vdv``) unless the 87.5 MHz revision (``vdv_eco``) is
+named. ``scripts/power_budget.tcl`` reads the same Liberty files, database, tt
+parasitics and activity annotation as the sign-off's power run and writes out
+the clock nets with their capacitance and activity, the SRAM and clock gate
+pins and the connections of every net. ``scripts/power_budget.py`` joins that
+output with the run's power of each instance and prints the tables below. It
+rebuilds every group of the sign-off report from the instances and stops with
+an error when a group differs by more than 0.01 mW, when an input file or a
+figure is missing, or when a line cannot be read.
+
+Workload
+~~~~~~~~
+
+The workload run lasts 1,423,111 ns, or 119,548 core cycles at 84 MHz
+(1,366,331 ns and 119,559 cycles at 87.5 MHz). It holds one page of 48 camera
+lines of 2,048 beats at the minimum gap, which take 48 x 2,134 = 102,432
+cycles, and it starts with the reference rate measurement, in which the camera
+is idle. Figures per camera line below are totals over the run divided by 48,
+that is 2,490.6 core cycles per line.
+
+Power by group
+~~~~~~~~~~~~~~
+
+The sign-off command reports the power split two ways, by kind (internal,
+switching and leakage, with the fixed SRAM share beside them) and by class of
+cell (clock, sequential, combinational, macro and pad). Both splits cover the
+same total, so the table gives each class by kind.
+
+The clock class holds every cell with a clock on its output, which is every
+buffer, inverter and gate of the clock trees and the trees' dummy loads.
+Switching power is charged to the cell that drives a net, so the clock class
+also carries the switching of every clock net, the register and SRAM clock
+pins included. The sequential class holds the 12,990 flip-flops, and their
+internal power includes that of their own clock pins. The macro class holds
+the eight SRAMs with the fixed 48 mW. The block has no pads.
+
+.. list-table:: Power by group in mW (release 1.1 make, power runs of ``vdv`` and ``vdv_eco``)
+   :header-rows: 1
+
+   * - class
+     - internal
+     - switching
+     - leakage
+     - fixed SRAM share
+     - total, 84 MHz
+     - total, 87.5 MHz
+   * - clock
+     - 13.233
+     - 11.736
+     - 0.000
+     - 0
+     - 24.968
+     - 25.960
+   * - sequential
+     - 19.248
+     - 1.711
+     - 0.000
+     - 0
+     - 20.959
+     - 21.803
+   * - combinational
+     - 5.194
+     - 10.637
+     - 0.000
+     - 0
+     - 15.831
+     - 16.489
+   * - macro
+     - 37.119
+     - 0.014
+     - 0.142
+     - 48.000
+     - 85.275
+     - 86.822
+   * - pad
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 74.794
+     - 24.098
+     - 0.142
+     - 48.000
+     - 147.033
+     - 151.073
+
+The classes and the kinds both add up to ``power_mw`` at each clock. At
+87.5 MHz the kinds are 77.850 mW internal, 25.081 mW switching and 0.142 mW
+leakage. Nearly all the leakage is the SRAMs', because the kit's tt Liberty
+gives the standard cells picowatts each.
+
+Power by unit
+~~~~~~~~~~~~~
+
+Flat synthesis keeps hierarchical names only on the registers, the clock gates,
+the SRAMs and a few tie cells. Every other gate, and every buffer that the flow
+added, is given the unit to which most of the cells that it drives belong, with
+a hierarchical name on its output net as one more vote, worked back from the
+named registers. Gates left over take the unit of most of their neighbours on
+nets of up to 32 pins. This is the rule by which the layout picture colours the
+cells, so the borders between units are approximate. The clock class is a line
+of its own, the SRAMs are split from the rest of the line ring, and the three
+reset synchronizers (``u_core_reset``, ``u_core_peer``, ``u_fabric_peer``) form
+the resets line.
+
+.. list-table:: Power by unit in mW (release 1.1 make, power runs of ``vdv`` and ``vdv_eco``)
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - internal
+     - switching
+     - total, 84 MHz
+     - total, 87.5 MHz
+   * - SRAMs, fixed share of the limits
+     - 
+     - 48.000
+     - 0
+     - 48.000
+     - 48.000
+   * - SRAMs (``u_ring``), by their Liberty view
+     - 8
+     - 37.119
+     - 0.014
+     - 37.275
+     - 38.822
+   * - clock trees
+     - 3,589
+     - 13.233
+     - 11.736
+     - 24.968
+     - 25.960
+   * - tracker (``u_track``)
+     - 26,266
+     - 13.672
+     - 7.040
+     - 20.712
+     - 21.572
+   * - line ring (``u_ring``) without the SRAMs
+     - 6,770
+     - 3.504
+     - 3.043
+     - 6.548
+     - 6.820
+   * - fetcher (``u_fetch``)
+     - 12,223
+     - 3.682
+     - 1.602
+     - 5.284
+     - 5.504
+   * - renderer (``u_render``)
+     - 1,484
+     - 1.385
+     - 0.465
+     - 1.850
+     - 1.927
+   * - compare (``u_compare``)
+     - 6,404
+     - 0.852
+     - 0.140
+     - 0.993
+     - 1.034
+   * - registers (``u_regs``)
+     - 1,727
+     - 0.670
+     - 0.006
+     - 0.676
+     - 0.677
+   * - camera input (``u_cam_in``)
+     - 400
+     - 0.417
+     - 0.043
+     - 0.460
+     - 0.479
+   * - crossings (``u_cdc``)
+     - 2,015
+     - 0.238
+     - 0.009
+     - 0.247
+     - 0.257
+   * - resets
+     - 11
+     - 0.021
+     - 0.000
+     - 0.021
+     - 0.021
+   * - fill, taps and antenna diodes
+     - 426,589
+     - 0
+     - 0
+     - 0
+     - 0
+   * - no unit found
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 487,492
+     - 122.794
+     - 24.098
+     - 147.033
+     - 151.073
+
+Leakage is left out of the table. It is 0.142 mW in the SRAMs and below
+0.001 mW in every other line.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` is traced from port ``clk`` and ``fabric_clk`` from port ``hclk``,
+through every buffer and inverter and through the clock pin of every gate. The
+traced cells give exactly the sign-off's clock class (24.968 mW), and their
+power splits into three parts. The buffers part is the internal power of the
+cells. The wire part is the switching of the wire capacitance of the clock
+nets, and the pins part is the switching of the pin capacitance on them. Leaf
+nets are those that reach a register, an SRAM or a gate.
+
+.. list-table:: Clock tree power in mW at 84 MHz (release 1.1 make, power run of ``vdv``)
+   :header-rows: 1
+
+   * - part
+     - item
+     - ``core_clk``
+     - ``fabric_clk``
+     - total
+   * - buffers
+     - tree buffers
+     - 9.140
+     - 0.422
+     - 9.561
+   * - buffers
+     - dummy loads
+     - 2.349
+     - 0.154
+     - 2.503
+   * - buffers
+     - port delay buffers (``port_delay_*``)
+     - 0.360
+     - 0.162
+     - 0.522
+   * - buffers
+     - split and delay buffers
+     - 0.277
+     - 0
+     - 0.277
+   * - buffers
+     - clock gates
+     - 0.270
+     - 0.005
+     - 0.275
+   * - buffers
+     - clock pin buffers
+     - 0.085
+     - 0.009
+     - 0.094
+   * - wire
+     - leaf nets
+     - 2.955
+     - 0.141
+     - 3.096
+   * - wire
+     - upper nets
+     - 2.907
+     - 0.098
+     - 3.005
+   * - pins
+     - register clock pins
+     - 2.617
+     - 0.136
+     - 2.753
+   * - pins
+     - clock gate clock pins
+     - 0.116
+     - 0.002
+     - 0.118
+   * - pins
+     - SRAM clock pins
+     - 0.030
+     - 0
+     - 0.030
+   * - pins
+     - tree cell inputs
+     - 1.482
+     - 0.088
+     - 1.570
+   * - pins
+     - dummy load inputs
+     - 1.087
+     - 0.055
+     - 1.142
+   * - pins
+     - antenna diodes
+     - 0.022
+     - 0.000
+     - 0.022
+   * - total
+     - 
+     - 23.697
+     - 1.271
+     - 24.968
+
+Buffers take 13.233 mW, wire 6.101 mW and pins 5.635 mW, of which 2.901 mW
+are the register, gate and SRAM clock pins that any tree must drive. Every
+buffer of the tree proper is a ``clkbuf_16``, although the builder was also
+offered ``clkbuf_4`` and ``clkbuf_8``, and these 1,854 buffers take 9.561 mW.
+The 1,398 dummy loads (cells on a clock net whose outputs drive nothing, named
+``clkload`` by the tree builder) take 2.503 mW inside and 1.142 mW in their
+input pins, 3.645 mW in all. At 87.5 MHz the clock class is 25.960 mW, as
+its ``core_clk`` parts grow with the clock (23.697 mW to 24.684 mW) and its
+``fabric_clk`` parts stay near 1.27 mW.
+
+.. list-table:: Clock tree cells (release 1.1 make, power run of ``vdv``)
+   :header-rows: 1
+
+   * - role
+     - cell
+     - ``core_clk``
+     - ``fabric_clk``
+     - internal mW
+   * - tree buffers
+     - ``clkbuf_16``
+     - 1,739
+     - 115
+     - 9.561
+   * - split and delay buffers
+     - ``clkbuf_16``
+     - 13
+     - 0
+     - 0.201
+   * - split and delay buffers
+     - ``clkbuf_2``
+     - 34
+     - 0
+     - 0.076
+   * - clock pin buffers
+     - ``clkbuf_16``
+     - 1
+     - 1
+     - 0.024
+   * - clock pin buffers
+     - ``clkbuf_8``
+     - 20
+     - 1
+     - 0.070
+   * - port delay buffers
+     - ``clkbuf_16``
+     - 1
+     - 0
+     - 0.000
+   * - port delay buffers
+     - ``clkbuf_8``
+     - 18
+     - 33
+     - 0.253
+   * - port delay buffers
+     - ``clkbuf_4``
+     - 17
+     - 5
+     - 0.062
+   * - port delay buffers
+     - ``clkbuf_2``
+     - 95
+     - 0
+     - 0.207
+   * - clock gates
+     - ``sdlclkp_4``
+     - 95
+     - 3
+     - 0.275
+   * - dummy loads
+     - ``bufinv_16``
+     - 173
+     - 14
+     - 1.187
+   * - dummy loads
+     - ``bufinv_8``
+     - 40
+     - 6
+     - 0.476
+   * - dummy loads
+     - ``clkbuf_16``
+     - 17
+     - 0
+     - 0.101
+   * - dummy loads
+     - ``clkbuf_8``
+     - 8
+     - 3
+     - 0.068
+   * - dummy loads
+     - ``clkbuf_4``
+     - 220
+     - 7
+     - 0.220
+   * - dummy loads
+     - ``clkinv_16``
+     - 17
+     - 4
+     - 0.055
+   * - dummy loads
+     - ``clkinv_8``
+     - 19
+     - 3
+     - 0.039
+   * - dummy loads
+     - ``clkinv_4``
+     - 98
+     - 6
+     - 0.041
+   * - dummy loads
+     - ``clkinv_2``
+     - 20
+     - 3
+     - 0.015
+   * - dummy loads
+     - ``clkinv_1``
+     - 216
+     - 8
+     - 0.017
+   * - dummy loads
+     - ``clkinvlp_4``
+     - 130
+     - 5
+     - 0.042
+   * - dummy loads
+     - ``clkinvlp_2``
+     - 231
+     - 12
+     - 0.036
+   * - dummy loads
+     - ``inv_16``
+     - 17
+     - 2
+     - 0.066
+   * - dummy loads
+     - ``inv_12``
+     - 1
+     - 2
+     - 0.004
+   * - dummy loads
+     - ``inv_8``
+     - 19
+     - 4
+     - 0.042
+   * - dummy loads
+     - ``inv_6``
+     - 72
+     - 12
+     - 0.091
+   * - dummy loads
+     - ``inv_4``
+     - 1
+     - 1
+     - 0.001
+   * - dummy loads
+     - ``inv_2``
+     - 6
+     - 0
+     - 0.003
+   * - dummy loads
+     - ``inv_1``
+     - 0
+     - 1
+     - 0.000
+   * - total
+     - 
+     - 3,338
+     - 251
+     - 13.233
+
+Clock gating
+~~~~~~~~~~~~
+
+Of the 12,990 register clock pins, 9,953 (76.6%) are behind one of the 98
+``sky130_fd_sc_hd__sdlclkp_4`` gates of ``vdv_clock_gate``. The enable of a
+gate is the fraction of cycles of its clock in which its gated clock toggles
+on the workload, taken from the annotation of its ``GCLK`` against its
+``CLK``. For a group of gates the table gives the mean, or the range where
+its gates differ by more than 0.01.
+
+.. list-table:: Register clock pins behind clock gates at 84 MHz (release 1.1 make, power run of ``vdv``)
+   :header-rows: 1
+
+   * - gate group
+     - gates
+     - registers
+     - share of registers
+     - enable
+     - register internal mW
+   * - ``u_fetch.u_fifo.g_entry[*]`` (run FIFO entries)
+     - 48
+     - 2,736
+     - 21.1%
+     - 0.0064
+     - 0.164
+   * - ``u_compare.u_tiles.g_ring[*]`` (tile counters)
+     - 8
+     - 2,816
+     - 21.7%
+     - 0.0067
+     - 0.068
+   * - ``u_compare.u_fifo.g_entry[*]`` (record FIFO entries)
+     - 16
+     - 512
+     - 3.9%
+     - 0.0000
+     - 0.001
+   * - ``u_compare.u_fifo.u_output_gate``
+     - 1
+     - 32
+     - 0.2%
+     - 0.0000
+     - 0.000
+   * - ``u_track.u_rows[*].u_row.u_row_gate``
+     - 5
+     - 1,455
+     - 11.2%
+     - 0.7549
+     - 4.498
+   * - ``u_track.u_stream[*].u_window.u_window_gate``
+     - 5
+     - 410
+     - 3.2%
+     - 0.757 to 0.826
+     - 1.481
+   * - ``u_track.u_stream[*].u_window.u_word_gate``
+     - 5
+     - 330
+     - 2.5%
+     - 0.191 to 0.208
+     - 0.296
+   * - ``u_track.u_delay_gate``
+     - 1
+     - 256
+     - 2.0%
+     - 0.8283
+     - 0.916
+   * - ``u_ring.u_select_gate``
+     - 1
+     - 160
+     - 1.2%
+     - 0.2060
+     - 0.155
+   * - ``u_ring.u_write[*].u_bus.u_bus_gate``
+     - 2
+     - 82
+     - 0.6%
+     - 0.1028
+     - 0.046
+   * - ``u_cdc`` configuration held, staging and shadow
+     - 3
+     - 672
+     - 5.2%
+     - 0.0000
+     - 0.000
+   * - ``u_cdc`` status held, staging and shadow
+     - 3
+     - 492
+     - 3.8%
+     - 0.046 to 0.078
+     - 0.080
+   * - no gate, ``core_clk``
+     - 
+     - 2,719
+     - 20.9%
+     - 1
+     - 10.810
+   * - no gate, ``fabric_clk``
+     - 
+     - 318
+     - 2.4%
+     - 1
+     - 0.731
+
+The wide banks that the workload leaves idle (the run FIFO and record FIFO
+entries, the tile counters and the configuration copies) see their clock on
+under 1% of cycles, and the tracker's rows, windows and delay line on 75% to
+83%. The 3,037 free-running registers take 11.541 mW, which is 60% of the
+flip-flops' internal power.
+
+Flip-flops
+~~~~~~~~~~
+
+The sequential class is the internal power of the flip-flops, which includes
+their clock pins, and the switching of the nets that they drive (1.711 mW).
+
+.. list-table:: Flip-flop internal power at 84 MHz (release 1.1 make, power run of ``vdv``)
+   :header-rows: 1
+
+   * - cell
+     - free-running
+     - mW
+     - behind a gate
+     - mW
+   * - ``sdfxtp_1``
+     - 272
+     - 0.937
+     - 8,729
+     - 5.247
+   * - ``sdfxtp_2``
+     - 16
+     - 0.054
+     - 347
+     - 0.898
+   * - ``sdfxtp_4``
+     - 259
+     - 0.975
+     - 119
+     - 0.181
+   * - ``sdfrbp_1``
+     - 1,538
+     - 5.794
+     - 291
+     - 0.051
+   * - ``sdfrbp_2``
+     - 462
+     - 1.781
+     - 38
+     - 0.009
+   * - ``sdfstp_1``
+     - 78
+     - 0.190
+     - 59
+     - 0.000
+   * - ``sdfstp_2``
+     - 11
+     - 0.023
+     - 9
+     - 0.000
+   * - ``sdfstp_4``
+     - 1
+     - 0.003
+     - 1
+     - 0.000
+   * - ``sedfxbp_1``
+     - 288
+     - 1.272
+     - 237
+     - 0.841
+   * - ``sedfxbp_2``
+     - 112
+     - 0.512
+     - 123
+     - 0.479
+   * - total
+     - 3,037
+     - 11.541
+     - 9,953
+     - 7.706
+
+A free-running flip-flop takes 2.1 to 4.6 uW at 84 MHz whatever its data do.
+Behind a gate the same cells take 0 to 3.9 uW on average, following the gate's
+enable.
+
+SRAMs
+~~~~~
+
+The SRAM view that the sign-off reads is the kit's typical Liberty of
+``sky130_sram_2kbyte_1rw1r_32x512_8``. It gives ``clk0`` four internal power
+groups, one for each state of ``csb0`` and ``web0``, and ``clk1`` two, one for
+each state of ``csb1``. Every group charges 13.8084 pJ on the rising edge and
+the same on the falling edge, so a clock cycle costs 27.62 pJ on each port
+whether or not the port is selected. The SRAM clock pins are not gated, so each
+port takes 2.320 mW at 84 MHz (2.417 mW at 87.5 MHz) and the eight SRAMs
+37.119 mW (38.665 mW). These figures rest on the typical-only SRAM model and
+are estimates.
+
+The function needs, for each camera line, one reference line of 512 words
+written through port 0 (see `Line ring`_) and 512 words read through port 1
+for each of the five streams (see `Streams and reads`_). Over eight SRAMs that
+is 64 writes and 320 reads per SRAM and line. The workload's chip selects give
+exactly 64.0 writes, and 288.6 to 310.0 reads, because reference lines above
+the page top or below its last line use no slot and are not read.
+
+.. list-table:: SRAM clock cycles against accesses, per camera line on the workload at 84 MHz (release 1.1 make, power run of ``vdv``)
+   :header-rows: 1
+
+   * - SRAM
+     - clock cycles, each port
+     - writes (port 0)
+     - energy of port 0 cycles without access
+     - reads (port 1)
+     - energy of port 1 cycles without access
+   * - ``u_ram[0]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 288.6
+     - 60.81 nJ
+   * - ``u_ram[1]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 299.3
+     - 60.52 nJ
+   * - ``u_ram[2]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 299.3
+     - 60.52 nJ
+   * - ``u_ram[3]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 310.0
+     - 60.22 nJ
+   * - ``u_ram[4]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 310.0
+     - 60.22 nJ
+   * - ``u_ram[5]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 299.3
+     - 60.52 nJ
+   * - ``u_ram[6]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 299.3
+     - 60.52 nJ
+   * - ``u_ram[7]``
+     - 2,490.6
+     - 64.0
+     - 67.01 nJ
+     - 288.6
+     - 60.81 nJ
+
+The clock cycles that access nothing hold 1,020.25 nJ per camera line, which
+is 92.7% of the SRAMs' clock energy, 34.412 mW at 84 MHz and 35.846 mW at
+87.5 MHz.
+
+Levers
+~~~~~~
+
+Each lever below works on one line of the budget, and no two share a line. A
+new clock gate is charged 7.14 uW at 84 MHz (7.43 uW at 87.5 MHz), which is
+the largest internal power of any of today's 98 gates plus the switching of
+its clock pin. The internal energy per edge of the tree buffers is the mean of
+the rise and fall tables of the tt Liberty at 0.197 ns of input slew and
+43.9 fF of load, the medians of today's tree buffer inputs and leaf nets. It
+is 23.11 fJ for ``clkbuf_4``, 44.27 fJ for ``clkbuf_8`` and 86.45 fJ for
+``clkbuf_16``, whose tree buffers take a median of 87.0 fJ per output edge in
+the sign-off run. The input pins are 2.228, 4.157 and 7.894 fF.
+
+.. list-table:: Levers, expected saving in mW (release 1.1 make, power runs of ``vdv`` and ``vdv_eco``)
+   :header-rows: 1
+
+   * - lever
+     - budget line
+     - arithmetic at 84 MHz
+     - 84 MHz
+     - 87.5 MHz
+   * - (a) planned clock tree, with fewer and smaller buffers and no dummy
+       loads
+     - tree buffers, dummy loads and their input pins
+     - Today 3,299 cells (1,854 tree buffers, 47 split and delay buffers and
+       1,398 dummy loads) take 12.342 mW inside and 2.594 mW in their input
+       pins. 600 leaf ``clkbuf_8`` and 60 upper ``clkbuf_16``, all toggling
+       on every core cycle, take (600 x 44.27 + 60 x 86.45) fJ x 168 million
+       edges per second = 5.335 mW, and 0.808 mW in their input pins. The
+       saving is 12.342 + 2.594 - 5.335 - 0.808.
+     - 8.794
+     - 9.133
+   * - (b) a clock gate on each SRAM clock pin, enabled by that port's chip
+       select
+     - SRAM clock cycles without access (estimate, typical-only SRAM view)
+     - 37.119 mW x 92.7% = 34.412 mW, less 16 gates at 7.14 uW.
+     - 34.298
+     - 35.727
+   * - (c) clock gates on the free-running register groups that the
+       workload leaves idle
+     - free-running flip-flops and their clock pins (estimate)
+     - 40 groups of 16 or more registers whose outputs change in under 1% of
+       cycles hold 1,406 registers, which take 5.853 mW inside and in their
+       clock pins, less 40 gates at 7.14 uW.
+     - 5.567
+     - 5.771
+   * - (d) a clock gate on the capture registers of each SRAM, enabled one
+       cycle after a read
+     - SRAM capture registers (estimate)
+     - The 256 capture registers (``u_ring.u_ram[*].u_line_ram.rdata``) take
+       1.094 mW inside and in their clock pins, of which 88.0% falls in
+       cycles without a read (0.962 mW), less 8 gates at 7.14 uW.
+     - 0.905
+     - 0.943
+   * - all four
+     - 
+     - 
+     - 49.564
+     - 51.574
+   * - (a), (c) and (d)
+     - 
+     - 
+     - 15.266
+     - 15.847
+   * - target, 5% of the release 1.1 power
+     - 
+     - 
+     - 7.352
+     - 7.554
+
+Lever (a) alone covers the target at both clocks, and (a), (c) and (d)
+together cover it twice without resting on the SRAM model. Its example counts
+the 600 leaf and 60 upper buffers at every core edge, gated branches and the
+fabric clock included, so it claims less than a planned tree with the same
+counts would save. It keeps today's port delay buffers, clock pin buffers,
+gates and wire. The upper nets' 3.005 mW of wire would shrink with a shorter
+trunk, and no part of it is counted.
+
+Lever (b) is the largest, and it lowers the sign-off figure by the amount
+shown, because the sign-off charges the SRAMs by this view. The view's flat
+energy per edge is a typical-only model, so the saving in silicon is not
+known. Each gate's enable is the inverse of the port's chip select, which is
+already timed to the same rising edge. With its clock stopped between
+accesses, ``dout1`` changes only after a read, and the capture register still
+samples it on the edge after the read. The kit's Verilog model of the macro sets ``dout1`` unknown after every rising
+``clk1`` edge and loads it at the falling edge of a selected cycle only, so
+with the clock stopped between reads ``dout1`` holds the last word read. The
+testbench's twelve runs (sixteen cases) pass on the gated RTL.
+
+Lever (c) takes these groups as idle from the activity of their outputs on
+the workload. Its saving assumes that each group has a load enable in the RTL
+that is as rare as the changes of its data, which has not been checked. The
+groups lie in the fetcher (pointers, bases, line counts), the tracker (argmin
+sums, targets, line numbers), the ring (slot tags and states), the compare and
+camera counters and the registers' configuration copy (``u_regs.cfg``). The
+script's output lists them by name.
+
+Release 1.2 takes levers (a) and (b), the planned tree of section Clock tree
+and the gates on the SRAM ports of section Line ring. Together they are
+expected to save about 43 mW at 84 MHz, nearly six times the target, so
+levers (c) and (d) are left out and the register banks keep their clocks.
+
+What was not measured
+~~~~~~~~~~~~~~~~~~~~~
+
+No layout with any lever was built, so every saving above is an estimate from
+the release 1.1 power runs and the tt Liberty. The wire of a planned tree and
+of the branches under new gates was not estimated and no saving counts wire.
+The enables of the register groups in lever (c) were not read from the RTL.
+The per-line figures are averages over the workload run, start included, and
+not those of a steady line. Only the tt corner and the locked workload were
+read, as sign-off reads them.
+
 Test
 ----
 
@@ -757,8 +1629,8 @@ flip-flop, stitched during placement into 8 chains. No chain crosses a clock
 domain, and no chain ends on the first stage of a synchronizer. Clock gates are
 explicit ``vdv_clock_gate`` instances on the wide register banks
 (accumulators, reference windows, tile counters, FIFO entries, held, staging
-and shadow registers), with the test enable on ``scan_en`` so that every gated
-bank shifts. The scan ports stand in the RTL with ``scan_out`` tied low until
+and shadow registers) and on each SRAM port, with the test enable on
+``scan_en`` so that every gated bank shifts. The scan ports stand in the RTL with ``scan_out`` tied low until
 the chains are stitched. Sign-off lists them as inserted, with ``scan_en`` and
 ``test_mode`` held at 0, so equivalence compares the functional mode. A
 scan-shift simulation flushes a pattern through every chain of the final

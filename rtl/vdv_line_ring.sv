@@ -87,6 +87,7 @@ module vdv_line_ring
   for (genvar i = 0; i < SLOTS; i++) begin : u_ram
     vdv_line_ram u_line_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .we(ram_we[i / GROUP_SLOTS][i % GROUP_SLOTS]),
       .waddr(ram_waddr[i / GROUP_SLOTS]),
       .wdata(ram_wdata[i / GROUP_SLOTS]),

@@ -6,6 +6,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# release 1.2: 5% under release 1.1's 147.03 mW on the locked workload (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 139.7
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/vdv_func.sdc"]

@@ -35,6 +35,11 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 figure = "period_ns"
 max = 11.428
 
+# release 1.2: 5% under release 1.1's 151.07 mW on the locked workload at this period (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 143.5
+
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

@@ -2,51 +2,40 @@ set stage_input scanned
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] weak_drivers.tcl]
 read_sdc flow/constraints/vdv_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
-# one tree for each clock, sram clock pins included
+# planned trees (specification, section Clock tree): leaves, branches and gate drivers by the project's builder,
+# the top by the tree builder from each clock pin over the gates and free branches, then delay buffers in front of
+# the early groups
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_clock_gates
 detailed_placement
-# the sram clock pins and the clock-gate inputs form the builder's macro tree. Left to itself it makes 28 clusters up
-# to 1,366 um across and stops after one level, so each level-one net reached 14 buffers over half the die. Pairs
-# within 100 um give about 65 sinks and three levels
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 100
-
-# the builder's latency balancing chains delay buffers onto whole branches without narrowing the spread of
-# arrivals here, and they cost a quarter more hold buffers, so each chain is bypassed and removed
 set block [ord::get_db_block]
-set delay_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  incr delay_buffers
-}
-puts "tree delay buffers removed: $delay_buffers"
+build_clock_tree [[$block findBTerm clk] getNet] core $core_clock_levels
+build_clock_tree [[$block findBTerm hclk] getNet] fabric $fabric_clock_levels
+clock_tree_synthesis -clk_nets {clk hclk} -root_buf $cts_root_buffer -buf_list $cts_top_buffers -dont_use_dummy_load \
+  -distance_between_buffers $cts_top_buffer_distance
 
 source [file join [file dirname [info script]] clock_pin_buffer.tcl]
 detailed_placement
+set ::clock_tree_built 1
+read_sdc flow/constraints/vdv_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+  pad_early_groups core_clk $clock_pad_allowance $clock_pad_step $clock_pad_buffer
+  pad_early_groups fabric_clk $clock_pad_allowance $clock_pad_step $clock_pad_buffer
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_skew
 
 set sram_clocks 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin {clk0 clk1} {
       set net [[$inst findITerm $pin] getNet]
@@ -66,11 +55,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 replace_weak_drivers
 estimate_parasitics -placement
 report_slack "after the tree"
-report_port_registers
-advance_port_registers core_clk
-advance_port_registers fabric_clk
-balance_port_registers core_clk $port_balance_rounds
-balance_port_registers fabric_clk $port_balance_rounds
 report_port_registers
 
 # setup first, then hold at both corners

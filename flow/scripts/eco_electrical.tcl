@@ -97,7 +97,7 @@ proc undo_delay_buffer {inst} {
 
 set radius [ord::microns_to_dbu $clock_group_radius]
 set taken_out 0
-set delay_master [lindex $port_delay_buffers 0]
+set delay_master $clock_delay_buffer
 set delay_buffers 0
 dict for {net_name net} $slow_clock_nets {
   set driver [$net getFirstOutput]

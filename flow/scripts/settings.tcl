@@ -55,16 +55,22 @@ set scan_band_height 21.76
 set scan_sync_first_stage {\.stage1\W}
 set scan_port_buffer sky130_fd_sc_hd__buf_2
 
-# clock tree and timing repair
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# a late port register moves up to its leaf buffer's input net, and takes a buffer of its own there when that
-# net's driver is further away than this, since the trunk's far end broke the clock pin slew limit
-set port_advance_reach 150
-# delay buffers for early port registers and sram clock pins, each up to a count of loads
-# a clkbuf_4 with 12 registers gave 160 ps at tt against the 150 ps clock pin limit, so the counts leave a margin
-set port_delay_buffers {sky130_fd_sc_hd__clkbuf_2 3 sky130_fd_sc_hd__clkbuf_4 7 sky130_fd_sc_hd__clkbuf_8 14 sky130_fd_sc_hd__clkbuf_16 {}}
-set port_balance_rounds 8
+# clock trees (specification, section Clock tree)
+# each level is {most loads, largest half-perimeter of a group in um, cell}. A leaf of 14 registers within 220 um
+# keeps the register clock pins near 90 ps at tt before routing
+set clock_cell sky130_fd_sc_hd__clkbuf_16
+set core_clock_levels [dict create leaf [list 14 220 $clock_cell] branch [list 5 350 $clock_cell] gate_fanout 5 \
+  spread [list 4 500 $clock_cell] drive $clock_cell]
+set fabric_clock_levels $core_clock_levels
+set cts_root_buffer $clock_cell
+set cts_top_buffers [list $clock_cell]
+set cts_top_buffer_distance 800
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_pad_step 0.28
+set clock_pad_allowance 0.15
+set clock_pad_rounds 2
+# delay cell of the routed eco rounds' clock repair
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set repair_slew_margin 50
 set repair_cap_margin 20
 set setup_repair_margin 0.10
