@@ -10,7 +10,8 @@ the testbench run or flow run that covers it. Rows R25 to R28, and the new
 form of R24, come from a second review of the plan, which worked cases
 through the page sequencing, the crossings and the record port after the
 first layout pass. Row R29 comes from a failing testbench case on release
-1.0. Testbench runs are named by their plusargs (``+test=``
+1.0. Rows P1 to P4 come from the review of the power recovery plan for
+release 1.2, and rows B1 and C1 from its power budget and clock-tree plan. Testbench runs are named by their plusargs (``+test=``
 and, where given, ``+latency=`` and ``+then=``), and flow runs by their
 records in runs/.
 
@@ -386,6 +387,77 @@ records in runs/.
        the pass, and a read of the passed page held until its number is in
        progress again, with the next page's base taken at once. All passed
        in both sign-off runs of release 1.1's release make (``11c2313``)
+   * - P1
+     - A power goal and a new testbench in the locked files would make
+       releases 1.0 and 1.1 fail ``lock`` when rebuilt beside them, and the
+       README's rebuild commands would stop being true.
+     - high
+     - The locked files gain only release 1.1's testbench, and the power
+       goals stand in the project's own configurations. Each release is
+       rebuilt from its own commit, where ``lock`` is not applicable
+       without a locked copy beside the clone, and the README gives the
+       commits.
+     - ``signoff run signoff/vdv.toml --only lock`` in plain clones of
+       ``11c2313`` and ``14a4b77``: ``lock`` not applicable (record
+       runs/release-1.2-sources.rst)
+   * - P2
+     - A goal on power times period at 1,660 pJ counts the 48 mW that the
+       limits add for the eight SRAMs, which no change moves, so the base
+       would need a cut of 7.7% of the power that the design controls, set
+       before any budget.
+     - high
+     - Goals per revision on the sign-off's ``power_mw`` on the locked
+       workload, 5% under release 1.1: at most 139.7 mW for the base and
+       143.5 mW for the 87.5 MHz revision (``signoff/vdv.toml``,
+       ``signoff/vdv_eco.toml``). The budget by group and unit comes first
+       (specification, section Power).
+     - The budget: ``make power-budget`` on the power runs of release 1.1's
+       release make. The goals: open until the sign-off runs of a release
+       1.2 layout
+   * - P3
+     - If the power goal is missed, a release 1.2 with an open item would
+       replace release 1.1, in which both revisions meet every requirement.
+     - high
+     - Release 1.2 is declared only when one clean release make gives
+       SIGNOFF PASS for both revisions with their power goals. Until then
+       release 1.1 stays current, and the best release 1.2 layout is
+       recorded with its figures.
+     - The release make of release 1.2, not yet run
+   * - P4
+     - Clock targets judged at the tree stage or at global route pass and
+       then miss on the routed database. Release 1.0 saw routed clock slews
+       up to 2.6 times the estimate, 18 register clock pins over 150 ps at
+       tt and SRAM clock pins outside the window.
+     - high
+     - The clock targets are judged on the routed database extracted with
+       the kit's rules at ss, tt and ff by the project's clock report
+       (``make clock-report``). The tree stage is judged first with
+       estimates corrected by release 1.1's routed-to-estimated ratios
+       (``make clock-report-cts``). The routed eco rounds' scripted clock
+       repair stays, and no buffer is placed by instance name.
+     - ``make clock-report`` on release 1.1's final database, which it
+       fails on five rows, and the fault ``late_sram_clock_driver``, which
+       makes it fail the SRAM window. Release 1.2's routed base: open
+   * - B1
+     - No budget shows where 5% of the power can come from, so the levers
+       could be chosen by guess.
+     - medium
+     - Specification, section Power: power by group, unit and clock-tree
+       part from release 1.1's final database and power run, the SRAM
+       clock edges against the accesses the function needs, and a lever
+       table in which each lever names its budget line.
+     - ``make power-budget`` on the ``vdv`` and ``vdv_eco`` power runs of
+       release 1.1's release make, which rebuilds every group of the
+       sign-off report within 0.01 mW
+   * - C1
+     - The clock tree of release 1.1 reaches the registers 3.42 to 4.91 ns
+       after the ``clk`` edge at ss (mean 4.14 ns, spread 1.48 ns), so the
+       chip's tree must match a latency that falls from 4.1 ns at ss to
+       1.5 ns at ff.
+     - medium
+     - Specification, section Clock tree: a planned tree derived from the
+       floorplan, with its targets and the floor that the floorplan sets.
+     - The clock report on each release 1.2 layout (runs/ records)
 
 Budgets recomputed
 ------------------

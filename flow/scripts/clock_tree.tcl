@@ -196,8 +196,8 @@ proc tree_branch {inst} {
   return $inst
 }
 
-# delay buffers in front of each branch whose latest register is more than allowance (ns) ahead of the clock's
-# latest one, a buffer for each step (ns) of the difference
+# delay buffers in front of each branch whose latest register or sram clock pin is more than allowance (ns) ahead of
+# the clock's latest register, a buffer for each step (ns) of the difference
 proc pad_early_groups {clock allowance step master} {
   set block [ord::get_db_block]
   lassign [::clock_arrival::measure $clock] name pins means
@@ -212,6 +212,26 @@ proc pad_early_groups {clock allowance step master} {
     }
     if {![dict exists $branch_latest $branch] || $time > [dict get $branch_latest $branch]} {
       dict set branch_latest $branch $time
+    }
+  }
+
+  # sram clock pins count as registers of their branches
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name {clk0 clk1} {
+      set pin [get_pins "[$inst getName]/$pin_name"]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+      if {![dict exists $times $name slow] || $driver eq "NULL"} {
+        continue
+      }
+      set time [sta::time_sta_ui [dict get $times $name slow]]
+      set branch [tree_branch [$driver getInst]]
+      if {$branch ne "" && (![dict exists $branch_latest $branch] || $time > [dict get $branch_latest $branch])} {
+        dict set branch_latest $branch $time
+      }
     }
   }
   set cell [[ord::get_db] findMaster $master]

@@ -67,7 +67,7 @@ set cts_top_buffers [list $clock_cell]
 set cts_top_buffer_distance 800
 set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_pad_step 0.28
-set clock_pad_allowance 0.15
+set clock_pad_allowance 0.05
 set clock_pad_rounds 2
 # delay cell of the routed eco rounds' clock repair
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
