@@ -142,7 +142,7 @@ $(eval $(call fingerprint,global_route,flow/scripts/global_route.tcl flow/script
 $(eval $(call fingerprint,detail_route,flow/scripts/detail_route.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,extract,flow/scripts/extract.tcl flow/scripts/kit_rc.tcl $(STAGE_COMMON)))
 $(eval $(call fingerprint,route_eco,flow/scripts/route_eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/weak_drivers.tcl \
-  flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl \
+  flow/scripts/clock_report.tcl flow/scripts/clock_tree.tcl flow/scripts/kit_rc.tcl \
   flow/scripts/settings.tcl $(FUNC_SDC)))
 $(eval $(call fingerprint,report_routed,flow/scripts/report_routed.tcl flow/scripts/clock_report.tcl flow/scripts/kit_rc.tcl \
   $(STAGE_COMMON) $(FUNC_SDC)))
@@ -198,6 +198,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/$(SRAM).lef $(BUILD)/hash/gds.md
 $(BUILD)/final.png: $(BUILD)/final.def $(BUILD)/hash/image.md5
 	LAYOUT_STAGE=final klayout -b -r flow/scripts/layout_image.py
 
+$(BUILD)/final_clock_tree.png: $(BUILD)/final.def flow/scripts/clock_tree_image.py
+	LAYOUT_STAGE=final CLOCK_IMAGE=$@ klayout -b -r flow/scripts/clock_tree_image.py
+
 scan: $(BUILD)/scanned.odb
 
 cts: $(BUILD)/cts.odb
@@ -206,7 +209,7 @@ route: $(BUILD)/grouted.odb $(BUILD)/routed.odb
 
 route-eco: $(BUILD)/route_eco.odb $(BUILD)/reports/route_eco.rpt
 
-final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png
+final: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.png $(BUILD)/final_clock_tree.png
 
 clean-flow:
 	rm -rf $(BUILD)

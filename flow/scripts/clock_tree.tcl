@@ -142,7 +142,9 @@ proc build_clock_tree {root_net name levels} {
   set items [add_level $plain {*}[dict get $levels leaf] clk_leaf_$name]
   lappend top {*}[add_level $items {*}[dict get $levels branch] clk_branch_$name]
 
-  if {[dict exists $levels top]} {
+  if {[dict exists $levels lines]} {
+    build_line_top $root_net $top [dict get $levels drive] [dict get $levels tap] [dict get $levels segment] [dict get $levels lines]
+  } elseif {[dict exists $levels top]} {
     build_top $root_net $top clk_top_$name [dict get $levels top]
   } else {
     hang $top $root_net
@@ -196,9 +198,10 @@ proc tree_branch {inst} {
   return $inst
 }
 
-# delay buffers in front of each branch whose latest register or sram clock pin is more than allowance (ns) ahead of
-# the clock's latest register, a buffer for each step (ns) of the difference
-proc pad_early_groups {clock allowance step master} {
+# delay buffers in front of each branch whose latest register or sram clock pin is ahead of the clock's latest
+# register, a chain from the cells given (master and delay at ss in ns) that makes up the difference less allowance
+# the latest register or sram clock pin of each branch at ss, and the clock's latest register
+proc branch_latest {clock} {
   set block [ord::get_db_block]
   lassign [::clock_arrival::measure $clock] name pins means
   set branch_latest {}
@@ -234,35 +237,179 @@ proc pad_early_groups {clock allowance step master} {
       }
     }
   }
-  set cell [[ord::get_db] findMaster $master]
+  return [list $latest $branch_latest]
+}
+
+proc pad_early_groups {clock allowance cells} {
+  set block [ord::get_db_block]
+  lassign [branch_latest $clock] latest branch_latest
   set added 0
-  dict for {group time} $branch_latest {
-    set count [expr {int(($latest - $time - $allowance) / $step)}]
-    if {$count <= 0} {
-      continue
-    }
-    set input [$group findITerm A]
-    set box [$group getBBox]
-    set index 0
-    for {set i 0} {$i < $count} {incr i} {
-      set net [$input getNet]
-      set pad_name clk_pad_[string map {. _ [ _ ] _ \\ {}} [$group getName]]
-      while {[$block findInst ${pad_name}_$index] ne "NULL"} {
-        incr index
-      }
-      set pad_name ${pad_name}_$index
-      set pad [odb::dbInst_create $block $cell $pad_name]
-      set pad_net [odb::dbNet_create $block ${pad_name}_net]
-      $pad_net setSigType CLOCK
-      [$pad findITerm A] connect $net
-      $input disconnect
-      $input connect $pad_net
-      [$pad findITerm X] connect $pad_net
-      $pad setLocation [$box xMin] [$box yMin]
-      $pad setPlacementStatus PLACED
-      set input [$pad findITerm A]
-      incr added
-    }
+  dict for {branch time} $branch_latest {
+    set chain [pad_chain [expr {$latest - $time - $allowance}] $cells]
+    add_pads $branch $chain
+    incr added [llength $chain]
   }
   puts [format "clock %s: latest register %.3f ns at ss, %d pad buffers added" $clock $latest $added]
+}
+
+# a buffer placed at a point, driving the given items, returned as a load {iterm x y}
+proc buffer_at {items master name x y} {
+  set input [drive_group $items $master $name]
+  set inst [[lindex $input 0] getInst]
+  set cell [$inst getMaster]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set left [expr {max([$core xMin], min(int($x) - [$cell getWidth] / 2, [$core xMax] - [$cell getWidth]))}]
+  set bottom [expr {max([$core yMin], min(int($y) - [$cell getHeight] / 2, [$core yMax] - [$cell getHeight]))}]
+  $inst setLocation $left $bottom
+  return [list [lindex $input 0] $x $y]
+}
+
+# taps fed by lines of repeaters from heads beside the pin buffer, a repeater every segment (um), the heads driven
+# by head drivers beside the pin
+proc build_line_top {root_net items master tap segment head_fanout} {
+  set pin_buffer [[$root_net getFirstOutput] getInst]
+  lassign [[$pin_buffer findITerm X] getAvgXY] found pin_x pin_y
+  set taps [add_level $items {*}$tap $master clk_tap]
+  set step [ord::microns_to_dbu $segment]
+  set heads {}
+  set index 0
+  foreach tap_input $taps {
+    lassign $tap_input iterm tap_x tap_y
+    set dx [expr {abs($tap_x - $pin_x)}]
+    set distance [expr {$dx + abs($tap_y - $pin_y)}]
+    # repeaters evenly spaced, a segment up to a fifth longer than the step before one more is added
+    set count [expr {max(0, int(ceil((double($distance) - 0.2 * $step) / $step)) - 1)}]
+    set spacing [expr {double($distance) / ($count + 1)}]
+    set load $tap_input
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set along [expr {$k * $spacing}]
+      if {$along <= $dx} {
+        set x [expr {int($pin_x + ($tap_x > $pin_x ? 1 : -1) * $along)}]
+        set y $pin_y
+      } else {
+        set x $tap_x
+        set y [expr {int($pin_y + ($tap_y > $pin_y ? 1 : -1) * ($along - $dx))}]
+      }
+      set load [buffer_at [list $load] $master clk_line_${index}_$k $x $y]
+    }
+    lappend heads [buffer_at [list $load] $master clk_head_$index $pin_x $pin_y]
+    incr index
+  }
+  set drivers {}
+  set index 0
+  for {set first 0} {$first < [llength $heads]} {incr first $head_fanout} {
+    set group [lrange $heads $first [expr {$first + $head_fanout - 1}]]
+    lappend drivers [buffer_at $group $master clk_head_driver_$index $pin_x $pin_y]
+    incr index
+  }
+  hang $drivers $root_net
+  puts "line top: [llength $taps] taps, [llength $heads] lines, [llength $drivers] head drivers"
+}
+
+# a chain of delay buffers in front of a branch, beside it, one for each master in the list
+proc add_pads {branch masters} {
+  set block [ord::get_db_block]
+  set input [$branch findITerm A]
+  set box [$branch getBBox]
+  set prefix clk_pad_[string map {. _ [ _ ] _ \\ {}} [$branch getName]]
+  set index 0
+  foreach master $masters {
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set pad_net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $pad_net
+    [$pad findITerm X] connect $pad_net
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    set input [$pad findITerm A]
+  }
+}
+
+# the chain of up to three delay cells whose delays (ns, {master delay ...}) add up nearest to a delay without
+# passing it by more than a tenth of the shortest
+proc pad_chain {delay cells} {
+  set best {}
+  set best_sum 0.0
+  set slack [expr {0.1 * [tcl::mathfunc::min {*}[dict values $cells]]}]
+  set chains [list {}]
+  for {set length 1} {$length <= 3} {incr length} {
+    set longer {}
+    foreach chain $chains {
+      foreach master [dict keys $cells] {
+        lappend longer [concat $chain [list $master]]
+      }
+    }
+    set chains $longer
+    foreach chain $chains {
+      set sum [tcl::mathop::+ {*}[lmap master $chain {dict get $cells $master}]]
+      if {$sum <= $delay + $slack && abs($delay - $sum) < abs($delay - $best_sum)} {
+        set best $chain
+        set best_sum $sum
+      }
+    }
+  }
+  return $best
+}
+
+# delay buffers in front of a branch, nearest first
+proc branch_pads {branch} {
+  set pads {}
+  set driver [[[$branch findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clk_pad_* [[$driver getInst] getName]]} {
+    lappend pads [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $pads
+}
+
+# on the routed wires: a branch later than the latest branch without delay buffers gives up as many of its own as
+# that difference holds, then the early branches get more, as at the clock tree stage
+proc rebalance_branches {clock allowance cells} {
+  lassign [branch_latest $clock] latest times
+  set floor -1e9
+  dict for {branch time} $times {
+    if {[llength [branch_pads $branch]] == 0} {
+      set floor [expr {max($floor, $time)}]
+    }
+  }
+  set removed 0
+  set after {}
+  dict for {branch time} $times {
+    set taken 0.0
+    foreach pad [branch_pads $branch] {
+      set master [[$pad getMaster] getName]
+      set delay [expr {[dict exists $cells $master] ? [dict get $cells $master] : 0.28}]
+      if {$taken + $delay > $time - $floor + 0.5 * $delay} {
+        break
+      }
+      set input_net [[$pad findITerm A] getNet]
+      set output_net [[$pad findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output_net
+      set taken [expr {$taken + $delay}]
+      incr removed
+    }
+    dict set after $branch [expr {$time - $taken}]
+  }
+  set target [tcl::mathfunc::max $floor {*}[dict values $after]]
+  set added 0
+  dict for {branch time} $after {
+    set chain [pad_chain [expr {$target - $time - $allowance}] $cells]
+    add_pads $branch $chain
+    incr added [llength $chain]
+  }
+  puts [format "clock %s: latest register %.3f ns at ss, branches without delay buffers up to %.3f ns,\
+ %d delay buffers taken out and %d added" $clock $latest $floor $removed $added]
 }

@@ -7,19 +7,15 @@ source [file join [file dirname [info script]] weak_drivers.tcl]
 read_sdc flow/constraints/vdv_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
-# planned trees (specification, section Clock tree): leaves, branches and gate drivers by the project's builder,
-# the top by the tree builder from each clock pin over the gates and free branches, then delay buffers in front of
-# the early groups
+# planned trees (specification, section Clock tree): leaves, branches, gate drivers, taps and repeated lines from
+# each clock pin buffer, then delay buffers in front of the early branches
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 place_clock_gates
 detailed_placement
-set block [ord::get_db_block]
-build_clock_tree [[$block findBTerm clk] getNet] core $core_clock_levels
-build_clock_tree [[$block findBTerm hclk] getNet] fabric $fabric_clock_levels
-clock_tree_synthesis -clk_nets {clk hclk} -root_buf $cts_root_buffer -buf_list $cts_top_buffers -dont_use_dummy_load \
-  -distance_between_buffers $cts_top_buffer_distance
-
 source [file join [file dirname [info script]] clock_pin_buffer.tcl]
+set block [ord::get_db_block]
+build_clock_tree [$block findNet clk_root] core $core_clock_levels
+build_clock_tree [$block findNet hclk_root] fabric $fabric_clock_levels
 detailed_placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/vdv_func.sdc
@@ -27,8 +23,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
-  pad_early_groups core_clk $clock_pad_allowance $clock_pad_step $clock_pad_buffer
-  pad_early_groups fabric_clk $clock_pad_allowance $clock_pad_step $clock_pad_buffer
+  pad_early_groups core_clk $clock_pad_allowance $clock_pad_cells
+  pad_early_groups fabric_clk $clock_pad_allowance $clock_pad_cells
   detailed_placement
   estimate_parasitics -placement
 }

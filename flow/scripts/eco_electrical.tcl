@@ -320,6 +320,11 @@ set left [slow_register_pins $clock_pin_target]
 set left_pins [tcl::mathop::+ 0 {*}[lmap {net pins} $left {llength $pins}]]
 puts "register clock pins over [format %.3f $clock_pin_target] ns at typical: [tcl::mathop::+ 0 {*}[lmap {net pins} $slow_pins {llength $pins}]] before, $left_pins after; drivers resized $resized_drivers, pin buffers $pin_buffers"
 
+# branches brought together again on the extracted wires, before hold is repaired on the new arrivals
+source [file join [file dirname [info script]] clock_tree.tcl]
+rebalance_branches core_clk $clock_pad_allowance $clock_pad_cells
+rebalance_branches fabric_clk $clock_pad_allowance $clock_pad_cells
+
 # hold at both corners
 repair_timing -hold -hold_margin $hold_repair_margin -verbose
 

@@ -24,6 +24,30 @@ buffer_ports
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
+# the core side of the fabric crossing, the registers behind its three core-clock gates, is held near the middle
+# of the logic, because left beside the fabric pins it lay 2.1 to 2.5 mm from clk and set the clock tree's latest
+# branches (specification, section Clock tree). Its paths from the fabric side are bounded by a core period
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block crossing_core]
+$region setRegionType INCLUSIVE
+lassign $crossing_core_box x0 y0 x1 y1
+odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
+  [ord::microns_to_dbu $y1]
+set group [odb::dbGroup_create $region crossing_core]
+foreach name $crossing_core_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  $group addInst $gate
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+puts "crossing core side: [llength [$group getInsts]] cells held in $crossing_core_box"
+
 # timing-driven global placement, then electrical repair
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density

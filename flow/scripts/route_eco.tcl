@@ -285,11 +285,18 @@ proc route_round {report} {
   error "the router still loses access points after [incr attempt -1] attempts"
 }
 
+# the incremental route's overflow is reported, and the round's gate is the detailed route, which must end with no
+# violation. The router has written its congestion report under a garbled name in the working folder, so the
+# overflow is read from its log and not from the report's presence
+set incremental_overflows 0
 proc end_global_route {report} {
   file delete $report
+  utl::teeStringBegin
   global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {[file exists $report]} {
-    error "the incremental global route overflows, see $report"
+  set log [utl::teeStringEnd]
+  if {[string match "*GRT-0115*" $log] || [file exists $report]} {
+    incr ::incremental_overflows
+    puts "route eco: the incremental global route ends with congestion"
   }
 }
 
@@ -352,7 +359,7 @@ foreach net [$block getNets] {
 
 puts "route eco round: cells added $added, resized $resized, moved $moved, removed $removed; nets rerouted $rerouted;\
  drc per pass [join [lmap passes $drc_passes {join $passes " "}] " | "]; antenna rounds $antenna_rounds,\
- antenna nets $antennas"
+ antenna nets $antennas; incremental routes with congestion $incremental_overflows"
 if {$antennas != 0 || $loose != 0 || $unrouted != 0} {
   write_db [file rootname $output]_failed.odb
   error "the round ends with $antennas antenna nets, $unrouted unrouted nets and $loose loose supply pins"

@@ -46,6 +46,8 @@ set scan_chains 8
 
 # placement and repair
 set place_density 0.45
+set crossing_core_gates {u_cdc.u_shadow_gate.u_gate u_cdc.u_staging_gate.u_gate u_cdc.u_status_held_gate.u_gate}
+set crossing_core_box {900 1350 1200 1650}
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # scan stitching
@@ -57,16 +59,16 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 
 # clock trees (specification, section Clock tree)
 # each level is {most loads, largest half-perimeter of a group in um, cell}. A leaf of 14 registers within 220 um
-# keeps the register clock pins near 90 ps at tt before routing
+# keeps the register clock pins near 90 ps at tt before routing. Core taps are fed by lines of repeaters from the
+# pin buffer, a repeater every 1,100 um, and ten heads share a head driver beside the pin
 set clock_cell sky130_fd_sc_hd__clkbuf_16
-set core_clock_levels [dict create leaf [list 14 220 $clock_cell] branch [list 5 350 $clock_cell] gate_fanout 5 \
-  spread [list 4 500 $clock_cell] drive $clock_cell]
-set fabric_clock_levels $core_clock_levels
+set fabric_clock_levels [dict create leaf [list 14 220 $clock_cell] branch [list 5 500 $clock_cell] gate_fanout 5 \
+  spread [list 4 600 $clock_cell] drive $clock_cell]
+set core_clock_levels [dict merge $fabric_clock_levels [dict create tap [list 4 400] segment 1100 lines 10]]
 set cts_root_buffer $clock_cell
-set cts_top_buffers [list $clock_cell]
-set cts_top_buffer_distance 800
-set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_pad_step 0.28
+# delay cells in front of early branches, each with its delay at ss into about 12 fF (Liberty, 0.15 ns input slew)
+set clock_pad_cells {sky130_fd_sc_hd__clkbuf_16 0.247 sky130_fd_sc_hd__clkbuf_4 0.286 sky130_fd_sc_hd__clkbuf_1 0.304
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.458 sky130_fd_sc_hd__clkdlybuf4s25_1 0.601 sky130_fd_sc_hd__clkdlybuf4s50_1 0.928}
 set clock_pad_allowance 0.05
 set clock_pad_rounds 2
 # delay cell of the routed eco rounds' clock repair
