@@ -321,8 +321,8 @@ set left_pins [tcl::mathop::+ 0 {*}[lmap {net pins} $left {llength $pins}]]
 puts "register clock pins over [format %.3f $clock_pin_target] ns at typical: [tcl::mathop::+ 0 {*}[lmap {net pins} $slow_pins {llength $pins}]] before, $left_pins after; drivers resized $resized_drivers, pin buffers $pin_buffers"
 
 # branches brought together again on the extracted wires, before hold is repaired on the new arrivals
-# only the first round, on the routed database, does this: delay cells added in the second were timed on estimates
-# and left hold at ff 0.023 ns on the final wires, under the repair's margin
+# only the first round, on the routed database, does this. On the second layout the second round also added seven
+# delay cells, timed on estimates, and hold ended 0.023 ns at ff on the final wires, under the repair's margin
 if {$input eq "$build/routed.odb"} {
   source [file join [file dirname [info script]] clock_tree.tcl]
   rebalance_branches core_clk $clock_pad_allowance $clock_pad_cells
