@@ -734,6 +734,161 @@ Pins
 The most crowded edge is the left one, with 141 pins over 2,222 um at a pitch
 of about 16 um. Signal routing uses met1 to met4.
 
+Clock tree
+----------
+
+Both clocks enter at pins that the outline fixes. ``clk`` lies on the notch
+edge at (1,792.1, 1,061.1) um, 59 um below the notch's upper corner, and
+``hclk`` on the left edge at (0.5, 2,041.7) um. The core registers fill the
+upper-left part of the L, about 2.0 x 1.1 mm, and the SRAM groups lie below
+it and to the right of the notch. On the placed database of the folded
+sources (commit ``00e3972``) the 13,088 register clock pins lay 1,664 um from
+``clk`` on average (Manhattan), 612 of them more than 2,400 um away. Those
+are the core side of the fabric crossing (``u_cdc``, the registers behind its
+shadow, staging and held-status gates), which the placer puts beside the
+fabric pins in the upper-left corner. Their paths from the fabric side are
+bounded by one core period, so placement draws them into a box of 300 x
+300 um at (900, 1,350) um near the middle of the logic after global
+placement.
+
+Topology
+~~~~~~~~
+
+Each tree is built by flow/scripts/clock_tree.tcl from the bottom up, and
+every driver is placed at the centre of its loads. All tree cells are
+``clkbuf_16``, which at tt keeps a leaf's register clock pins near 90 ps
+before routing.
+
+.. list-table:: Tree levels
+   :header-rows: 1
+
+   * - level
+     - loads
+   * - leaf
+     - up to 14 register or SRAM clock pins within 220 um (half-perimeter)
+   * - branch
+     - up to five leaves within 500 um
+   * - clock gate and gate driver
+     - the RTL's ``sdlclkp_4`` drives only a ``clkbuf_16`` beside it, which
+       drives up to five branches, or up to four spreaders of up to four
+       branches each
+   * - tap (``clk`` only)
+     - up to four gates or free branches within 400 um
+   * - line (``clk`` only)
+     - repeaters evenly spaced along the route from the pin to each tap, one
+       for each 1,100 um or so
+   * - head and head driver (``clk`` only)
+     - each line starts at a head beside the pin buffer, and ten heads share
+       a head driver there
+   * - pin buffer
+     - a ``clkbuf_16`` at each clock pin, so that the port's driver sees one
+       input. On ``hclk`` it drives the gates and free branches directly
+
+Gated and free registers hang at the same depth below the taps. Each SRAM
+clock pin is a sink of a leaf behind its port's gate (see Line ring), so it
+reaches the registers' window through the tree and not through a buffer of
+its own.
+
+Branches are then brought together by delay cells in front of each early
+branch. At the clock tree stage each branch whose latest register or SRAM
+clock pin is ahead of the clock's latest register gets the chain of up to
+three cells whose delays at ss come nearest the difference less 0.05 ns,
+from ``clkbuf_16`` (0.247 ns), ``clkbuf_4`` (0.286), ``clkbuf_1`` (0.304),
+``clkdlybuf4s15_1`` (0.458), ``clkdlybuf4s25_1`` (0.601) and
+``clkdlybuf4s50_1`` (0.928), in two rounds. The first routed eco round
+repeats this on the extracted wires. A branch later than the latest branch
+without delay cells first gives up as many of its own as the difference
+holds, and the early branches then get more. Clock nets route on met3 and
+met4.
+
+Insertion floor
+~~~~~~~~~~~~~~~
+
+At ss (100 C, 1.60 V) a ``clkbuf_16`` takes 0.235 ns into 20 fF, 0.330 ns
+into 100 fF and 0.438 ns into 200 fF, and the weak ``sdlclkp_4`` 0.364 ns
+into 20 fF (Liberty, 0.1 ns input slew). Placed clock wire is estimated at
+0.215 fF/um, so a stage that drives 1.1 mm of wire takes about 0.5 ns. The
+port's model driver and the pin buffer took 0.53 ns in release 1.1.
+
+.. list-table:: Stages to the farthest gated registers at ss, about 2.2 mm of route from ``clk``
+   :header-rows: 1
+
+   * - stage
+     - load
+     - delay
+   * - port driver and pin buffer
+     - 
+     - 0.53 ns
+   * - head driver
+     - ten heads beside it
+     - 0.35 ns
+   * - head and one repeater
+     - two segments of 1.1 mm
+     - 1.00 ns
+   * - tap
+     - four gates within 400 um
+     - 0.37 ns
+   * - clock gate
+     - its driver beside it
+     - 0.36 ns
+   * - gate driver
+     - five branches over about 500 um
+     - 0.36 ns
+   * - branch
+     - five leaves over about 500 um
+     - 0.36 ns
+   * - leaf
+     - 14 registers within 220 um
+     - 0.31 ns
+   * - total
+     - 
+     - 3.64 ns
+
+A fan-out stage beside the pin, the wire to the far taps and the gated
+subtree below a tap can't be left out, so with release 1.1's ratio of
+routed to estimated insertion at ss (0.943) the farthest gated registers
+arrive about 3.4 ns after the ``clk`` edge on the routed tree. The spread of
+at most 0.5 ns then puts the mean between 2.9 and 3.4 ns, and near 3.2 ns
+where the arrivals spread evenly over the window, so the 3.0 ns target lies
+at the floor with no margin for any load above these. On ``hclk`` the pin
+buffer, a gate, its driver, a branch and a leaf take about 1.9 ns at ss
+(1.86 ns routed by the same ratio), and with a spread of at most 0.3 ns the
+mean is at least 1.56 ns, above the 1.5 ns target. The macro placement does not
+set either floor: the farthest ``clk`` registers are logic in the upper-left
+part of the L, and ``hclk``'s tree lies beside its pin.
+
+Targets
+~~~~~~~
+
+All figures are measured on the routed database extracted with the kit's
+rules by ``make clock-report`` (scripts/clock_figures.tcl and
+scripts/clock_figures.py), which times each corner and mode in a session of
+its own and fails on a missing report or an unparsed line. At the clock tree
+stage ``make clock-report-cts`` gives the same figures on estimates,
+corrected by release 1.1's ratios of routed to estimated figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - ``clk`` mean insertion at ss
+     - at most 3.0 ns
+   * - ``clk`` registers, earliest to latest at ss
+     - at most 0.50 ns
+   * - ``hclk`` mean insertion at ss
+     - at most 1.5 ns
+   * - ``hclk`` registers, earliest to latest at ss
+     - at most 0.30 ns
+   * - worst register clock pin at tt
+     - at most 130 ps
+   * - SRAM clock pins and port registers
+     - inside the port window of the registers' mean, by the tree
+   * - hold, every mode
+     - at least +0.05 ns at ss, tt and ff
+
+The figures of each layout are in its run record (runs/planned-clock-tree.rst).
+
 Power grid
 ----------
 

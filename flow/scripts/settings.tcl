@@ -46,8 +46,6 @@ set scan_chains 8
 
 # placement and repair
 set place_density 0.45
-set crossing_core_gates {u_cdc.u_shadow_gate.u_gate u_cdc.u_staging_gate.u_gate u_cdc.u_status_held_gate.u_gate}
-set crossing_core_box {900 1350 1200 1650}
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # scan stitching
