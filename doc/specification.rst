@@ -746,10 +746,7 @@ sources (commit ``00e3972``) the 13,088 register clock pins lay 1,664 um from
 ``clk`` on average (Manhattan), 612 of them more than 2,400 um away. Those
 are the core side of the fabric crossing (``u_cdc``, the registers behind its
 shadow, staging and held-status gates), which the placer puts beside the
-fabric pins in the upper-left corner. Their paths from the fabric side are
-bounded by one core period, so placement draws them into a box of 300 x
-300 um at (900, 1,350) um near the middle of the logic after global
-placement.
+fabric pins in the upper-left corner.
 
 Topology
 ~~~~~~~~
