@@ -1,5 +1,9 @@
 # slew, capacitance and fanout of signal nets on the extracted parasitics
+# scan_en and test_mode are left free for the repair, as at the clock tree stage, because held by case analysis
+# their routed nets to the sram port gates went unrepaired (0.904 ns at an SCE pin at ss on the second layout)
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # clock nets over the slew limit
 # repair_design leaves clock nets alone, so the loads of each such net are grouped by location, farthest first, and
