@@ -351,6 +351,17 @@ of the synthesized netlist.
      -
      -
      -
+   * - `Planned clock tree and power recovery <planned-clock-tree.rst>`_
+     - ``654d899`` to ``f0084d8``
+     - final (layouts 1 and 2), global route (layout 3)
+     - +1.574 (layout 2, sign-off)
+     -
+     - 0
+     - +0.023 (layout 2, sign-off, ff)
+     - 0 (layouts 1, 2), 924 gcells (layout 3)
+     - 0 (layout 2, sign-off)
+     - 48,855
+     -
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.
