@@ -126,6 +126,23 @@ than that: the heads and lines (0.4 to 0.6 ns a stage, with the first
 repeaters of many lines stacked where the lines turn north), and the gate,
 its driver and the branch below each tap.
 
+.. figure:: planned-clock-tree-1.png
+   :width: 100%
+
+   Layout 1's tree (``make final``'s clock tree picture): pin buffers, the
+   tree builder's upper levels, gates, gate drivers, branches and leaves.
+
+.. figure:: planned-clock-tree-2.png
+   :width: 100%
+
+   Layout 2's tree: heads beside the ``clk`` pin, lines of repeaters to the
+   taps, and the gated subtrees below them.
+
+.. figure:: planned-clock-tree-layout-2.png
+   :width: 100%
+
+   Layout 2's final layout, cells coloured by unit.
+
 Power
 -----
 
