@@ -57,9 +57,41 @@ fix folded into the sources (rtl/, model/, tb/ and design.json), so the
 base is built from them by the full flow, and work goes on toward release
 1.2, a new layout with a planned clock tree and at least 5% less power for
 both revisions. The figures above stay release 1.1's until release 1.2 is
-declared. On main as of this commit, the lock, design, bench (16 of 16),
-coverage and mutants checks and the placed checks pass in `make ci`
-(runs/ci-history.rst). No layout of main is signed off yet.
+declared.
+
+Release 1.2 so far (record
+[runs/planned-clock-tree.rst](runs/planned-clock-tree.rst)):
+
+- The power budget of release 1.1 is in the specification (section Power),
+  made by `make power-budget` from release 1.1's sign-off power runs, with
+  its levers. The clock-tree plan, its targets and the insertion floor that
+  the floorplan sets are in section Clock tree. The project's clock report
+  (`make clock-report`, and `make clock-report-cts` at the tree stage)
+  measures the targets at three corners and fails on release 1.1 and on
+  the fault `late_sram_clock_driver`.
+- Each SRAM port is now clocked only in the cycles that access it. The
+  bench passes 16 of 16 on it, coverage is unchanged and mutants are 29 of
+  30 (the survivor is listed below).
+- Three layouts with trees of the project's own were routed. The best,
+  layout 2, gives 113.85 mW on the locked workload (goal 139.7 mW, release
+  1.1 147.03 mW) and meets the `clk` and `hclk` spreads (0.343 and 0.226 ns
+  at ss), the clock-pin slew (105.7 ps at tt) and the SRAM and port-register
+  windows. It misses the `clk` mean insertion (4.096 ns against 3.0), the
+  `hclk` mean (2.031 ns against 1.5) and hold at ff (+0.023 ns against
+  +0.05), and its sign-off run failed `electrical` on `scan_en`'s slew to
+  the SRAM port gates. Both of those are repaired in the flow at `f0084d8`,
+  whose layout (layout 4) was still being built when this was written.
+- The specification derives a `clk` mean near 3.2 ns for ideal stage loads
+  on this floorplan and at least 1.56 ns on `hclk`, so the insertion
+  targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
+  that floor in its lines (67 side by side from the pin) and its gated
+  subtrees, which is the work still open.
+- No release 1.2 layout is signed off, the 87.5 MHz revision has not been
+  made on one, and no release make has run. The sign-off configurations
+  already carry the power goals (139.7 and 143.5 mW), which release 1.1's
+  layout would miss.
+
+On main, `make ci` passes (runs/ci-history.rst).
 
 Release 1.1 is project commit `11c2313` (tag `v1.1`). Both of its revisions
 are signed off: one `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
@@ -112,6 +144,15 @@ Open items:
   slower. It passes, and the layout is frozen for both revisions.
 
 Known weaknesses:
+
+- Mutant 14 of the gated RTL, the enable of one SRAM read-port gate stuck
+  at 1, survives the bench. It clocks that port in every cycle as release
+  1.1 did, which no output shows, and the locked bench has no power check.
+- The routed eco rounds' incremental global route wrote its congestion
+  report under a garbled name in the checkout's root, so until `cb14bd0` the
+  rounds could not see an overflowing incremental route. They now read the
+  router's log and report it, and the detailed route's violation count
+  stays the gate.
 
 - The cell count exceeds the estimate of about 36,000 at the lowest
   `H_OFFSETS` setting.
@@ -218,7 +259,9 @@ Each flow stage (`make synth`, `place`, `scan`, `cts`, `route`,
 are `make check-floorplan`, `early`, `image`, `power-sources`,
 `x-after-reset`, `scan-shift` and `check-routed`, `make handoff` (GDS, LEF,
 Liberty at three corners, netlists, SPEF and SDC of one revision, read back
-and checked, in build/handoff/), and `make eco-round-N`, `eco-equiv-N` and
+and checked, in build/handoff/), `make clock-report` and
+`clock-report-cts` (clock figures against the clock-tree targets),
+`make power-budget` (the power budget of a sign-off run), and `make eco-round-N`, `eco-equiv-N` and
 `eco-touch-count` for the 87.5 MHz revision's rounds in build/eco/.
 
 Do not dry-run the sign-off targets. Their recipes call `$(MAKE)`, so `make
