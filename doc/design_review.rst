@@ -412,8 +412,9 @@ records in runs/.
        ``signoff/vdv_eco.toml``). The budget by group and unit comes first
        (specification, section Power).
      - The budget: ``make power-budget`` on the power runs of release 1.1's
-       release make. The goals: open until the sign-off runs of a release
-       1.2 layout
+       release make. The goal of the base: 107.18 and 113.85 mW on layouts
+       1 and 2 (runs/planned-clock-tree.rst). The 87.5 MHz revision's goal:
+       open
    * - P3
      - If the power goal is missed, a release 1.2 with an open item would
        replace release 1.1, in which both revisions meet every requirement.
@@ -437,7 +438,9 @@ records in runs/.
        repair stays, and no buffer is placed by instance name.
      - ``make clock-report`` on release 1.1's final database, which it
        fails on five rows, and the fault ``late_sram_clock_driver``, which
-       makes it fail the SRAM window. Release 1.2's routed base: open
+       makes it fail the SRAM window. Release 1.2's layouts 1 and 2
+       (runs/planned-clock-tree.rst): spreads, clock-pin slew and windows
+       met on layout 2, insertion and hold at ff open
    * - B1
      - No budget shows where 5% of the power can come from, so the levers
        could be chosen by guess.
@@ -457,7 +460,8 @@ records in runs/.
      - medium
      - Specification, section Clock tree: a planned tree derived from the
        floorplan, with its targets and the floor that the floorplan sets.
-     - The clock report on each release 1.2 layout (runs/ records)
+     - The clock report on each release 1.2 layout
+       (runs/planned-clock-tree.rst). Open: the insertion targets
 
 Budgets recomputed
 ------------------

@@ -28,6 +28,29 @@ control 20 of 20. The survivor is mutant 14, the enable of
 cycle again, as release 1.1 did, so no output of the block can show it, and
 the locked testbench has no power check. It is listed as a weakness.
 
+Clock report
+------------
+
+``make clock-report`` on release 1.1's final database (release make of
+``11c2313``, with its ``final_*.spef``) gave every figure within 0.1 ps of
+that make's sign-off report: ``clk`` mean 4.1428 ns and spread 1.4842 ns
+at ss, ``hclk`` 2.3329 ns, worst register clock pin 145.71 ps at tt and
+hold +0.0502 ns at ff. It failed five rows against the release 1.2 targets.
+Release 1.1's tree stage (``make clock-report-cts`` on its ``cts.odb``) gave
+the routed-to-estimated ratios that the report applies at the tree stage:
+0.943 for the ``clk`` mean at ss and 1.076 for its spread. For the clock-pin
+transition the ratio (0.51 at ss) reflects the routed eco rounds' clock-pin
+repair more than the estimate, as the script says.
+
+The fault ``late_sram_clock_driver`` (tests/faults/late_sram_clock_driver.tcl)
+swaps the buffer in front of ``u_ring.u_ram[0]``'s read clock for a delay
+cell. On a copy of release 1.1's database the row "SRAM clock pins,
+furthest from clk mean" went from pass (0.282 ns at ss) to FAIL (1.063 ns),
+and the hold rows failed too. Missing files, a missing figure and an
+unreadable line each made scripts/clock_figures.py exit 2. The fault is not
+yet a ``[[fault]]`` of the sign-off configuration, since the report still
+fails on release 1.2's layouts.
+
 Layouts
 -------
 
