@@ -118,3 +118,11 @@ README's known weaknesses.
      - passed
      - 11.5 min (687 s)
      - empty HOME, clean clone of the release 1.1 declaration
+   * - ``00e3972``
+     - passed
+     - 11.4 min (681 s)
+     - empty HOME, release 1.1's sources folded into main
+   * - ``f16e519``
+     - passed
+     - 10.6 min (638 s)
+     - empty HOME, SRAM port gates in the RTL: bench 16 of 16, coverage and mutants passed
