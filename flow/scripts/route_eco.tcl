@@ -251,7 +251,7 @@ proc settle_changes {cells_before nets_before} {
 proc route_round {report} {
   set block [ord::get_db_block]
   set reroutes 0
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
       -save_guide_updates -verbose 1} message]
