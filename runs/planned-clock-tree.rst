@@ -7,7 +7,7 @@ tree). Both levers that the power budget names were built: gates on the
 SRAM ports (RTL) and a tree of the project's own. Three layouts were routed
 from the folded sources with the SRAM port gates, each with a different
 tree, and a fourth (the third with its crossing change undone and two
-repairs added) was started. Every layout was built by ``make final
+repairs added) stopped in its first routed eco round. Every layout was built by ``make final
 THREADS=8`` from synthesis in a build folder of its own, and its clock
 figures come from ``make clock-report`` on its final database with the
 kit's extraction. Release 1.1's figures are from its release make
@@ -86,8 +86,21 @@ Layout 3 (``cb14bd0`` and ``a5d4763``)
 Layout 4 (``f0084d8``)
   Layout 2's scripts with repeaters evenly spaced, branch rebalancing in
   the first routed eco round only, and scan_en and test_mode repaired in the
-  routed rounds. Its figures are in the README where the run finished
-  before the record was committed.
+  routed rounds. Global routing had no overflow, and on the routed
+  extraction the first eco round found the latest register at 4.682 ns and
+  the latest branch without delay cells at 3.982 ns (layout 2: 4.287 and
+  4.125 ns), took 95 delay cells out and put 189 in. The repair of
+  ``scan_en`` resized 34 cells, moved 23 and removed 38. That round's
+  detailed route then lost pin access points (DRT-1231) on four pins in
+  turn, two reset pins and ``u_ring.u_ram[4]``'s ``din0[5]`` and ``din0[6]``,
+  and stopped after four attempts. The limit was raised to eight
+  (``fb936eb``) and the round run again from the same routed database.
+  The second run lost access points on the same four pins and then on
+  ``din0[10]`` of the same SRAM, a new SRAM data pin on each attempt, so it
+  was stopped during its sixth attempt as not converging. Layout 4 has no
+  final database. The SRAM data pins of ``u_ring.u_ram[4]`` sit beside its
+  port gates, which the ``scan_en`` repair rebuffered, and that repair is
+  the likely cause; it was not confirmed.
 
 Clock figures
 -------------

@@ -79,8 +79,13 @@ Release 1.2 so far (record
   windows. It misses the `clk` mean insertion (4.096 ns against 3.0), the
   `hclk` mean (2.031 ns against 1.5) and hold at ff (+0.023 ns against
   +0.05), and its sign-off run failed `electrical` on `scan_en`'s slew to
-  the SRAM port gates. Both of those are repaired in the flow at `f0084d8`,
-  whose layout (layout 4) was still being built when this was written.
+  the SRAM port gates. The flow at `f0084d8` and `fb936eb` repairs
+  `scan_en` in the routed rounds and rebalances branches in the first round
+  only, but its layout (layout 4) stopped in the first routed eco round,
+  where the detailed route kept losing pin access on SRAM data pins beside
+  the repaired `scan_en` tree. So main's flow has not yet given a final
+  database, and layout 2's scripts (listed in the record) are the best
+  that have.
 - The specification derives a `clk` mean near 3.2 ns for ideal stage loads
   on this floorplan and at least 1.56 ns on `hclk`, so the insertion
   targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
