@@ -126,3 +126,7 @@ README's known weaknesses.
      - passed
      - 10.6 min (638 s)
      - empty HOME, SRAM port gates in the RTL: bench 16 of 16, coverage and mutants passed
+   * - ``72b6185``
+     - passed
+     - 11.3 min (675 s)
+     - empty HOME, the clock tree flow of layout 4 and the records of release 1.2's layouts
