@@ -312,8 +312,9 @@ After every 32nd scan line, and at the end of a page, the block walks the 128
 tiles of a row and may produce one record per cycle for 128 cycles. Its record
 FIFO holds 16, and a record that finds it full is dropped and counted in
 ``REC_COUNTS.DROPPED``. A receiver that keeps ``rec_ready`` high loses no
-record, and one that stalls loses none as long as ``rec_ready`` is low for no
-more than 16 cycles of a walk.
+record. One that stalls loses none as long as ``rec_ready`` is low for no
+more than 13 cycles from the walk's first ``rec_valid``, and when every tile
+of the row fails each further cycle of the stall loses one record.
 
 Software sequence
 -----------------
@@ -341,8 +342,9 @@ underruns.
 
 Thresholds, the tone table and ``CTRL.TRACK`` take effect a few cycles after
 the apply, at a beat that is not defined, so software applies changes to them
-between pages. ``REG_INIT`` takes effect from the next page and
-``CTRL.ENABLE`` at the next start of page.
+between pages. ``REG_INIT`` takes effect as *Interface of the variable-data
+print verifier*, section Configuration apply, states, and ``CTRL.ENABLE`` at
+the next start of page.
 
 After a core reset alone, the block drops any armed base. Software waits until
 ``STATUS.CORE_RESET`` reads 0 and ``STATUS.CONFIGURED`` reads 1, then writes

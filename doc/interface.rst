@@ -302,14 +302,16 @@ that never cross a 64-byte boundary. Up to five bursts are outstanding.
 All reads use one ID, so the data come back in order. The nominal read
 latency is 32 cycles. The reference rate given in *Variable-data print
 verifier specification*, section Reference rate, holds for latencies up to
-64 cycles.
+64 cycles. ``axi_rready`` is high whenever the core is out of reset.
 
 Every beat with an SLVERR or DECERR response counts once in
 ``PAGE_COUNTS.AXI_ERRORS`` and sets ``STATUS.AXI_ERROR``. An error on the
-page header makes the page hold no reference lines. An error on a band
-table or line index entry, or on any run beat of a line, marks that
-reference line bad. A bad reference line still fills its ring slot. A scan
-line whose centre reference is bad is neither tracked nor compared and
+page header makes the page hold no reference lines, and one on a band
+table entry marks every line of that band bad. An error on a line index
+entry, or on any run beat of a line, marks that line bad. The runs of a
+line whose index entry returned an error are not read, and no index entry
+or run of a band whose table entry returned an error is read. A bad
+reference line still fills its ring slot. A scan line whose centre reference is bad is neither tracked nor compared and
 counts as an underrun, and one whose outer reference is bad is compared but
 not tracked.
 
@@ -356,9 +358,9 @@ progress (if any) is ``s - 1``. An armed base for page ``p`` is
   the line ring), when ``p`` lies 128 to 255 pages after ``s``, or when
   ``p = s - 1`` and no page is in progress.
 
-Taking a base clears ``COMMAND.NEXT_ARMED`` and sets ``STATUS.NEXT_TAKEN``.
-Discarding it clears ``COMMAND.NEXT_ARMED`` and sets
-``STATUS.NEXT_DISCARDED``.
+Taking a base sets ``STATUS.NEXT_TAKEN`` and discarding it sets
+``STATUS.NEXT_DISCARDED``. Either clears ``COMMAND.NEXT_ARMED``, which can
+lag the status bit (see ``COMMAND`` in Registers).
 
 The base of page k+1 should be written after page k's ``NEXT_TAKEN`` and
 before the fetcher has rendered page k's last reference line. With three
@@ -366,10 +368,9 @@ lines of lead that is scan line ``LINES - 6 - v`` of page k, about five
 lines before its end at ``v = 0``. A base written later is still taken
 for its page, and the lines of that page whose reference is not ready in
 time count as underruns. A base that is never written costs its own page
-only. Every line of that page whose reference lies on the page counts as
-an underrun, because the page's line count is not known (see Compare and
-tile records), and the next page's base can be taken as soon as the page
-without a base has started.
+only. Every line of that page counts as an underrun, because the page's
+line count is not known (see Compare and tile records), and the next page's
+base can be taken as soon as the page without a base has started.
 
 A late base is rendered from line ``max(0, n + v - 1)``, where ``n`` and
 ``v`` are the scan line and the vertical registration at the take, since
@@ -383,10 +384,11 @@ reference pixel ``x + h`` of reference line ``n + v`` of the same page.
 The registration carries from one page into the next. It is set to
 ``(V0, H0)`` from ``REG_INIT``, clamped to the limits, at the start of the
 first page after the core's configuration has arrived following a core
-reset, and at the start of every page while ``CTRL.TRACK`` is 0.
+reset, and at the start of every page for which ``CTRL.TRACK`` is 0.
 
-The registration with which a page starts is fixed when the fetcher takes
-that page's base. If a page is in progress then, its registration holds
+The registration with which a page starts, and the ``CTRL.TRACK`` value
+that chooses it, are fixed when the fetcher takes that page's base, or at
+the page's start for a page without a base. If a page is in progress then, its registration holds
 from the take to its end, so the next page starts where this one stopped.
 The fetcher renders such a page from line ``max(0, v - 2)`` of that start
 registration, since ``v`` falls by at most one a line and the lines below
@@ -452,7 +454,8 @@ waits, because the next tile row's counts start with the next line.
    * - 30:24
      - extra-ink count, held at 127 when larger
    * - 31
-     - bit 0 of the scan page count
+     - bit 0 of ``PAGE_COUNTS.PAGES`` after the page's start (p + 1 for
+       page p)
 
 Once ``rec_valid`` is high it stays high, and ``rec_data`` holds steady,
 until ``rec_ready`` accepts the record.
@@ -464,7 +467,8 @@ Every register is 32 bits at a word address. Only word transfers are
 accepted. A transfer with another ``ahb_hsize`` or an unaligned address
 gets a two-cycle ERROR response and has no effect. Other transfers take no
 wait state. Unmapped addresses read as 0 and ignore writes, with OKAY.
-Writes to read-only fields are ignored.
+Reserved bits read as 0 and ignore writes. Writes to read-only fields are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +503,11 @@ Writes to read-only fields are ignored.
      - 1
      - R
      - 0
-     - ``NEXT_ARMED``, a next base is armed and not yet taken
+     - ``NEXT_ARMED``, a next base is armed and not yet taken or
+       discarded. After the core acknowledges the copy that carried the
+       base, the bit stays 1 through the next two snapshots, whatever they
+       show, so it can still read 1 for up to one snapshot interval after
+       ``STATUS.NEXT_TAKEN`` or ``STATUS.NEXT_DISCARDED`` has read 1
    * - 0x008
      - ``STATUS``
      - 0
@@ -615,7 +623,10 @@ Writes to read-only fields are ignored.
      - 31:16
      - R
      - 0
-     - current scan line number within the page
+     - number of scan lines of the page that have ended. During a line
+       this is the line's own number, between lines the next line's
+       number, and after a page's end the page's line count, until the
+       next page's first line starts
    * - 0x020
      - ``LINE_COUNTS``
      - 15:0
@@ -658,8 +669,9 @@ Writes to read-only fields are ignored.
      - RW
      - 0
      - page number of the next base. Increments after every ``NEXT_BASE``
-       write and reads 0 while the core is in reset. A fabric reset also
-       clears it while the core counts on, so software then writes it
+       write. While ``STATUS.CORE_RESET`` reads 1 it holds 0 and ignores
+       writes, and a ``NEXT_BASE`` write does not increment it. A fabric
+       reset also clears it while the core counts on, so software then writes it
        (``PAGES`` modulo 256, or the page it wants) before the next
        ``NEXT_BASE``
    * - 0x030 to 0x03C
@@ -685,8 +697,9 @@ these registers, together with the armed next base, and sends it to the
 core. The copy reaches the core a few cycles of each clock later, and the
 beat at which a new threshold or tone table takes effect within a line is
 not defined, so software should apply changes between pages. ``REG_INIT``
-is used from the next page on, and ``V0`` and ``H0`` are clamped to the
-limits there. A write to ``NEXT_BASE`` requests an apply by itself. A request
+is used from the first page whose base is taken after the copy arrives, or
+that starts without a base, with ``V0`` and ``H0`` clamped by the limits
+of that moment. A write to ``NEXT_BASE`` requests an apply by itself. A request
 made while an apply is pending is held and carried out when the pending
 one ends, with the register values of that moment. ``COMMAND.APPLY``
 reads as 1 from the request until the core has acknowledged the copy.
@@ -709,7 +722,12 @@ alone. Either may come at any time, and the other domain keeps working.
        fabric keeps its registers, clears an armed next base, holds any
        apply request and shows ``STATUS.CORE_RESET``. When the core leaves
        reset the fabric sends it a fresh copy of the configuration, and the
-       core starts no page until that copy has arrived. The AXI4
+       core starts no page until that copy has arrived. The fresh copy
+       shows in ``COMMAND.APPLY`` until the core acknowledges it, and it
+       sets ``STATUS.CONFIGURED``. A core reset that ends while the fabric
+       is itself in reset, or within a few cycles of the fabric's release,
+       may get no fresh copy, so after both resets software applies as
+       *Integration notes*, section Software sequence, says. The AXI4
        interconnect shares ``rst_n``.
    * - fabric reset
      - the registers return to their reset values and a pending apply is

@@ -126,10 +126,10 @@ applied since its reset and ``CTRL.ENABLE`` is 1. The camera input delivers
 each beat of an accepted line with its index (0 to 2,047), marks the first beat
 and, one cycle after the last delivered beat, signals the line end with a good
 flag and a page-end flag. A line is good when it has exactly 2,048 beats on
-consecutive cycles with ``cam_eol`` on beat 2,047. A line that begins fewer than
-86 cycles after the previous line's last beat is rejected whole. It is not
-delivered, it counts as a malformed line and the line number does not advance.
-Other malformed lines are ended as the interface states.
+consecutive cycles with ``cam_eol`` on beat 2,047. A line that begins after
+fewer than 86 idle cycles following the previous line's last beat is rejected
+whole. It is not delivered, it counts as a malformed line and the line number
+does not advance. Other malformed lines are ended as the interface states.
 
 Reference path
 ~~~~~~~~~~~~~~
@@ -137,10 +137,10 @@ Reference path
 The fetcher issues INCR bursts of at most eight 64-bit beats with one ID, never
 crossing a 64-byte boundary, and keeps up to five bursts outstanding. A run
 burst is issued only when the run FIFO has room for every outstanding beat and
-the new burst, so ``axi_rready`` can stay high whenever the block is out of
-reset. Header, band table and line index responses go to registers. The index
-entry of the next line, and the band table entry when that line opens a new
-band, are read while the current line's runs stream.
+the new burst, so every beat can be accepted as it arrives. Header, band
+table and line index responses go to registers. The index entry of the next
+line, and the band table entry when that line opens a new band, are read
+while the current line's runs stream.
 
 The renderer takes one command per line (slot, run count, bad flag). It
 consumes one run or writes one word per cycle, so a line of R runs takes at
@@ -210,12 +210,13 @@ The registration carries from one page into the next, and the fetcher renders
 the next page from line max(0, v - 2) of the registration with which that page
 will start. A page that starts at v = +10 therefore has its lines 8 to 12
 ready for its first scan line, instead of lines 0 to 7 that it never reads.
-A page that ends at v = -5 leaves its last lines unrendered, because the
-fetcher takes the next base once it has rendered the line that the window
-needs last, so the next page's first lines again fill the free slots. The
-registration holds from the take of the next base to the end of the page in
-progress, so the start line stays true. The last five lines or so of every
-page are therefore compared but never step the registration.
+The fetcher takes the next page's base only once every line of the page in
+progress has been issued, so a scan page longer than ``LINES`` still finds
+its reference lines, and the next page's first lines then fill the slots
+that the scan frees. The registration holds from the take of the next base
+to the end of the page in progress, so the start line stays true. The last
+five lines or so of every page are therefore compared but never step the
+registration.
 
 Page sequencing
 ~~~~~~~~~~~~~~~
@@ -369,8 +370,9 @@ the interface states, and applies from the next scan line. While the fetcher
 holds the next page's base, the registration does not step. At a page start
 the registration carries over, or is loaded from V0 and H0, clamped to
 ``V_LIMIT`` and ``H_LIMIT``, when ``CTRL.TRACK`` is 0 or the page is the first
-since a core reset. That choice, and V0 and H0, are frozen from the take of
-the page's base.
+since a core reset. That choice, V0 and H0, and the limits that clamp them
+are frozen from the take of the page's base, or taken at the page start for
+a page without a base.
 
 Priming and the 70-cycle deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +399,7 @@ Compare and tile counting
 
 The compare unit receives the delayed scan pair, the tone-mapped centre
 reference at x + h and x + 1 + h with a valid bit for each, the beat index,
-and per line a compare flag, the line number, bit 0 of the page number and a
+and per line a compare flag, the line number, bit 0 of the page count and a
 line end. It
 flags missing and extra ink by the thresholds and never flags or counts a
 pixel whose reference position is invalid.
@@ -568,14 +570,21 @@ The tracker and the compare unit read the shadow registers directly, so a
 copy committed during a line changes the thresholds and the tone table from
 its commit cycle on. That cycle moves with the synchronizers, so the interface
 leaves the beat undefined and software applies such changes between pages.
-``REG_INIT`` is used at the next page start, ``CTRL.ENABLE`` at the next
-``cam_sop``, and an armed base at once.
+``REG_INIT`` and ``CTRL.TRACK`` choose a page's start registration as
+Argmin and step states, ``CTRL.ENABLE`` is used at the next ``cam_sop``, and
+an armed base at once.
 
 An armed base travels to the core in exactly one copy. The arm bit in the
 fabric clears when a copy carrying it is taken, unless ``NEXT_BASE`` is written
 again in or after that cycle. ``COMMAND.NEXT_ARMED`` reads 1 while the arm is
-set in the fabric, while a copy carrying it is in flight, and while the core's
-valid flag shows set in a snapshot taken after that copy's commit.
+set in the fabric, while a copy carrying it is in flight, through the two
+snapshots that follow the acknowledge of that copy, whatever they show, and
+after them while a snapshot shows the core's valid flag set. The snapshot in
+flight at the acknowledge may have been captured before the commit, hence
+the two. A snapshot captured after a take or discard arrives after the
+acknowledge, so the earliest that ``STATUS.NEXT_TAKEN`` or
+``STATUS.NEXT_DISCARDED`` can be set for that base is with the first of the
+two, and ``NEXT_ARMED`` then trails it by at most one snapshot interval.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
