@@ -137,6 +137,18 @@ bench case `page_alias` and the edge cases `wrap_base_before`,
 `wrap_read_stall` in the sign-off bench runs, and the functional ECO on
 release 1.0's routed layout, held to release 1.0 by the `frozen` check.
 
+Closed on main since release 1.1 (commit `d6b95b2`, documents only, no RTL,
+bench or layout change): the interface, the specification and the
+integration notes now agree with the RTL and with each other on errors of
+band table and line index entries, the line gap, record bit 31, the record
+stall limit, `COMMAND.NEXT_ARMED` and its lag behind `STATUS.NEXT_TAKEN`,
+pages without a base, the take of the next base, when `REG_INIT` is used,
+`NEXT_PAGE` during a core reset, and they give the fresh copy after a core
+reset, `axi_rready`, reserved bits and `REG_NOW` bits 31:16. Each statement
+was checked by reading the RTL, except the record stall limit of 13 cycles,
+which the integration notes now take from the interface. No run measured
+them.
+
 Open items:
 
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
