@@ -130,3 +130,7 @@ README's known weaknesses.
      - passed
      - 11.3 min (675 s)
      - empty HOME, the clock tree flow of layout 4 and the records of release 1.2's layouts
+   * - ``d6b95b2``
+     - passed
+     - 11.6 min (696 s)
+     - empty HOME, corrections to the interface, the specification and the integration notes
