@@ -245,13 +245,17 @@ proc settle_changes {cells_before nets_before} {
   return [list $added $resized $moved $removed $unrouted]
 }
 
-# detailed route, and again while it stops on a pin without access point
-# the router can lose the access point of a pin on an untouched net beside a new cell (DRT-1231), so that net's
-# wire is taken up as well
+# detailed route, and again while it stops on a pin without access point (DRT-1231)
+# the router can lose the access point of a pin on a net that the round did not touch, and taking up that net's
+# wire alone moves the loss to the next pin of the same cell, so the first retry takes up the wires of every net on
+# every pin of each cell named, and the second takes up every signal wire and routes the whole block again from its
+# guides, which the round's incremental global route has brought up to date
+set route_retries {}
 proc route_round {report} {
   set block [ord::get_db_block]
   set reroutes 0
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  set tiers {"the wires of every net on each named cell" "every signal wire"}
+  for {set attempt 1} {$attempt <= [llength $tiers] + 1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
       -save_guide_updates -verbose 1} message]
@@ -271,18 +275,45 @@ proc route_round {report} {
     if {[llength $pins] == 0} {
       error $message
     }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$attempt > [llength $tiers]} {
+      break
+    }
+    set tier [lindex $tiers [expr {$attempt - 1}]]
+    set nets {}
+    if {$attempt == 1} {
+      foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          error "the router names a pin of a cell that the database does not hold: $pin"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    } else {
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    set taken 0
+    dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr reroutes
+        incr taken
       }
-      puts "route eco: no access point at $pin, wire of [$net getName] taken up"
     }
+    incr reroutes $taken
+    set lost [lmap {line pin} $pins {set pin}]
+    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] takes up $tier ($taken wires)"
+    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, $tier taken up ($taken wires)"
   }
-  error "the router still loses access points after [incr attempt -1] attempts"
+  write_db [file rootname $::output]_failed.odb
+  error "the router still loses access points with every signal wire taken up: [join [lmap {line pin} $pins {set pin}] {, }]"
 }
 
 # the incremental route's overflow is reported, and the round's gate is the detailed route, which must end with no
@@ -360,6 +391,9 @@ foreach net [$block getNets] {
 puts "route eco round: cells added $added, resized $resized, moved $moved, removed $removed; nets rerouted $rerouted;\
  drc per pass [join [lmap passes $drc_passes {join $passes " "}] " | "]; antenna rounds $antenna_rounds,\
  antenna nets $antennas; incremental routes with congestion $incremental_overflows"
+foreach retry $route_retries {
+  puts "route eco retry: $retry"
+}
 if {$antennas != 0 || $loose != 0 || $unrouted != 0} {
   write_db [file rootname $output]_failed.odb
   error "the round ends with $antennas antenna nets, $unrouted unrouted nets and $loose loose supply pins"
