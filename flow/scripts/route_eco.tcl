@@ -248,13 +248,14 @@ proc settle_changes {cells_before nets_before} {
 # detailed route, and again while it stops on a pin without access point (DRT-1231)
 # the router can lose the access point of a pin on a net that the round did not touch, and taking up that net's
 # wire alone moves the loss to the next pin of the same cell, so the first retry takes up the wires of every net on
-# every pin of each cell named, and the second takes up every signal wire and routes the whole block again from its
-# guides, which the round's incremental global route has brought up to date
+# every pin of each cell named, and the second takes up every signal wire and routes the whole block again, global
+# route first: the guides that the detailed routes saved follow their wires closely, and a detailed route from them
+# alone stalls with thousands of shorts where the cells stand densest
 set route_retries {}
 proc route_round {report} {
   set block [ord::get_db_block]
   set reroutes 0
-  set tiers {"the wires of every net on each named cell" "every signal wire"}
+  set tiers {"every net on each named cell" "every signal net, after a new global route"}
   for {set attempt 1} {$attempt <= [llength $tiers] + 1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
@@ -309,8 +310,18 @@ proc route_round {report} {
     }
     incr reroutes $taken
     set lost [lmap {line pin} $pins {set pin}]
-    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] takes up $tier ($taken wires)"
-    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, $tier taken up ($taken wires)"
+    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] reroutes $tier ($taken wires taken up)"
+    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, rerouted $tier ($taken wires taken up)"
+    if {$attempt == 2} {
+      set congestion [file rootname $report]_global.rpt
+      file delete $congestion
+      utl::teeStringBegin
+      global_route -congestion_iterations $::congestion_iterations -allow_congestion -congestion_report_file $congestion
+      if {[string match "*GRT-0115*" [utl::teeStringEnd]] || [file exists $congestion]} {
+        incr ::global_overflows
+        puts "route eco: the global route of every net ends with congestion"
+      }
+    }
   }
   write_db [file rootname $::output]_failed.odb
   error "the router still loses access points with every signal wire taken up: [join [lmap {line pin} $pins {set pin}] {, }]"
@@ -319,14 +330,14 @@ proc route_round {report} {
 # the incremental route's overflow is reported, and the round's gate is the detailed route, which must end with no
 # violation. The router has written its congestion report under a garbled name in the working folder, so the
 # overflow is read from its log and not from the report's presence
-set incremental_overflows 0
+set global_overflows 0
 proc end_global_route {report} {
   file delete $report
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -congestion_report_file $report
   set log [utl::teeStringEnd]
   if {[string match "*GRT-0115*" $log] || [file exists $report]} {
-    incr ::incremental_overflows
+    incr ::global_overflows
     puts "route eco: the incremental global route ends with congestion"
   }
 }
@@ -390,7 +401,7 @@ foreach net [$block getNets] {
 
 puts "route eco round: cells added $added, resized $resized, moved $moved, removed $removed; nets rerouted $rerouted;\
  drc per pass [join [lmap passes $drc_passes {join $passes " "}] " | "]; antenna rounds $antenna_rounds,\
- antenna nets $antennas; incremental routes with congestion $incremental_overflows"
+ antenna nets $antennas; global routes with congestion $global_overflows"
 foreach retry $route_retries {
   puts "route eco retry: $retry"
 }
