@@ -362,6 +362,17 @@ of the synthesized netlist.
      - 0 (layout 2, sign-off)
      - 48,855
      -
+   * - `Routed eco rounds on a clean checkout <route-eco-access.rst>`_
+     - ``688773b``, ``6e9071d``
+     - first routed eco round (stopped)
+     - +1.485 (routed, before the round, flow extraction)
+     -
+     - 0
+     - -0.050 (routed, before the round, ff)
+     - 0
+     - 0 (routed), 6,614 (first round)
+     -
+     -
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

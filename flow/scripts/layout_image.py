@@ -7,6 +7,10 @@ import pya
 flow_home = os.environ["FLOW_HOME"]
 build = os.path.abspath(os.environ["BUILD"])
 stage = os.environ.get("LAYOUT_STAGE", "placed")
+# a detailed router's violation report (detailed_route -output_drc) may be drawn over the layout, one red square a
+# violation, and the picture may be given another name
+drc_report = os.environ.get("LAYOUT_DRC")
+picture_path = os.environ.get("LAYOUT_PNG", f"{build}/{stage}.png")
 
 # cell sizes and output pins
 sizes = {}
@@ -188,6 +192,19 @@ for label in unit_order + class_order:
 print(f"{'sram macros':20s} {len(macros):8d}")
 print(f"{'pins':20s} {len(pins):8d}")
 
+violations = []
+if drc_report:
+    box_line = re.compile(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)")
+    with open(drc_report) as report:
+        for line in report:
+            found = box_line.search(line)
+            if found:
+                x1, y1, x2, y2 = (round(float(value) * dbu_per_um) for value in found.groups())
+                violations.append(pya.Box(x1, y1, x2, y2))
+    if not violations:
+        raise RuntimeError(f"no violation read from {drc_report}")
+    print(f"{'router violations':20s} {len(violations):8d}")
+
 layers = {}
 drawing_order = list(reversed(class_order)) + unit_order
 for label in drawing_order:
@@ -197,6 +214,7 @@ macro_layer = layout.layer(100, 0)
 outline_layer = layout.layer(101, 0)
 pin_layer = layout.layer(102, 0)
 text_layer = layout.layer(103, 0)
+drc_layer = layout.layer(104, 0)
 
 die_polygon = pya.Polygon(die) if len(die) > 2 else pya.Polygon(pya.Box(die[0], die[1]))
 top.shapes(outline_layer).insert(die_polygon)
@@ -208,7 +226,7 @@ for name, box in macros:
 # legend, sized in pixels of the picture
 image_width, image_height = 1600, 1000
 character = 15
-columns = [unit_order + ["sram macro", "pin"], class_order]
+columns = [unit_order + ["sram macro", "pin"], class_order + (["router violation"] if violations else [])]
 column_pixels = [30 + character * max(len(label) for label in column) for column in columns]
 legend_pixels = (sum(column_pixels), 28 * max(len(column) for column in columns))
 
@@ -246,7 +264,13 @@ for name, box in macros:
 
 row = round(28 * pixel)
 swatch = round(18 * pixel)
-targets = {**layers, "sram macro": macro_layer, "pin": pin_layer}
+targets = {**layers, "sram macro": macro_layer, "pin": pin_layer, "router violation": drc_layer}
+
+# each violation is a square of three pixels or more about its centre
+half = round(1.5 * pixel)
+for box in violations:
+    centre = box.center()
+    top.shapes(drc_layer).insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half) + box)
 x = corner.x
 for column, width in zip(columns, column_pixels):
     for index, label in enumerate(column):
@@ -269,7 +293,7 @@ view.clear_layers()
 no_frame = view.add_line_style("no frame", ".")
 styles = [(layers[label], colours[label], colours[label], 0) for label in drawing_order]
 styles += [(macro_layer, "#202020", None, 1), (outline_layer, "#202020", None, 1), (pin_layer, "#000000", "#000000", 3),
-           (text_layer, "#000000", None, 0)]
+           (drc_layer, "#e00000", "#e00000", 0), (text_layer, "#000000", None, 0)]
 for index, frame_colour, fill_colour, width in styles:
     properties = pya.LayerPropertiesNode()
     info = layout.get_info(index)
@@ -303,4 +327,4 @@ text = view.get_pixels_with_options(image_width, image_height, 0, 3, 1.0 / 6, ta
 blank = pya.PixelBuffer(image_width, image_height)
 blank.fill(text.pixel(0, 0))
 picture.patch(blank.diff(text))
-picture.write_png(f"{build}/{stage}.png")
+picture.write_png(picture_path)

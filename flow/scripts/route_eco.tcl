@@ -84,8 +84,10 @@ proc net_pins {} {
   return $pins
 }
 
-# new and resized cells are legalized with every other cell locked, then the wires of their nets, of every net whose
-# pins changed, and of every net with a wire over one of those cells on the cell layers are taken up
+# new, resized and moved cells are legalized with every other cell locked, then the wires of their nets, of every net
+# whose pins changed, and of every net with a wire over one of those cells on the cell layers are taken up
+# a cell counts as unchanged only with its master, place and orientation as before the edits, since a delay buffer
+# that the edits add under the name of one they removed stands where the branch it drives stands
 # existing wires are kept as they are by the router's first passes, so a wire left over a new cell's pins ends as a
 # short that those passes cannot mend
 proc settle_changes {cells_before nets_before} {
@@ -95,7 +97,7 @@ proc settle_changes {cells_before nets_before} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -248,14 +250,15 @@ proc settle_changes {cells_before nets_before} {
 # detailed route, and again while it stops on a pin without access point (DRT-1231)
 # the router can lose the access point of a pin on a net that the round did not touch, and taking up that net's
 # wire alone moves the loss to the next pin of the same cell, so the first retry takes up the wires of every net on
-# every pin of each cell named, and the second takes up every signal wire and routes the whole block again, global
-# route first: the guides that the detailed routes saved follow their wires closely, and a detailed route from them
-# alone stalls with thousands of shorts where the cells stand densest
+# every pin of each cell named, and the second takes up every signal wire and routes the whole block again from its
+# guides, which the round's incremental global route has brought up to date
+# on the base's layout of main both retries fail in the first round: the second loses no pin but ends with over
+# 6,000 violations where the fetch FIFO stands densest (record runs/route-eco-access.rst)
 set route_retries {}
 proc route_round {report} {
   set block [ord::get_db_block]
   set reroutes 0
-  set tiers {"every net on each named cell" "every signal net, after a new global route"}
+  set tiers {"the wires of every net on each named cell" "every signal wire"}
   for {set attempt 1} {$attempt <= [llength $tiers] + 1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
@@ -310,18 +313,8 @@ proc route_round {report} {
     }
     incr reroutes $taken
     set lost [lmap {line pin} $pins {set pin}]
-    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] reroutes $tier ($taken wires taken up)"
-    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, rerouted $tier ($taken wires taken up)"
-    if {$attempt == 2} {
-      set congestion [file rootname $report]_global.rpt
-      file delete $congestion
-      utl::teeStringBegin
-      global_route -congestion_iterations $::congestion_iterations -allow_congestion -congestion_report_file $congestion
-      if {[string match "*GRT-0115*" [utl::teeStringEnd]] || [file exists $congestion]} {
-        incr ::global_overflows
-        puts "route eco: the global route of every net ends with congestion"
-      }
-    }
+    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] takes up $tier ($taken wires)"
+    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, $tier taken up ($taken wires)"
   }
   write_db [file rootname $::output]_failed.odb
   error "the router still loses access points with every signal wire taken up: [join [lmap {line pin} $pins {set pin}] {, }]"
@@ -330,14 +323,14 @@ proc route_round {report} {
 # the incremental route's overflow is reported, and the round's gate is the detailed route, which must end with no
 # violation. The router has written its congestion report under a garbled name in the working folder, so the
 # overflow is read from its log and not from the report's presence
-set global_overflows 0
+set incremental_overflows 0
 proc end_global_route {report} {
   file delete $report
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -congestion_report_file $report
   set log [utl::teeStringEnd]
   if {[string match "*GRT-0115*" $log] || [file exists $report]} {
-    incr ::global_overflows
+    incr ::incremental_overflows
     puts "route eco: the incremental global route ends with congestion"
   }
 }
@@ -401,7 +394,7 @@ foreach net [$block getNets] {
 
 puts "route eco round: cells added $added, resized $resized, moved $moved, removed $removed; nets rerouted $rerouted;\
  drc per pass [join [lmap passes $drc_passes {join $passes " "}] " | "]; antenna rounds $antenna_rounds,\
- antenna nets $antennas; global routes with congestion $global_overflows"
+ antenna nets $antennas; incremental routes with congestion $incremental_overflows"
 foreach retry $route_retries {
   puts "route eco retry: $retry"
 }

@@ -79,13 +79,12 @@ Release 1.2 so far (record
   windows. It misses the `clk` mean insertion (4.096 ns against 3.0), the
   `hclk` mean (2.031 ns against 1.5) and hold at ff (+0.023 ns against
   +0.05), and its sign-off run failed `electrical` on `scan_en`'s slew to
-  the SRAM port gates. The flow at `f0084d8` and `fb936eb` repairs
+  the SRAM port gates. The flow at `f0084d8` and after repairs
   `scan_en` in the routed rounds and rebalances branches in the first round
-  only, but its layout (layout 4) stopped in the first routed eco round,
-  where the detailed route kept losing pin access on SRAM data pins beside
-  the repaired `scan_en` tree. So main's flow has not yet given a final
-  database, and layout 2's scripts (listed in the record) are the best
-  that have.
+  only, but `make signoff` on main stops in the base's first routed eco
+  round (layout 4), so main's flow has not yet given a final database, and
+  layout 2's scripts (listed in the record) are the best that have. The
+  causes found so far are in the first open item below.
 - The specification derives a `clk` mean near 3.2 ns for ideal stage loads
   on this floorplan and at least 1.56 ns on `hclk`, so the insertion
   targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
@@ -151,6 +150,19 @@ them.
 
 Open items:
 
+- `make signoff` on main stops in the base's first routed eco round
+  (record [runs/route-eco-access.rst](runs/route-eco-access.rst), runs A
+  and B at `688773b` and `6e9071d` and probes on their routed database).
+  The detailed route loses the access point of one reset pin after another
+  (DRT-1231). The stage then takes up the wires of every net on the named
+  cell, and then every signal wire for a route of the whole block, which
+  loses no pin but stalls at 6,614 violations, most of them over the fetch
+  FIFO by the top edge. The round's placement had 23 overlapping delay
+  cells, which the flow now legalizes (the round's edits with that change
+  passed `check_placement` in a probe, not yet routed), but a probe without
+  those cells still stalled at 4,074 violations in the same place, so the
+  round is not yet routable. No sign-off of either revision has run on
+  main's layout, and none of the figures above comes from it.
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
   as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
   command has once left it a survivor (19 of 20, still above the bar). In
