@@ -66,8 +66,9 @@ Probe e5: the round's edits with the locking fix
 
 Probe e4: the routed database with no edits
   Every signal wire taken up and the whole block routed again in detail
-  from the saved guides, as the second retry does (7 threads). See below
-  for what it gave.
+  from the saved guides, as the second retry does (7 threads). It lost no
+  pin and ended with no violation: 34,736, 14,182, 12,638, 1,471, 59, 24,
+  10, 10, 0, close to the flow's own detailed route.
 
 Findings
 --------
@@ -88,6 +89,10 @@ Findings
   region, and every variant loses the same two reset pins. In run A's
   database no cell within 5 um of either flip-flop, in its own row or the
   rows above and below, was added, resized or moved by the round.
+* The whole-block route itself works: on the routed database without
+  edits it ends clean (probe e4). What the round adds, even the hold
+  buffers alone (probe e1), is what the router cannot fit over the fetch
+  FIFO.
 * The pins that the router names differ between machines: the report that
   this run answers names ``u_ring.u_ram[4]``'s ``din0[3]``, layout 4's
   first run named reset pins and ``din0`` pins of the same SRAM, and this

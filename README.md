@@ -160,8 +160,9 @@ Open items:
   FIFO by the top edge. The round's placement had 23 overlapping delay
   cells, which the flow now legalizes (the round's edits with that change
   passed `check_placement` in a probe, not yet routed), but a probe without
-  those cells still stalled at 4,074 violations in the same place, so the
-  round is not yet routable. No sign-off of either revision has run on
+  those cells still stalled at 4,074 violations in the same place, while
+  the same whole-block route of the unedited routed database ended clean.
+  So what the round adds over the fetch FIFO is not yet routable. No sign-off of either revision has run on
   main's layout, and none of the figures above comes from it.
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
   as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
