@@ -134,3 +134,8 @@ README's known weaknesses.
      - passed
      - 11.6 min (696 s)
      - empty HOME, corrections to the interface, the specification and the integration notes
+   * - ``3554903``
+     - passed
+     - 14.6 min (877 s)
+     - empty HOME, with a probe route of 7 threads beside it on the same machine; the routed eco round's locking fix
+       and the router violation picture, neither of which the test command runs
