@@ -118,6 +118,11 @@ proc settle_changes {cells_before nets_before} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # the router cannot mend an illegal placement, so the round stops before routing on one
+  if {[catch {check_placement -verbose} message]} {
+    write_db [file rootname $::output]_failed.odb
+    error "the edits leave an illegal placement: $message"
+  }
   # how far legalization moved each new or resized cell from where the edits put it
   set displaced {}
   dict for {name location} $wanted {
@@ -247,19 +252,21 @@ proc settle_changes {cells_before nets_before} {
   return [list $added $resized $moved $removed $unrouted]
 }
 
-# detailed route, and again while it stops on a pin without access point (DRT-1231)
-# the router can lose the access point of a pin on a net that the round did not touch, and taking up that net's
-# wire alone moves the loss to the next pin of the same cell, so the first retry takes up the wires of every net on
-# every pin of each cell named, and the second takes up every signal wire and routes the whole block again from its
-# guides, which the round's incremental global route has brought up to date
-# on the base's layout of main both retries fail in the first round: the second loses no pin but ends with over
-# 6,000 violations where the fetch FIFO stands densest (record runs/route-eco-access.rst)
+# detailed route, with up to two retries
+# the router can stop on a pin without access point (DRT-1231) on a net that the round did not touch. Every pin lost
+# on this machine was a flip-flop's RESET_B whose shape reaches 0.055 um past a boundary of the first pass's 7-gcell
+# route boxes while all its access points lie on the near side (record runs/route-eco-access.rst). Taking up that
+# net's wire alone moved the loss to another pin, so the first retry takes up the wires of every net on each cell
+# named. The last retry takes up every signal wire and routes the whole block again from its guides, which the
+# round's incremental global route has brought up to date: it is taken on a pin lost a second time, and on a route
+# that ends with violations
 set route_retries {}
 proc route_round {report} {
   set block [ord::get_db_block]
   set reroutes 0
   set tiers {"the wires of every net on each named cell" "every signal wire"}
-  for {set attempt 1} {$attempt <= [llength $tiers] + 1} {incr attempt} {
+  set tier 0
+  for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
       -save_guide_updates -verbose 1} message]
@@ -268,23 +275,31 @@ proc route_round {report} {
     foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $log] {
       lappend passes $count
     }
+    set pins {}
     if {!$failed} {
-      if {[llength $passes] == 0 || [lindex $passes end] != 0} {
-        write_db [file rootname $::output]_failed.odb
-        error "the detailed route ends with violations: [join $passes { }], see $report"
+      if {[llength $passes] && [lindex $passes end] == 0} {
+        return [list $passes $reroutes]
       }
-      return [list $passes $reroutes]
+      set why "the route ends with violations: [join $passes { }]"
+      if {$tier >= [llength $tiers]} {
+        write_db [file rootname $::output]_failed.odb
+        error "the detailed route ends with violations with every signal wire taken up: [join $passes { }], see $report"
+      }
+      # violations are not a cell's, so the retry takes up every signal wire
+      set tier [expr {[llength $tiers] - 1}]
+    } else {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {[llength $pins] == 0} {
+        error $message
+      }
+      set why "no access point at [join [lmap {line pin} $pins {set pin}] {, }]"
+      if {$tier >= [llength $tiers]} {
+        write_db [file rootname $::output]_failed.odb
+        error "the router still loses access points with every signal wire taken up: [join [lmap {line pin} $pins {set pin}] {, }]"
+      }
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {[llength $pins] == 0} {
-      error $message
-    }
-    if {$attempt > [llength $tiers]} {
-      break
-    }
-    set tier [lindex $tiers [expr {$attempt - 1}]]
     set nets {}
-    if {$attempt == 1} {
+    if {$tier == 0} {
       foreach {line pin} $pins {
         set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} {
@@ -312,12 +327,11 @@ proc route_round {report} {
       }
     }
     incr reroutes $taken
-    set lost [lmap {line pin} $pins {set pin}]
-    puts "route eco: no access point at [join $lost {, }]; attempt [expr {$attempt + 1}] takes up $tier ($taken wires)"
-    lappend ::route_retries "[file tail $report]: [llength $lost] pins lost, $tier taken up ($taken wires)"
+    set what [lindex $tiers $tier]
+    puts "route eco: $why; attempt [expr {$attempt + 1}] takes up $what ($taken wires)"
+    lappend ::route_retries "[file tail $report]: $why; $what taken up ($taken wires)"
+    incr tier
   }
-  write_db [file rootname $::output]_failed.odb
-  error "the router still loses access points with every signal wire taken up: [join [lmap {line pin} $pins {set pin}] {, }]"
 }
 
 # the incremental route's overflow is reported, and the round's gate is the detailed route, which must end with no

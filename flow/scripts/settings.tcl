@@ -45,7 +45,12 @@ set max_routing_layer met4
 set scan_chains 8
 
 # placement and repair
-set place_density 0.45
+# the placer packs every region to this density, and what comes after it lands on top where the registers stand.
+# Over the fetch FIFO's registers, where the clock tree is densest, the routed database of a placement at 0.45 held
+# 46% placed cells, 19% clock tree and 8% repair buffers in each 200 um square, 74% in all, and the first routed eco
+# round's hold buffers and delay cells there did not route. With the same 1.6 times growth, 0.38 ends near 61% before
+# that round (record runs/route-eco-access.rst)
+set place_density 0.34
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # scan stitching
