@@ -139,3 +139,9 @@ README's known weaknesses.
      - 14.6 min (877 s)
      - empty HOME, with a probe route of 7 threads beside it on the same machine; the routed eco round's locking fix
        and the router violation picture, neither of which the test command runs
+   * - ``ca6f288``
+     - passed
+     - 18.0 min (1,081 s)
+     - empty HOME, with run F's flow (8 threads) and the end of run E's sign-off beside it; placement at a density of
+       0.34 and the channel move, which the test command's floorplan check judges ("channels hold 9,445 cells, 0 of
+       them general logic" in that run's placed database), and the routed eco rounds' retries, which it does not run

@@ -373,6 +373,17 @@ of the synthesized netlist.
      - 0 (routed), 6,614 (first round)
      -
      -
+   * - `Routed eco rounds on a clean checkout <route-eco-access.rst>`_, run F (layout 5)
+     - ``381193d``
+     - sign-off (``vdv`` SIGNOFF PASS)
+     - +1.071 (sign-off)
+     - 
+     - 0
+     - +0.050 (sign-off, ff)
+     - 0
+     - 0 (sign-off)
+     - 48,855
+     -
 
 The hand-off views of the base revision and the checks that read them back
 are recorded in `Hand-off views <handoff-views.rst>`_.

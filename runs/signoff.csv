@@ -1,19 +1,19 @@
 name,figure,value
 vdv,bench_line_cycles,2064
 vdv,bench_page_start_margin,100
-vdv,cell_area_um2,764117
+vdv,cell_area_um2,779450
 vdv,core_area_um2,7.91259e+06
 vdv,die_area_um2,8.03553e+06
-vdv,excepted_endpoints,10418
+vdv,excepted_endpoints,10422
 vdv,exceptions,13
-vdv,hold_slack_ns,0.050162
-vdv,max_delays_ns,135.474
+vdv,hold_slack_ns,0.050237
+vdv,max_delays_ns,134.905
 vdv,period_ns,11.904
-vdv,power_mw,147.033
-vdv,setup_slack_ns,1.82303
-vdv,synth_cells,48695
-vdv,timed_endpoints,89557
-vdv,wire_length_um,3.55223e+06
+vdv,power_mw,115.08
+vdv,setup_slack_ns,1.07096
+vdv,synth_cells,48855
+vdv,timed_endpoints,89607
+vdv,wire_length_um,3.7282e+06
 vdv_eco,bench_line_cycles,2064
 vdv_eco,bench_page_start_margin,100
 vdv_eco,cell_area_um2,764117

@@ -253,10 +253,10 @@ proc settle_changes {cells_before nets_before} {
 }
 
 # detailed route, with up to two retries
-# the router can stop on a pin without access point (DRT-1231) on a net that the round did not touch. Every pin lost
-# on this machine was a flip-flop's RESET_B whose shape reaches 0.055 um past a boundary of the first pass's 7-gcell
-# route boxes while all its access points lie on the near side (record runs/route-eco-access.rst). Taking up that
-# net's wire alone moved the loss to another pin, so the first retry takes up the wires of every net on each cell
+# the router can stop on a pin without access point (DRT-1231) on a net that the round did not touch. The five pins
+# lost in the runs of record runs/route-eco-access.rst were flip-flops' RESET_B pins whose shape reaches 0.055 um past
+# a gcell boundary at a multiple of 7 gcells while all their access points lie on the near side. Taking up the lost
+# pin's net alone moved the loss to another pin, so the first retry takes up the wires of every net on each cell
 # named. The last retry takes up every signal wire and routes the whole block again from its guides, which the
 # round's incremental global route has brought up to date: it is taken on a pin lost a second time, and on a route
 # that ends with violations

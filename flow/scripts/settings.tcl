@@ -45,11 +45,11 @@ set max_routing_layer met4
 set scan_chains 8
 
 # placement and repair
-# the placer packs every region to this density, and what comes after it lands on top where the registers stand.
-# Over the fetch FIFO's registers, where the clock tree is densest, the routed database of a placement at 0.45 held
-# 46% placed cells, 19% clock tree and 8% repair buffers in each 200 um square, 74% in all, and the first routed eco
-# round's hold buffers and delay cells there did not route. With the same 1.6 times growth, 0.38 ends near 61% before
-# that round (record runs/route-eco-access.rst)
+# the placer packs each region to this density, and the clock tree and the repair buffers land on top where the
+# registers stand, most of all over the fetch FIFO. In the 200 um squares there, the routed database of a placement
+# at 0.45 was 74% filled and the first routed eco round's additions did not route; at 0.38 it was 61% filled and that
+# round's route, retried over the whole block, ended with 1,838 violations; at 0.34 it is 55% filled and every
+# routed round routed clean (record runs/route-eco-access.rst)
 set place_density 0.34
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 

@@ -72,7 +72,7 @@ Release 1.2 so far (record
 - Each SRAM port is now clocked only in the cycles that access it. The
   bench passes 16 of 16 on it, coverage is unchanged and mutants are 29 of
   30 (the survivor is listed below).
-- Three layouts with trees of the project's own were routed. The best,
+- Layouts 1 to 3 with trees of the project's own were routed. The best,
   layout 2, gives 113.85 mW on the locked workload (goal 139.7 mW, release
   1.1 147.03 mW) and meets the `clk` and `hclk` spreads (0.343 and 0.226 ns
   at ss), the clock-pin slew (105.7 ps at tt) and the SRAM and port-register
@@ -81,19 +81,33 @@ Release 1.2 so far (record
   +0.05), and its sign-off run failed `electrical` on `scan_en`'s slew to
   the SRAM port gates. The flow at `f0084d8` and after repairs
   `scan_en` in the routed rounds and rebalances branches in the first round
-  only, but `make signoff` on main stops in the base's first routed eco
-  round (layout 4), so main's flow has not yet given a final database, and
-  layout 2's scripts (listed in the record) are the best that have. The
-  causes found so far are in the first open item below.
+  only. Layout 4 (that flow, placed at a density of 0.45) could not be
+  taken through its first routed eco round: the clock tree and the repairs
+  had filled the fetch FIFO's 200 um squares to 74%, and the round's hold
+  buffers and delay cells there did not route. Main now places at 0.34
+  (`ece337b`), where those squares end at 55%, and moves logic that
+  placement leaves in an SRAM channel out of it (`ca6f288`). On that flow
+  `make signoff` runs through (layout 5, run F, record
+  [runs/route-eco-access.rst](runs/route-eco-access.rst), stage inputs of
+  `381193d`). Its `vdv` sign-off gave SIGNOFF PASS (30 checks passed;
+  `lock`, `frozen`, `levels` and `record` not applicable, `lock` because
+  that checkout had no locked copy beside it), with setup +1.071 ns (func,
+  ss), hold +0.050 ns (ff), 115.08 mW and 0.282% IR drop, and its
+  four-state check and scan-shift run passed. The final stage's clock
+  figures at ss: `clk` mean 3.904 ns with registers 3.720 to 4.079 ns,
+  `hclk` mean 2.048 ns with registers 1.916 to 2.164 ns, so both spreads
+  and hold meet their targets and both means miss them. `make clock-report`
+  was not run on it, so the clock-pin slew at tt is not measured. The
+  87.5 MHz rounds edited nothing (touch count 0). Its `vdv_eco` sign-off had not finished at this
+  commit.
 - The specification derives a `clk` mean near 3.2 ns for ideal stage loads
   on this floorplan and at least 1.56 ns on `hclk`, so the insertion
   targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
   that floor in its lines (67 side by side from the pin) and its gated
   subtrees, which is the work still open.
-- No release 1.2 layout is signed off, the 87.5 MHz revision has not been
-  made on one, and no release make has run. The sign-off configurations
-  already carry the power goals (139.7 and 143.5 mW), which release 1.1's
-  layout would miss.
+- No release make has run on layout 5, and it is not declared a release.
+  The sign-off configurations carry the power goals (139.7 and 143.5 mW),
+  which release 1.1's layout would miss and layout 5's base meets.
 
 On main, `make ci` passes (runs/ci-history.rst).
 
@@ -148,22 +162,37 @@ was checked by reading the RTL, except the record stall limit of 13 cycles,
 which the integration notes now take from the interface. No run measured
 them.
 
+Closed on main since then: `make signoff` on a clean checkout, which
+stopped in the base's first routed eco round, runs through again (record
+[runs/route-eco-access.rst](runs/route-eco-access.rst)). Placement is at a
+density of 0.34 (`ece337b`); detailed placement moves logic out of the SRAM
+channels (`ca6f288`); the routed eco round checks placement before it
+routes, and takes its whole-block route also when a route ends with
+violations (`ece337b`); the fault `eco_clock_buffer` finds a clock buffer
+of main's own tree (`381193d`). Run F's figures come from the stage inputs
+of `381193d`; the commits after it change comments and documents only,
+which still changes the content of two stage scripts, so a `make signoff`
+at a later commit runs every stage again.
+
 Open items:
 
-- `make signoff` on main stops in the base's first routed eco round
-  (record [runs/route-eco-access.rst](runs/route-eco-access.rst), runs A
-  and B at `688773b` and `6e9071d` and probes on their routed database).
-  The detailed route loses the access point of one reset pin after another
-  (DRT-1231). The stage then takes up the wires of every net on the named
-  cell, and then every signal wire for a route of the whole block, which
-  loses no pin but stalls at 6,614 violations, most of them over the fetch
-  FIFO by the top edge. The round's placement had 23 overlapping delay
-  cells, which the flow now legalizes (the round's edits with that change
-  passed `check_placement` in a probe, not yet routed), but a probe without
-  those cells still stalled at 4,074 violations in the same place, while
-  the same whole-block route of the unedited routed database ended clean.
-  So what the round adds over the fetch FIFO is not yet routable. No sign-off of either revision has run on
-  main's layout, and none of the figures above comes from it.
+- The detailed router can lose a pin's access point (DRT-1231) in a routed
+  eco round, and the flow does not prevent it; it retries. Each of the five
+  pins lost in runs A to C of
+  [runs/route-eco-access.rst](runs/route-eco-access.rst) was a
+  flip-flop's `RESET_B` whose shape reaches 0.055 um past a gcell boundary
+  at a multiple of 7 gcells with all its access points on the near side,
+  which is probably where the router's first pass divides the block; this
+  was read from the layouts, not proven in the router. The round first
+  takes up the wires of every net on the named cell, then every signal wire
+  for a route of the whole block, which is also taken when a route ends
+  with violations, and it stops if that fails. On layout 5 no round lost a
+  pin or needed a retry, so the retries have run only on the abandoned
+  placements (a probe took both retries to the end on the 0.38 placement and
+  stopped with 1,838 violations, as it should). The pin of the report that
+  raised this, `din0[3]` of `u_ring.u_ram[4]`, and the `din0` pins that
+  layout 4's first run lost here do not fit the pattern and were not
+  examined.
 - Control mutant 92 can't be caught by any bench: it is equivalent from reset,
   as read from the RTL (runs/ci-history.rst). Under heavy load the sign-off
   command has once left it a survivor (19 of 20, still above the bar). In
