@@ -145,3 +145,8 @@ README's known weaknesses.
      - empty HOME, with run F's flow (8 threads) and the end of run E's sign-off beside it; placement at a density of
        0.34 and the channel move, which the test command's floorplan check judges ("channels hold 9,445 cells, 0 of
        them general logic" in that run's placed database), and the routed eco rounds' retries, which it does not run
+   * - ``48b669e``
+     - passed
+     - 15.5 min (928 s)
+     - empty HOME, with run F's ``vdv_eco`` sign-off beside it; comments in two stage scripts and the record, which the
+       test command does not judge

@@ -179,15 +179,20 @@ Run F: ``make signoff`` at ``ca6f288`` (and ``381193d``)
   registers from 1.916 to 2.164 ns. ``vdv``: SIGNOFF PASS, 30 checks
   passed, ``lock``, ``frozen``, ``levels`` and ``record`` not applicable
   (``lock`` because the checkout had no locked copy beside it; ``record``
-  wrote its 15 figures, which are now runs/signoff.csv). Its figures:
+  wrote its 15 figures, which are now runs/signoff.csv with
+  ``vdv_eco``'s). Its figures:
   setup +1.071 ns (func, ss), hold +0.050 ns (ff), 115.08 mW of which
   28.15 mW in the clock tree, IR drop 0.282%, 3.728 m of wire, no DRC or
   router violation, 64,571 placed cells. All four of its faults were
   caught, ``rotated_sram`` among them, whose clean run is the floorplan
-  check. The four-state check and the scan-shift run passed. The 87.5 MHz
+  check. The four-state check, the scan-shift run and the routed check
+  passed. The 87.5 MHz
   rounds added, removed and moved nothing (touch count 0).
-  ``vdv_eco``: its sign-off had not finished when this record was
-  written.
+  ``vdv_eco``: SIGNOFF PASS, 30 checks passed, ``lock``, ``rebuilt``,
+  ``levels`` and ``record`` not applicable; both of its faults were caught,
+  ``eco_clock_buffer`` among them. Its figures: setup +0.809 ns (func, ss,
+  at 11.428 ns), hold +0.050 ns (ff), 117.81 mW, IR drop 0.291%, no DRC
+  or router violation. The make exited with 0 after 2 h 42 min.
 
 Findings
 --------

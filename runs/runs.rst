@@ -375,9 +375,9 @@ of the synthesized netlist.
      -
    * - `Routed eco rounds on a clean checkout <route-eco-access.rst>`_, run F (layout 5)
      - ``381193d``
-     - sign-off (``vdv`` SIGNOFF PASS)
+     - sign-off (``vdv`` and ``vdv_eco`` SIGNOFF PASS)
      - +1.071 (sign-off)
-     - 
+     - +0.809 (sign-off)
      - 0
      - +0.050 (sign-off, ff)
      - 0

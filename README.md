@@ -93,13 +93,15 @@ Release 1.2 so far (record
   `lock`, `frozen`, `levels` and `record` not applicable, `lock` because
   that checkout had no locked copy beside it), with setup +1.071 ns (func,
   ss), hold +0.050 ns (ff), 115.08 mW and 0.282% IR drop, and its
-  four-state check and scan-shift run passed. The final stage's clock
+  four-state check, scan-shift run and routed check passed. The final stage's clock
   figures at ss: `clk` mean 3.904 ns with registers 3.720 to 4.079 ns,
   `hclk` mean 2.048 ns with registers 1.916 to 2.164 ns, so both spreads
   and hold meet their targets and both means miss them. `make clock-report`
   was not run on it, so the clock-pin slew at tt is not measured. The
-  87.5 MHz rounds edited nothing (touch count 0). Its `vdv_eco` sign-off had not finished at this
-  commit.
+  87.5 MHz rounds edited nothing (touch count 0). Its `vdv_eco` sign-off gave SIGNOFF PASS too (30
+  passed; `lock`, `rebuilt`, `levels` and `record` not applicable), with
+  setup +0.809 ns at 11.428 ns, hold +0.050 ns (ff), 117.81 mW and 0.291% IR
+  drop. The whole `make signoff` took 2 h 42 min and exited with 0.
 - The specification derives a `clk` mean near 3.2 ns for ideal stage loads
   on this floorplan and at least 1.56 ns on `hclk`, so the insertion
   targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
@@ -107,7 +109,8 @@ Release 1.2 so far (record
   subtrees, which is the work still open.
 - No release make has run on layout 5, and it is not declared a release.
   The sign-off configurations carry the power goals (139.7 and 143.5 mW),
-  which release 1.1's layout would miss and layout 5's base meets.
+  which release 1.1's layout would miss and layout 5 meets (115.08 and
+  117.81 mW).
 
 On main, `make ci` passes (runs/ci-history.rst).
 
