@@ -192,7 +192,7 @@ Run F: ``make signoff`` at ``ca6f288`` (and ``381193d``)
   ``levels`` and ``record`` not applicable; both of its faults were caught,
   ``eco_clock_buffer`` among them. Its figures: setup +0.809 ns (func, ss,
   at 11.428 ns), hold +0.050 ns (ff), 117.81 mW, IR drop 0.291%, no DRC
-  or router violation. The make exited with 0 after 2 h 42 min.
+  or router violation. The make exited with 0 after 2 h 42 min, from detailed placement on.
 
 Findings
 --------

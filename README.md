@@ -101,7 +101,9 @@ Release 1.2 so far (record
   87.5 MHz rounds edited nothing (touch count 0). Its `vdv_eco` sign-off gave SIGNOFF PASS too (30
   passed; `lock`, `rebuilt`, `levels` and `record` not applicable), with
   setup +0.809 ns at 11.428 ns, hold +0.050 ns (ff), 117.81 mW and 0.291% IR
-  drop. The whole `make signoff` took 2 h 42 min and exited with 0.
+  drop. That `make signoff`, which ran every stage
+  from detailed placement on (synthesis to global placement were copied
+  from run D, with the same inputs), took 2 h 42 min and exited with 0.
 - The specification derives a `clk` mean near 3.2 ns for ideal stage loads
   on this floorplan and at least 1.56 ns on `hclk`, so the insertion
   targets sit at or below the floor. Layout 2 carries about 0.8 ns more than
